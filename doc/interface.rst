@@ -1,0 +1,397 @@
+Mudanjiang-IDC interface specification
+======================================
+
+Mudanjiang-IDC arbitrates in-device coexistence between the handset's transmitters and its receivers. Eight
+aggressor ports post transmit windows into eight timelines. A sample counter, kept in step with the cellular
+modem's timer, is compared every cycle with the windows, and one blanking gate per victim receiver follows the
+windows on the exact sample. For the three OFDM victims the same windows mark each symbol with a keep, derate or
+erase code per subband, and the soft-bit lanes apply those codes to the demapper's log-likelihood ratios (LLRs)
+on their way to the decoder.
+
+This document specifies what is seen at the ports and in the registers. Cycle numbers refer to rising edges of
+the named clock. A signal "sampled at edge n" is the value present just before edge n, and an output "in cycle
+n" is the value present from edge n to edge n+1.
+
+Parameters
+----------
+
+============ ======= ===================================================================
+Name         Value   Meaning
+============ ======= ===================================================================
+``LANES``    24      soft-bit lanes, 4 to 28; every port width below follows it
+============ ======= ===================================================================
+
+The ring window of the block is fixed at addresses 0x3000 to 0x3FFF.
+
+Ports
+-----
+
+=============================== ===== ============== ============ =========================================
+Port                            Dir   Width          Clock        Function
+=============================== ===== ============== ============ =========================================
+``core_clk``                    in    1                           core clock, 1474.56 MHz
+``core_reset_n``                in    1              async        core domain reset, active low
+``connectivity_clk``            in    1                           connectivity clock, 480 MHz
+``connectivity_reset_n``        in    1              async        connectivity reset, active low
+``ring_clk``                    in    1                           register ring clock, 100 MHz
+``ring_reset_n``                in    1              async        register ring reset, active low
+``llr_in_tvalid``               in    1              core         LLR beat valid
+``llr_in_tready``               out   1              core         LLR input ready
+``llr_in_tdata``                in    8*LANES        core         one signed LLR per lane
+``llr_in_tuser``                in    11+5*LANES     core         victim, symbol, subband per lane
+``llr_out_tvalid``              out   1              core         LLR beat valid
+``llr_out_tdata``               out   8*LANES        core         processed LLRs
+``llr_out_tuser``               out   11+5*LANES     core         tags of the beat, unchanged
+``cellular_schedule_valid``     in    4              core         entry valid, one bit per port
+``cellular_schedule_ready``     out   4              core         entry ready
+``cellular_schedule_data``      in    256            core         port i on bits 64i+63 to 64i
+``connectivity_schedule_valid`` in    4              connectivity entry valid, one bit per port
+``connectivity_schedule_ready`` out   4              connectivity entry ready
+``connectivity_schedule_data``  in    256            connectivity port i on bits 64i+63 to 64i
+``time_sync_valid``             in    1              core         load the sample counter
+``time_sync_tick``              in    32             core         sample tick to load
+``blank_gate``                  out   4              core         0 NR, 1 LTE, 2 Wi-Fi, 3 GNSS
+``ring_in_valid``               in    1              ring         flit present
+``ring_in_flit``                in    50             ring         flit
+``ring_out_valid``              out   1              ring         flit present
+``ring_out_flit``               out   50             ring         flit
+``scan_enable``                 in    1              test         shift enable
+``scan_mode``                   in    1              test         test mode, bypasses reset synchronizers
+``scan_in``                     in    19             test         chain inputs
+``scan_out``                    out   19             test         chain outputs
+=============================== ===== ============== ============ =========================================
+
+In functional operation ``scan_enable`` and ``scan_mode`` are held low. Chains 0 to 15 are clocked by
+``core_clk``, chains 16 and 17 by ``connectivity_clk`` and chain 18 by ``ring_clk``.
+
+Valid and ready
+^^^^^^^^^^^^^^^
+
+An entry or beat is transferred at an edge that samples valid and ready both high. Valid must not depend on
+ready. Every ready output comes from a register, and is low while the logic behind the port is in reset.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. Each reset port is asserted asynchronously and released
+synchronously inside the block, in every domain that it reaches, by a two-stage synchronizer. With
+``scan_mode`` high the raw ports drive the resets directly.
+
+A reset must be held low for at least four cycles of its own clock (core 2.8 ns, connectivity 8.4 ns, ring
+40 ns). Every clock that a reset reaches must run for at least four of its own cycles after the release before
+the logic behind it is used. Resets may be asserted alone or together, at any time.
+
+======================== ============================================================================
+Reset                    Effect
+======================== ============================================================================
+``core_reset_n``         Every core-domain register returns to its reset value, the timelines are
+                         emptied, the sample counter becomes invalid, the gates go low and beats in the
+                         LLR pipeline are dropped (``llr_out_tvalid`` low). ``llr_in_tready`` and
+                         ``cellular_schedule_ready`` fall within two cycles of the assertion, and an
+                         entry or beat transferred in those cycles is lost with the reset. They stay
+                         low until the mask stores are cleared, at most 264 cycles after the release. The connectivity FIFOs
+                         keep their entries and their write sides stay ready until full (four
+                         entries). The entries reach the timelines after the release. The ring node
+                         passes requests for its window unchanged while it sees the core in reset
+                         (from at most one ring cycle after the assertion until three ring cycles
+                         after the release). Requests already in the request FIFO are kept and
+                         executed after the release. A read whose register access is under way at
+                         the assertion is answered with an error response.
+``connectivity_reset_n`` The four connectivity FIFOs are emptied on both sides, their entries are lost,
+                         and ``connectivity_schedule_ready`` falls within two connectivity cycles of the assertion and
+                         stays low until the release. The timelines
+                         keep what they hold.
+``ring_reset_n``         The ring node, both ring FIFOs and the register bridge's request handling are
+                         cleared, and ``ring_out_valid`` is low until the release. A request accepted
+                         before the assertion may be executed or lost, and its response is lost. Every
+                         configuration register keeps its value.
+======================== ============================================================================
+
+Leaving scan mode: ``scan_enable`` and ``scan_mode`` are brought low, and then all three resets are asserted
+together, each for at least its minimum length. Shifting leaves random values in every register and SRAM, and
+only the three resets together return the block to a known state.
+
+Schedule ports and timelines
+----------------------------
+
+Timelines 0 to 3 are fed by cellular ports 0 to 3 and timelines 4 to 7 by connectivity ports 0 to 3. A
+connectivity entry crosses into the core domain through a four-entry FIFO, and reaches its timeline within
+four connectivity cycles plus six core cycles.
+
+Schedule entry
+^^^^^^^^^^^^^^
+
+======== ============= =================================================================
+Bits     Field         Meaning
+======== ============= =================================================================
+31:0     start         first sample tick of the window, modulo 2\ :sup:`32`
+51:32    duration      length in ticks
+55:52    power class   0 to 15, higher is stronger
+59:56    channel group 0 to 15, selects a subband range per victim
+63:60    reserved      ignored
+======== ============= =================================================================
+
+Each timeline stores up to 128 entries in arrival order. Ready is low while it holds 128. The entries of one
+timeline must arrive in start order, must not overlap, and each window must end less than 2\ :sup:`31` ticks
+after the sample counter's value at its arrival.
+
+A window's end tick is start + duration (modulo 2\ :sup:`32`) on a cellular timeline. On a connectivity
+timeline the end tick is start + duration + 1 in this revision, so the window also covers its last tick
+start + duration. A window is active at tick t when start <= t < end, taken as a 32-bit comparison with the
+window wrapping past 2\ :sup:`32` when end < start. A cellular window of duration 0 is never active.
+
+Window tracker
+^^^^^^^^^^^^^^
+
+Each timeline has a tracker that holds its current and its next window, and both are compared in every cycle.
+While the sample counter is valid, the current window is dropped as soon as (t - end) modulo 2\ :sup:`32` is
+below 2\ :sup:`31`, where t is the counter's value, and the next window takes its place. A window that has
+already ended when it reaches the tracker is dropped without effect. While the counter is invalid nothing is
+dropped. The tracker takes the following entry from its timeline within 10 core cycles of a free slot, so
+gates and marks are exact for every window that starts at least one tick after the end of the window two
+places ahead of it in its timeline. A window whose start has passed when it reaches the tracker is active
+from then on.
+
+Sample counter and time sync
+----------------------------
+
+The 32-bit sample counter counts 122.88 MHz sample ticks, one every 12 core cycles. When ``time_sync_valid`` is
+sampled high at edge n, the counter holds ``time_sync_tick`` (S) in cycles n+1 to n+12, S+1 in cycles n+13 to
+n+24, and so on. The counter is invalid after a core reset until the first sync. A sync may arrive at any
+time, and a later sync restarts the 12-cycle phase. A sync that loads the value and phase that the counter
+would have had changes nothing.
+
+Blanking gates
+--------------
+
+``blank_gate[v]`` in cycle m+1 reflects the counter's value t in cycle m: it is high when some held window w
+is active at t, its timeline's bit in ``GATE_CONFIG[v].enable`` is set, and its power class is at least
+``GATE_CONFIG[v].class_min``. So, after a sync of S at edge n, tick S+k is shown on the gates in cycles
+n+2+12k to n+13+12k. The gates are low while the counter is invalid. Victims are 0 NR, 1 LTE, 2 Wi-Fi and
+3 GNSS.
+
+Symbol grids
+------------
+
+Victims 0 to 2 each have a symbol grid, programmed by ``GRID_START`` (B\ :sub:`0`), ``SYMBOL_LENGTH`` (L
+whole ticks and R in 1/125 tick) and ``LONG_SYMBOL`` (E extra ticks every N symbols). Symbol k starts at tick
+B\ :sub:`k`, with
+
+    B\ :sub:`k+1` = B\ :sub:`k` + L + c\ :sub:`k` + (E if N > 0 and k mod N = 0, else 0)
+
+where c\ :sub:`k` is the carry of a remainder accumulator a: a\ :sub:`0` = 0, and c\ :sub:`k` = 1 with
+a\ :sub:`k+1` = a\ :sub:`k` + R - 125 when a\ :sub:`k` + R >= 125, else c\ :sub:`k` = 0 with
+a\ :sub:`k+1` = a\ :sub:`k` + R. Every NR, LTE and Wi-Fi symbol length is a whole number of 1/125 ticks, so the
+grid never drifts. The symbol number is k modulo 512 and is the tag that the demapper puts on the symbol's LLRs.
+
+================ ========= ======= ===== =====
+Grid             L         R       E     N
+================ ========= ======= ===== =====
+NR, 30 kHz       4384      0       64    14
+LTE, 15 kHz      8768      0       64    7
+Wi-Fi, 4.0 us    491       65      0     0
+Wi-Fi, 3.6 us    442       46      0     0
+Wi-Fi, 16 us     1966      10      0     0
+================ ========= ======= ===== =====
+
+L must be at least 256. Writing ``GRID_CONTROL.enable`` from 0 to 1 starts the grid at symbol 0. The other
+grid registers must be written while the grid is disabled.
+
+Boundaries are absolute ticks. While the grid is enabled and the counter is valid, the grid's current symbol k
+has ended when (t - B\ :sub:`k+1`) modulo 2\ :sup:`32` is below 2\ :sup:`31`, and the grid then moves to k+1.
+Before B\ :sub:`0` (the same test against B\ :sub:`0` fails) no symbol is current. After a sync that moves the
+counter forward, or when B\ :sub:`0` lies in the past, the grid steps one symbol at a time until the current
+symbol contains t. A symbol of which no tick was seen is written as all keep. Stepping runs at one symbol per
+eight cycles at least.
+
+Marks
+^^^^^
+
+During each tick t of symbol k, every held window that is active at t and whose timeline's bit in
+``MARK_CONFIG[v].enable`` is set marks the subbands of its channel group's range for victim v,
+``GROUP_RANGE[v]`` first to last (none when first > last): erase when its power class is at least
+``MARK_CONFIG[v].erase_min``, else derate. A subband's code for the symbol is the most severe over the whole
+symbol (erase over derate over keep). The scale of quarter band q (subbands 8q to 8q+7) is the smallest
+``DERATE_SCALE[v]`` entry of the classes of the derating windows whose range touches the quarter band. Ticks in
+which a sync changed the counter may be left unmarked.
+
+The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`. Each
+finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
+that symbol read it from the pending word. The LLR input must leave at least one cycle in every 4,096 without a
+beat of a given victim and symbol parity, so that the pending word is written before the next symbol of the
+same parity is finished. When the rule is broken the older word may be lost.
+
+Codes
+^^^^^
+
+===== ========= ==================================================
+Code  Name      Lane output
+===== ========= ==================================================
+0     keep      the input LLR unchanged
+1     derate    the input LLR times the quarter band's scale
+2     erase     0
+3     reserved  0
+===== ========= ==================================================
+
+A derated LLR is x times s/64, where x is the signed 8-bit input and s the unsigned 8-bit scale (Q2.6, 64 is
+unity). The product p = x * s is rounded half away from zero to p/64 and saturated to -127 to 127:
+y = sign(p) * floor((\|p\| + 32) / 64), limited to that range.
+
+LLR path
+--------
+
+=========== ============================================================
+Bits        ``llr_in_tuser`` field
+=========== ============================================================
+1:0         victim: 0 NR, 1 LTE, 2 Wi-Fi, 3 none (every lane keeps)
+10:2        symbol number, modulo 512
+15+5i:11+5i subband of lane i, 0 to 31
+=========== ============================================================
+
+Lane i carries the LLR on ``llr_in_tdata[8i+7:8i]``. A beat sampled at edge n appears on the outputs in cycle
+n+6, sampled by the decoder at edge n+7: the latency is seven cycles, always. ``llr_out_tuser`` is the beat's
+``llr_in_tuser``. While ``llr_out_tvalid`` is low, ``llr_out_tdata`` and ``llr_out_tuser`` hold the last
+beat's values. ``llr_in_tready`` is low only in a core reset and while the mask stores are cleared after it.
+The decoder takes every beat.
+
+Each lane reads the code of its subband from the beat's victim and symbol, and the scale of the subband's
+quarter band. A victim whose grid is disabled when the beat is looked up reads keep for every subband. The
+look-up sees the last word written for the symbol's address, or the writer's pending word for that symbol.
+After a core reset every address reads keep with unity scale until it is written.
+
+A beat for symbol k of victim v must arrive 32 or more cycles after the counter first shows B\ :sub:`k+1`,
+and before symbol k+512 is finished. Earlier or later beats read the codes that the store holds.
+
+Register ring
+-------------
+
+Flit
+^^^^
+
+======== ========== ==========================================================
+Bits     Field      Meaning
+======== ========== ==========================================================
+49:48    opcode     0 idle, 1 write, 2 read, 3 read response
+47:32    address    byte address; requests are word aligned
+31:0     data       write data, or read data in a response
+======== ========== ==========================================================
+
+A slot is empty when ``ring_in_valid`` is low or its opcode is idle. The node registers every flit once and
+forwards it in the next ring cycle, except requests that it takes. A request is for the node when address bits
+15:12 are 0x3. The node takes a write when its request FIFO has room and it does not see the core in reset,
+and a read under the same conditions when fewer than four reads are outstanding, or when a
+response leaves in its slot. A request that is not taken
+passes on unchanged and returns to the ring master, which sends it again. The order of requests that the node
+takes is kept. A request that was passed on is not ordered with later ones, so a master that needs order waits
+for a full round trip before it sends a dependent request.
+
+Every read that is taken gets exactly one response. It leaves in the first empty slot (or the slot of a taken
+request) after the data is ready, with the request's address and the data. A read that a core reset cut short
+is answered with address bit 0 set and data 0. One access per ring cycle is sustained. A write takes effect
+within 16 core cycles and 4 ring cycles after it is taken. A read returns the register's value at some moment
+between its taking and its response.
+
+Registers
+^^^^^^^^^
+
+Addresses are offsets in the window. Unlisted addresses and reserved bits read 0 and ignore writes. Writes to
+read-only fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - see fields
+     - 31:16 0x1DC0, 15:8 ``LANES``, 7:0 revision 0
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 tick valid, 1 mask stores clearing, 2 reserved, 15:8 timeline i full on bit 8+i
+   * - 0x008
+     - ``LEVEL_CELLULAR``
+     - RO
+     - 0
+     - timeline i (0 to 3) entries on bits 8i+7:8i
+   * - 0x00C
+     - ``LEVEL_CONNECTIVITY``
+     - RO
+     - 0
+     - timeline 4+i entries on bits 8i+7:8i
+   * - 0x010
+     - ``TICK``
+     - RO
+     - 0
+     - the sample counter
+   * - 0x100+4v
+     - ``GATE_CONFIG[v]``
+     - RW
+     - 0
+     - 7:0 enable (timeline i on bit i), 11:8 class_min; v is 0 NR, 1 LTE, 2 Wi-Fi, 3 GNSS
+   * - V+0x00
+     - ``GRID_CONTROL``
+     - RW
+     - 0
+     - 0 enable
+   * - V+0x04
+     - ``GRID_START``
+     - RW
+     - 0
+     - 31:0 B\ :sub:`0`
+   * - V+0x08
+     - ``SYMBOL_LENGTH``
+     - RW
+     - 0
+     - 15:0 L, 22:16 R (0 to 124)
+   * - V+0x0C
+     - ``LONG_SYMBOL``
+     - RW
+     - 0
+     - 15:0 E, 24:16 N
+   * - V+0x10
+     - ``MARK_CONFIG``
+     - RW
+     - 0
+     - 7:0 enable, 11:8 erase_min
+   * - V+0x20+4j
+     - ``DERATE_SCALE[j]``
+     - RW
+     - 0x40404040
+     - class 4j+b on bits 8b+7:8b, j 0 to 3
+   * - V+0x40+4j
+     - ``GROUP_RANGE[j]``
+     - RW
+     - 0x1F001F00
+     - group 2j: 4:0 first, 12:8 last; group 2j+1: 20:16 first, 28:24 last; j 0 to 7
+
+The registers from ``GRID_CONTROL`` on are repeated for each OFDM victim at V = 0x200 + 0x100v (v is 0 NR,
+1 LTE, 2 Wi-Fi). ``STATUS`` bit 2 is the lowest reserved bit. ``TICK`` reads 0 while the
+counter is invalid. ``LEVEL`` counts the entries that a timeline holds, not those in its tracker.
+
+Where requests meet
+-------------------
+
+========================================== ===================================================================
+Case                                       Outcome
+========================================== ===================================================================
+Mask writer and LLR look-up on one bank    The look-up wins. The writer waits for a cycle in which the
+                                           look-up does not read that victim's bank. Beats read the pending
+                                           word meanwhile.
+Schedule entry for a full timeline         Ready is low and the entry waits at the port.
+Ring write to a register that the core     No register in this revision is written by both. Writes to
+updates                                    ``STATUS``, ``LEVEL`` and ``TICK`` are ignored.
+Time sync during a window                  The gates and marks follow the counter. A window is active for
+                                           the ticks that the counter shows, and ended windows are dropped.
+Two windows of one timeline on one tick    Both are compared. The gate is their OR, the code the more severe.
+Ring requests in consecutive ring cycles   Taken in order while the FIFOs have room, else passed on.
+Core reset during a ring read              The read is answered with an error response.
+Connectivity entry during a core reset     Accepted while the FIFO has room, written to the timeline after
+                                           the release.
+========================================== ===================================================================
