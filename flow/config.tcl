@@ -1,0 +1,99 @@
+# design and kit
+set top mudanjiang_idc
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set threads $::env(THREADS)
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set sram_masters {fakeram7_128x64 fakeram_256x64 fakeram7_256x32}
+set sram_lefs [lmap master $sram_masters { file join $platform lef $master.lef }]
+
+set lib_dir $platform/lib/NLDM
+set lib_groups {SEQ INVBUF SIMPLE AO OA}
+set vts {LVT SLVT RVT}
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+set modes {func constraints/func.sdc shift constraints/shift.sdc}
+
+# floorplan
+set utilization 0.60
+set aspect 1.6
+set core_margin 2.16
+set outline_step 2.16
+set macro_halo_x 1.0
+set macro_halo_y 1.08
+set timeline_master fakeram7_128x64
+set mask_master fakeram_256x64
+set scale_master fakeram7_256x32
+set timeline_channel 10.0
+set mask_channel 10.0
+set mouth_depth 5.0
+set least_gap 5.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_sides {
+  left   0.0  1.0  {llr_in_*}
+  right  0.0  1.0  {llr_out_*}
+  top    0.01 0.46 {cellular_schedule_*}
+  top    0.46 0.54 {time_sync_*}
+  top    0.54 0.90 {connectivity_schedule_*}
+  top    0.90 0.99 {connectivity_clk connectivity_reset_n}
+  bottom 0.02 0.28 {scan_*}
+  bottom 0.30 0.45 {blank_gate*}
+  bottom 0.47 0.53 {core_clk core_reset_n}
+  bottom 0.55 0.60 {ring_clk ring_reset_n}
+  bottom 0.60 0.95 {ring_in_* ring_out_*}
+}
+
+# m7 reservation: a third of the tracks in north-south stripes, the power via stacks between them
+set m7_period_tracks 90
+set m7_reserved_tracks 30
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set mesh_width 1.6
+set m8_pitch 10.8
+set m9_pitch 11.52
+set m8_m9_cut_pitch 0.114
+set stack_cut_pitch 0.078
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.68
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_domains {core_clk 16 connectivity_clk 2 ring_clk 1}
+set scan_band_rows 10
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage_names {*u_sync*first* *sync_cell*first*}
+
+# spare cells
+set spare_share 0.02
+set spare_allowance 1.1
+set spare_pitch 35.0
+set spare_reach 25.0
+set spare_spread 3.0
+set spare_vt L
+set spare_kinds {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI22x1 OAI22x1 TIEHIx1 TIELOx1 SDFHx1}
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 30
+set cts_max_slew 50
+set hold_margin 10

@@ -1,0 +1,33 @@
+source flow/config.tcl
+source flow/lib.tcl
+
+open_stage place {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# clock wires on the layers that the tree will use
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew
+set_propagated_clock [all_clocks]
+
+# port budgets count from the mean arrival at the registers once the tree stands
+read_modes
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/cts/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $build/cts/hold_paths.txt
+report_checks -path_delay max -path_group core_clk -format slack_only
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage cts

@@ -1,0 +1,199 @@
+source flow/config.tcl
+source flow/lib.tcl
+source flow/scan.tcl
+
+set_thread_count $threads
+read_physical
+read_libraries SS
+read_verilog $::env(SYNTH_NETLIST)
+link_design $top
+read_rc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# outline from the synthesized area, flops counted as their scan twins
+set twins {}
+foreach {inst twin} [scan_candidates] {
+  dict set twins [$inst getName] $twin
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {[dict exists $twins [$inst getName]]} {
+    set cell_area [expr {$cell_area + [master_area [dict get $twins [$inst getName]]]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {$outline_step * round(sqrt($core_area / $aspect) / $outline_step)}]
+set core_width [expr {$outline_step * round($aspect * $core_height / $outline_step)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+scan_swap
+read_sdc constraints/func.sdc
+
+# macro rows
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set site_width [dbu_to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+proc snap {x} {
+  global core_left site_width
+  expr {$core_left + $site_width * round(($x - $core_left) / $site_width)}
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [dbu_to_um [$master getWidth]] [dbu_to_um [$master getHeight]]
+}
+
+
+# timelines: north row, mirrored pairs facing a shared channel
+set timelines [macros_of $timeline_master]
+if {[llength $timelines] != 8} {
+  error "floorplan: [llength $timelines] timeline SRAMs, 8 expected"
+}
+lassign [master_size $timeline_master] timeline_width timeline_height
+set pair_width [expr {2 * $timeline_width + $timeline_channel}]
+set pair_gap [expr {($core_width - 4 * $pair_width) / 3}]
+if {$pair_gap < 0} {
+  error "floorplan: four timeline pairs of $pair_width um do not fit the north edge"
+}
+set y [expr {$core_top - $timeline_height}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$core_left + $pair * ($pair_width + $pair_gap)}]
+  set west [snap $x]
+  set east [snap [expr {$x + $timeline_width + $timeline_channel}]]
+  if {$pair == 3} {
+    set east [expr {$core_right - $timeline_width}]
+  }
+  place_macro -macro_name [[lindex $timelines [expr {2 * $pair}]] getName] -location [list $west $y] -orientation MY -exact
+  place_macro -macro_name [[lindex $timelines [expr {2 * $pair + 1}]] getName] -location [list $east $y] -orientation R0 -exact
+}
+set north_edge $y
+
+# masks and scales: south row, one group of four per victim, each bank's pair facing its channel
+set masks [macros_of $mask_master]
+set scales [macros_of $scale_master]
+if {[llength $masks] != 6 || [llength $scales] != 6} {
+  error "floorplan: [llength $masks] mask and [llength $scales] scale SRAMs, 6 of each expected"
+}
+lassign [master_size $mask_master] mask_width mask_height
+lassign [master_size $scale_master] scale_width scale_height
+set group_width [expr {2 * ($mask_width + $scale_width + $mask_channel)}]
+set group_gap [expr {($core_width - 3 * $group_width) / 2}]
+if {$group_gap < 0} {
+  error "floorplan: three mask and scale groups of $group_width um do not fit the south edge"
+}
+set south_height [expr {max($mask_height, $scale_height)}]
+for {set victim 0} {$victim < 3} {incr victim} {
+  set x [expr {$core_left + $victim * ($group_width + $group_gap)}]
+  for {set bank 0} {$bank < 2} {incr bank} {
+    set mask [lindex $masks [expr {2 * $victim + $bank}]]
+    set scale [lindex $scales [expr {2 * $victim + $bank}]]
+    set west [snap $x]
+    set east [snap [expr {$x + $mask_width + $mask_channel}]]
+    if {$victim == 2 && $bank == 1} {
+      set east [expr {$core_right - $scale_width}]
+    }
+    place_macro -macro_name [$mask getName] -location [list $west $core_bottom] -orientation MY -exact
+    place_macro -macro_name [$scale getName] -location [list $east $core_bottom] -orientation R0 -exact
+    set x [expr {$east + $scale_width}]
+  }
+}
+set south_edge [expr {$core_bottom + $south_height}]
+
+# a space between a mirrored macro and an upright one is a pin channel
+set channels {}
+foreach row [list $timelines [concat $masks $scales]] {
+  set boxes {}
+  foreach inst $row {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    lappend boxes [list [dbu_to_um [$box xMin]] [dbu_to_um [$box xMax]] [$inst getOrient]]
+    set row_low [dbu_to_um [$box yMin]]
+    set row_high [dbu_to_um [$box yMax]]
+  }
+  set previous [list $core_left $core_left R0]
+  foreach box [concat [lsort -real -index 0 $boxes] [list [list $core_right $core_right MY]]] {
+    set x1 [lindex $previous 1]
+    set x2 [lindex $box 0]
+    if {[lindex $previous 2] eq "MY" && [lindex $box 2] eq "R0"} {
+      lappend channels [list $x1 $row_low $x2 $row_high]
+    }
+    set previous $box
+  }
+}
+
+# rows, halos and taps; slivers beside the macros lose their rows
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $least_gap
+
+# channels keep logic out during global placement; hold and repair buffers may still go there
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  if {$y2 >= $core_top - 0.01} {
+    set y1 [expr {$y1 - $mouth_depth}]
+  } else {
+    set y2 [expr {$y2 + $mouth_depth}]
+  }
+  create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+}
+
+# m7 reservation, whole tracks of the router's grid over the full height
+set m7 [[ord::get_db_tech] findLayer M7]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set half_pitch [expr {[$m7 getPitch] / 2}]
+set reserved 0
+for {set first 0} {$first < [llength $tracks]} {incr first $m7_period_tracks} {
+  set last [expr {min($first + $m7_reserved_tracks, [llength $tracks]) - 1}]
+  set x1 [expr {max(0, [lindex $tracks $first] - $half_pitch)}]
+  set x2 [expr {min([um $die_width], [lindex $tracks $last] + $half_pitch)}]
+  odb::dbObstruction_create $block $m7 $x1 0 $x2 [um $die_height]
+  incr reserved [expr {$last - $first + 1}]
+}
+puts [format "floorplan: m7 tracks %d, reserved %d (%.1f%%)" [llength $tracks] $reserved [expr {100.0 * $reserved / [llength $tracks]}]]
+
+# pins by side
+set middle_low [expr {$south_edge + $macro_halo_y}]
+set middle_high [expr {$north_edge - $macro_halo_y}]
+foreach {side low high patterns} $pin_sides {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "floorplan: no port matches $patterns"
+  }
+  if {$side in {left right}} {
+    set from [expr {$middle_low + $low * ($middle_high - $middle_low)}]
+    set to [expr {$middle_low + $high * ($middle_high - $middle_low)}]
+  } else {
+    set from [expr {$low * $die_width}]
+    set to [expr {$high * $die_width}]
+  }
+  set_io_pin_constraint -pin_names $names -region $side:$from-$to
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage floorplan

@@ -1,0 +1,107 @@
+# liberty by corner; the sram views are typical only and serve every corner
+proc read_libraries {corners} {
+  global corner_libraries
+  global lib_dir vts sram_masters
+  set dates {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set files {}
+    foreach vt $vts {
+      dict for {group date} $dates {
+        lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+      }
+    }
+    foreach master $sram_masters {
+      lappend files $lib_dir/$master.lib
+    }
+    foreach file $files {
+      read_liberty {*}$options $file
+    }
+    dict set corner_libraries $corner $files
+  }
+}
+
+# every mode at every corner, so that repairs see the shift paths too
+proc read_modes {} {
+  global modes corner_libraries
+  set ::clock_tree_built 1
+  foreach {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+  }
+  foreach {mode sdc} [lrange $modes 2 end] {
+    dict for {corner files} $corner_libraries {
+      define_scene ${mode}_$corner -mode $mode -liberty $files
+    }
+  }
+  set_mode [lindex $modes 0]
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs sram_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs] {
+    read_lef $lef
+  }
+}
+
+proc open_stage {stage corners {all_modes 0}} {
+  global build top dont_use threads
+  set_thread_count $threads
+  read_libraries $corners
+  read_db $build/$stage/$top.odb
+  if {$all_modes} {
+    read_modes
+  } else {
+    read_sdc constraints/func.sdc
+  }
+  read_rc
+  set_dont_use $dont_use
+}
+
+# the platform gives the mesh layers no resistance
+proc read_rc {} {
+  global platform m8_resistance m9_resistance
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+}
+
+proc save_stage {stage} {
+  global build top
+  file mkdir $build/$stage
+  write_db $build/$stage/$top.odb
+  write_def $build/$stage/$top.def
+  write_verilog $build/$stage/$top.v
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc master_area {master} {
+  expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}
+}
+
+# macros of one master, in natural order of their names
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  set names [lsort -dictionary [lmap inst $found { $inst getName }]]
+  lmap name $names { [ord::get_db_block] findInst $name }
+}

@@ -1,0 +1,288 @@
+# clock port that reaches a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc flop_domain {inst} {
+  clock_source [$inst findITerm CLK]
+}
+
+# clocks of the flops within a few gates before a flop's data pin
+proc data_sources {inst {depth 3}} {
+  set clocks {}
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set source [$driver getInst]
+      if {[is_flop $source]} {
+        dict set clocks [flop_domain $source] 1
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  dict keys $clocks
+}
+
+# first stages of synchronizers, by name; a flop fed from another clock under no such name is reported
+proc sync_first_stages {} {
+  global sync_first_stage_names
+  set found {}
+  set unnamed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flop $inst]} continue
+    set named 0
+    foreach pattern $sync_first_stage_names {
+      if {[string match $pattern [$inst getName]]} {
+        set named 1
+      }
+    }
+    set foreign [lsearch -all -inline -not -exact [data_sources $inst] [flop_domain $inst]]
+    if {$named} {
+      lappend found $inst
+      if {![llength $foreign]} {
+        puts "scan: [$inst getName] is named a synchronizer but reads no other clock"
+      }
+    } elseif {[llength $foreign]} {
+      incr unnamed
+    }
+  }
+  puts "scan: [llength $found] synchronizer first stages, $unnamed other flops read another clock within three gates"
+  return $found
+}
+
+# flops that get a scan twin, with the twin's master
+proc scan_candidates {} {
+  global scan_flops
+  set excluded {}
+  foreach inst [sync_first_stages] {
+    dict set excluded [$inst getName] 1
+  }
+  set db [ord::get_db]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> kind vt]} continue
+    if {![dict exists $scan_flops $kind]} continue
+    if {[dict exists $excluded [$inst getName]]} continue
+    set twin [$db findMaster [dict get $scan_flops $kind]_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} {
+      error "scan: no twin for $master"
+    }
+    lappend found $inst $twin
+  }
+  return $found
+}
+
+# the twin has two pins more, so the flop is made anew under its own name and place
+proc replace_flop {inst twin enable} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $enable
+  if {$status ne "NONE"} {
+    $flop setLocation {*}$location
+    $flop setPlacementStatus $status
+  }
+  return $flop
+}
+
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set enable [$block findNet scan_enable]
+  if {$enable eq "NULL"} {
+    error "scan: the netlist has no scan_enable net"
+  }
+  set count 0
+  foreach {inst twin} [scan_candidates] {
+    replace_flop $inst $twin $enable
+    incr count
+  }
+  set left {}
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst] && ![string match SDF* [[$inst getMaster] getName]]} {
+      lappend left "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  puts "scan: $count flops swapped, [llength $left] left as they are"
+  foreach line $left {
+    puts "scan:   $line"
+  }
+  return $count
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# an output port gets the chain's last flop; whatever drove it before (a tie through a buffer) goes
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_undriven_cone $old
+  }
+  $bterm connect $net
+}
+
+proc remove_undriven_cone {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+  }
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getITerms]] == 0 || [llength [$input getITerms]] == 1 && [[lindex [$input getITerms] 0] isOutputSignal]} {
+        remove_undriven_cone $input
+      }
+    }
+  }
+}
+
+# serpentine order: bands of rows, alternately west to east and east to west
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# stitch the scan flops of each clock into its chains, by location
+proc scan_stitch {report} {
+  global scan_domains scan_band_rows
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set enable [$block findNet scan_enable]
+
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    dict lappend members [flop_domain $inst] $inst
+  }
+  foreach domain [dict keys $members] {
+    if {![dict exists $scan_domains $domain]} {
+      error "scan: [llength [dict get $members $domain]] scan flops on $domain, which has no chains"
+    }
+  }
+
+  set out [open $report w]
+  set chain 0
+  foreach {domain count} $scan_domains {
+    if {![dict exists $members $domain]} {
+      error "scan: no scan flops on $domain"
+    }
+    set order [serpentine [dict get $members $domain] [expr {$scan_band_rows * $row_height}]]
+    set total [llength $order]
+    for {set part 0} {$part < $count} {incr part} {
+      set first [expr {$part * $total / $count}]
+      set last [expr {($part + 1) * $total / $count - 1}]
+      set previous [port_net scan_in\[$chain\]]
+      foreach inst [lrange $order $first $last] {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $previous
+        if {[[$inst findITerm SE] getNet] ne $enable} {
+          [$inst findITerm SE] connect $enable
+        }
+        set previous [output_net $inst QN]
+      }
+      drive_port scan_out\[$chain\] $previous
+      puts $out "chain $chain $domain [expr {$last - $first + 1}] [[lindex $order $first] getName] [[lindex $order $last] getName]"
+      incr chain
+    }
+  }
+  close $out
+  puts "scan: $chain chains stitched"
+}
