@@ -18,7 +18,7 @@ Parameters
 ============ ======= ===================================================================
 Name         Value   Meaning
 ============ ======= ===================================================================
-``LANES``    24      soft-bit lanes, 4 to 28; every port width below follows it
+``LANES``    28      soft-bit lanes, 4 to 28; every port width below follows it
 ============ ======= ===================================================================
 
 The ring window of the block is fixed at addresses 0x3000 to 0x3FFF.
@@ -86,7 +86,8 @@ Reset                    Effect
 ======================== ============================================================================
 ``core_reset_n``         Every core-domain register returns to its reset value, the timelines are
                          emptied, the sample counter becomes invalid, the gates go low and beats in the
-                         LLR pipeline are dropped (``llr_out_tvalid`` low). ``llr_in_tready`` and
+                         LLR pipeline are dropped (``llr_out_tvalid`` falls within two cycles of the
+                         assertion). ``llr_in_tready`` and
                          ``cellular_schedule_ready`` fall within two cycles of the assertion, and an
                          entry or beat transferred in those cycles is lost with the reset. They stay
                          low until the mask stores are cleared, at most 264 cycles after the release. The connectivity FIFOs
@@ -131,7 +132,9 @@ Bits     Field         Meaning
 63:60    reserved      ignored
 ======== ============= =================================================================
 
-Each timeline stores up to 128 entries in arrival order. Ready is low while it holds 128. The entries of one
+Each timeline stores up to 128 entries in arrival order. Ready is low while it holds 128, so a port takes
+at most 132 entries ahead of the tracker's two windows (128 in the timeline, two in the tracker and two in the
+cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. The entries of one
 timeline must arrive in start order, must not overlap, and each window must end less than 2\ :sup:`31` ticks
 after the sample counter's value at its arrival.
 
@@ -158,7 +161,8 @@ Sample counter and time sync
 The 32-bit sample counter counts 122.88 MHz sample ticks, one every 12 core cycles. When ``time_sync_valid`` is
 sampled high at edge n, the counter holds ``time_sync_tick`` (S) in cycles n+1 to n+12, S+1 in cycles n+13 to
 n+24, and so on. The counter is invalid after a core reset until the first sync. A sync may arrive at any
-time, and a later sync restarts the 12-cycle phase. A sync that loads the value and phase that the counter
+time, and a later sync restarts the 12-cycle phase. A sync sampled during a core reset, or in the four
+cycles after its release, may be lost. A sync that loads the value and phase that the counter
 would have had changes nothing.
 
 Blanking gates
@@ -202,7 +206,9 @@ has ended when (t - B\ :sub:`k+1`) modulo 2\ :sup:`32` is below 2\ :sup:`31`, an
 Before B\ :sub:`0` (the same test against B\ :sub:`0` fails) no symbol is current. After a sync that moves the
 counter forward, or when B\ :sub:`0` lies in the past, the grid steps one symbol at a time until the current
 symbol contains t. A symbol of which no tick was seen is written as all keep. Stepping runs at one symbol per
-eight cycles at least.
+eight cycles at least while the mask store can take the words, and ticks that the counter shows while the grid steps may be left unmarked. The grid
+never steps back: after a sync that moves the counter back, ticks before B\ :sub:`k` are not marked. Clearing
+``GRID_CONTROL.enable`` in mid-symbol drops that symbol, and no word is written for it.
 
 Marks
 ^^^^^
@@ -212,14 +218,15 @@ During each tick t of symbol k, every held window that is active at t and whose 
 ``GROUP_RANGE[v]`` first to last (none when first > last): erase when its power class is at least
 ``MARK_CONFIG[v].erase_min``, else derate. A subband's code for the symbol is the most severe over the whole
 symbol (erase over derate over keep). The scale of quarter band q (subbands 8q to 8q+7) is the smallest
-``DERATE_SCALE[v]`` entry of the classes of the derating windows whose range touches the quarter band. Ticks in
-which a sync changed the counter may be left unmarked.
+``DERATE_SCALE[v]`` entry of the classes of the derating windows whose range touches the quarter band. A tick that a
+sync cuts short may be left unmarked, or marked in part.
 
 The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`. Each
 finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
 that symbol read it from the pending word. The LLR input must leave at least one cycle in every 4,096 without a
 beat of a given victim and symbol parity, so that the pending word is written before the next symbol of the
-same parity is finished. When the rule is broken the older word may be lost.
+same parity is finished. When the rule is broken, words of that victim may be late or lost, ticks of the next symbol
+may be left unmarked, and beats read the codes that the store holds.
 
 Codes
 ^^^^^
@@ -251,11 +258,12 @@ Bits        ``llr_in_tuser`` field
 Lane i carries the LLR on ``llr_in_tdata[8i+7:8i]``. A beat sampled at edge n appears on the outputs in cycle
 n+6, sampled by the decoder at edge n+7: the latency is seven cycles, always. ``llr_out_tuser`` is the beat's
 ``llr_in_tuser``. While ``llr_out_tvalid`` is low, ``llr_out_tdata`` and ``llr_out_tuser`` hold the last
-beat's values. ``llr_in_tready`` is low only in a core reset and while the mask stores are cleared after it.
+beat's values. Before the first beat after a core reset they are undefined. ``llr_in_tready`` is low only in a core reset and while the mask stores are cleared after it.
 The decoder takes every beat.
 
 Each lane reads the code of its subband from the beat's victim and symbol, and the scale of the subband's
-quarter band. A victim whose grid is disabled when the beat is looked up reads keep for every subband. The
+quarter band. A victim whose grid is disabled when the beat is looked up, one cycle after it is sampled, reads keep for
+every subband. The
 look-up sees the last word written for the symbol's address, or the writer's pending word for that symbol.
 After a core reset every address reads keep with unity scale until it is written.
 

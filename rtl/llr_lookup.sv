@@ -84,13 +84,13 @@ module llr_lookup #(
   // stage 2
   logic [DATA_WIDTH-1:0] llr_stage2;
   logic [TAG_WIDTH-1:0]  tags_stage2;
-  logic [2:0]            memory_select;
+  logic [5:0][2:0]       memory_select;
 
   always_ff @(posedge clock) begin
     if (beat_valid[1]) begin
       llr_stage2 <= llr_stage1;
       tags_stage2 <= tags_stage1;
-      memory_select <= victim & grid_enable;
+      memory_select <= {6{victim & grid_enable}};
     end
   end
 
@@ -101,14 +101,25 @@ module llr_lookup #(
   logic [31:0]           selected_scale;
 
   // victim 3 and a disabled grid select no store, which reads as keep
+  // (one copy of the select per 16 bits of the word, to limit its load)
+  logic [2:0][95:0] store_word;
+  logic [95:0]      selected_word;
+
+  for (genvar store = 0; store < 3; store++) begin : words
+    assign store_word[store] = {read_scale[store], read_mask[store]};
+  end
+
   always_comb begin
-    selected_mask = '0;
-    selected_scale = '0;
+    selected_word = '0;
     for (int store = 0; store < 3; store++) begin
-      selected_mask = selected_mask | (read_mask[store] & {64{memory_select[store]}});
-      selected_scale = selected_scale | (read_scale[store] & {32{memory_select[store]}});
+      for (int copy = 0; copy < 6; copy++) begin
+        selected_word[16*copy +: 16] = selected_word[16*copy +: 16] | (store_word[store][16*copy +: 16] & {16{memory_select[copy][store]}});
+      end
     end
   end
+
+  assign selected_mask = selected_word[63:0];
+  assign selected_scale = selected_word[95:64];
 
   always_ff @(posedge clock) begin
     if (beat_valid[2]) begin

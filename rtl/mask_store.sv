@@ -138,9 +138,18 @@ module mask_store (
   end
 
   // read word of the last look-up
-  logic [1:0] pending_match;
-  logic       read_bank;
-  logic       read_pending;
+  // The bank and pending selects are kept in one copy per 16 bits of the word,
+  // because a single register drives 96 multiplexers across the store.
+  localparam int COPIES = 6;
+
+  logic [1:0]        pending_match;
+  logic [COPIES-1:0] read_bank;
+  logic [COPIES-1:0] read_pending;
+  logic [95:0]       pending_word;
+  logic [95:0]       memory_word;
+  logic [95:0]       read_word;
+  logic [1:0][95:0]  pending_words;
+  logic [1:0][95:0]  memory_words;
 
   for (genvar bank = 0; bank < 2; bank++) begin : compares
     assign pending_match[bank] = pending_valid[bank] && (pending_address[bank] == lookup_symbol[8:1]);
@@ -148,21 +157,27 @@ module mask_store (
 
   always_ff @(posedge clock) begin
     if (lookup_valid) begin
-      read_bank <= lookup_symbol[0];
-      read_pending <= pending_match[lookup_symbol[0]];
+      read_bank <= {COPIES{lookup_symbol[0]}};
+      read_pending <= {COPIES{pending_match[lookup_symbol[0]]}};
     end
   end
 
   // A pending word cannot be written or replaced while the look-up holds its bank,
   // so it is still the same one when the memory word arrives and is selected there.
-  always_comb begin
-    if (read_pending) begin
-      read_mask = pending_mask[read_bank];
-      read_scale = pending_scale[read_bank];
-    end else begin
-      read_mask = bank_mask[read_bank];
-      read_scale = bank_scale[read_bank];
-    end
+  for (genvar copy = 0; copy < COPIES; copy++) begin : selects
+    localparam int LOW = 16 * copy;
+
+    assign pending_word[LOW +: 16] = read_bank[copy] ? pending_words[1][LOW +: 16] : pending_words[0][LOW +: 16];
+    assign memory_word[LOW +: 16] = read_bank[copy] ? memory_words[1][LOW +: 16] : memory_words[0][LOW +: 16];
+    assign read_word[LOW +: 16] = read_pending[copy] ? pending_word[LOW +: 16] : memory_word[LOW +: 16];
   end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : words
+    assign pending_words[bank] = {pending_scale[bank], pending_mask[bank]};
+    assign memory_words[bank] = {bank_scale[bank], bank_mask[bank]};
+  end
+
+  assign read_mask = read_word[63:0];
+  assign read_scale = read_word[95:64];
 
 endmodule
