@@ -218,7 +218,8 @@ During each tick t of symbol k, every held window that is active at t and whose 
 ``GROUP_RANGE[v]`` first to last (none when first > last): erase when its power class is at least
 ``MARK_CONFIG[v].erase_min``, else derate. A subband's code for the symbol is the most severe over the whole
 symbol (erase over derate over keep). The scale of quarter band q (subbands 8q to 8q+7) is the smallest
-``DERATE_SCALE[v]`` entry of the classes of the derating windows whose range touches the quarter band. A tick that a
+``DERATE_SCALE[v]`` entry of the classes of the derating windows whose range touches the quarter band, or 64 (unity) when
+none does. A tick that a
 sync cuts short may be left unmarked, or marked in part.
 
 The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`. Each

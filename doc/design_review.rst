@@ -1,0 +1,149 @@
+Design review
+=============
+
+The implementation plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and once more later by reading the plan and the requirements. Each finding below was worked through
+against the plan. The last column names the bench run (``+test=NAME`` of the sign-off bench) or the layout run
+that covers it, and says where that is still open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Window B starts on the tick where window A ends. With one compare per tracker B is not yet loaded, so the
+       gate drops for a cycle and B's first tick is not marked. A connectivity window's inclusive end tick is
+       also the next window's start.
+     - serious
+     - Each tracker holds and compares its current and its next window in the same cycle.
+     - ``timelines``: three back-to-back windows with different groups and classes on a cellular and on a
+       connectivity timeline; no low gate cycle, B marked in the symbol of its first tick.
+   * - DR-2
+     - Sixteen ring writes on consecutive ring cycles are lost with a request and acknowledge handshake, and a
+       read in flight at a core reset is never answered.
+     - serious
+     - Four-entry request and response FIFOs; a request that cannot be taken passes on unchanged; a read cut by
+       a core reset gets an error response.
+     - ``ring``: 64 back-to-back writes then 64 back-to-back reads, none passed on; a core reset in each ring
+       cycle and each core cycle of a read and of a write.
+   * - DR-3
+     - A beat in the first cycle after reset reads an SRAM word that nothing has written.
+     - serious
+     - The twelve mask and scale SRAMs are cleared to keep and unity scale after each core reset, with
+       ``llr_in_tready`` low; a disabled grid reads keep; leaving scan mode needs all three resets.
+     - ``core_reset``: a beat in the first cycle after the reset ends, for every victim and both banks, and
+       beats for a disabled victim; ``reset_lengths`` from a random start.
+   * - DR-4
+     - After a core-only reset the sample counter restarts at 0 while the aggressors keep the modem's time.
+     - serious
+     - ``time_sync_valid`` and ``time_sync_tick`` load the counter and the tick phase; gates stay low and marks
+       keep until the first sync.
+     - ``gates``: core reset in traffic with the aggressors keeping their time; every gate edge checked after
+       the next sync.
+   * - DR-5
+     - A core-only reset with connectivity valid held high loses FIFO entries, or reads stale ones as new.
+     - serious
+     - Each connectivity FIFO is cleared on both sides by ``connectivity_reset_n`` alone and keeps its entries
+       through a core-only reset.
+     - ``core_reset``: core reset at six phases of the connectivity clock with valid held high, and with the
+       connectivity clock stopped; every accepted entry reaches its timeline once.
+   * - DR-6
+     - The compare as (t - start) mod 2\ :sup:`32` < limit followed by the OR per victim takes about 790 ps at
+       the slow corner.
+     - serious
+     - End and wrap flag computed at load; two 32-bit magnitude compares per window against the counter
+       register; the gate register follows the compare.
+     - ``gates``: every gate edge on its tick, windows across 2\ :sup:`32`. Placement run 2 in the run
+       records: slow-corner paths from the counter to ``blank_gate``.
+   * - DR-7
+     - Twenty ungated SRAM clocks draw about 80 mW, and the static drop would be 4 to 8%.
+     - serious
+     - A clock gate in each SRAM wrapper enabled by the chip enable; bumps as pad footprints at a pitch of
+       50 um or less.
+     - Open: sign-off power and IR on the sustained workload have not been run.
+   * - DR-8
+     - A tree built to 60 ps of slew at the typical corner reads about 88 ps at the slow corner.
+     - serious
+     - The constraints limit clock-path slew to 60 ps and the tree is built to meet it at the slow corner;
+       each SRAM clock pin is driven by its wrapper's gate.
+     - Open: the clock-slew script on the final layout at every corner and mode.
+   * - DR-9
+     - A mask write waits while the look-up streams the same bank, and beats of symbol S read the codes of
+       symbol S-512.
+     - moderate
+     - The writer's pending word is a bypass source at stage 3, and the store never drops a word.
+     - ``grids``: symbols S-2 and S streamed back to back across the end of S.
+   * - DR-10
+     - A Wi-Fi symbol of 3.6 us is 442.368 ticks; with 8 fractional bits the grid drifts 1.24 ticks over a
+       5.484 ms packet.
+     - moderate
+     - Symbol length in whole ticks plus a remainder in 1/125 tick.
+     - ``grids``: Wi-Fi grids of 3.6, 4.0 and 16 us checked near 5.484 ms against the model.
+   * - DR-11
+     - A routing resource reduction on M7 still lets the detailed router use every track.
+     - moderate
+     - Routing blockages in north-south stripes aligned to the M7 track grid.
+     - The floorplan check counts free M7 tracks on the placed layout (1,140 of 3,409). Open on the routed
+       layout.
+   * - DR-12
+     - At 1,270 placed cells a lane, 80,000 placed cells needs 28 lanes, so an outline derived at 24 lanes would
+       move.
+     - minor
+     - Outline and pin plans derived at 28 lanes.
+     - Synthesis run 1 in the run records: 46,601 cells at 24 lanes, so ``LANES`` is 28.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R2-1
+     - A connectivity window kept through a core-only reset has ended when the first sync arrives. Retiring on
+       the end tick alone blocks the timeline for 2\ :sup:`32` ticks, and retiring on t >= end drops future
+       windows near the wrap.
+     - serious
+     - A held window is dropped when (t - end) mod 2\ :sup:`32` is below 2\ :sup:`31`, only while the counter
+       is valid, and every window must end less than 2\ :sup:`31` ticks ahead.
+     - ``timelines``: an expired window kept through a core reset is dropped after the first sync while a
+       future window is kept.
+   * - R2-2
+     - With inverted flop outputs, synthesis folds the connectivity end incrementer, and the A1 change would
+       need up to 128 spare inverters.
+     - serious
+     - The carry-in of each connectivity end incrementer comes from a kept tie-high cell, so A1 only moves
+       four carry-ins to spare tie-low cells.
+     - Synthesis run 1: the four tie-high cells and their adders are in the netlist. The A1 change itself is
+       not built yet.
+   * - R2-3
+     - A time sync that jumps past a symbol boundary leaves the symbol grids undefined.
+     - serious
+     - Boundaries are absolute ticks from the programmed start; after a sync or a late start the grid steps
+       symbol by symbol, writing keep for symbols of which no tick was seen.
+     - ``grids`` (forward syncs over 5.484 ms) and ``gates`` (syncs back, forward and to the same value).
+   * - R2-4
+     - A ring write passed on during a core reset returns and overwrites a newer write to the same register.
+     - moderate
+     - The specification states that order is not kept across a passed-on request, and that a master waits a
+       full round trip before a dependent request.
+     - Open: no directed bench case shows the reordering yet.
+   * - R2-5
+     - Shifting leaves random FIFO pointers that a core reset alone does not clear.
+     - serious
+     - Leaving scan mode needs all three resets together, each at its minimum length.
+     - ``reset_lengths``: all three resets together at minimum length from a random start of every register
+       and SRAM.
