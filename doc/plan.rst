@@ -1,0 +1,172 @@
+Mudanjiang-IDC implementation plan
+==================================
+
+Mudanjiang-IDC is the in-device coexistence arbiter and blanking engine of the handset SoC. It is built in
+ASAP7 as one flat level, top module ``mudanjiang_idc``, closed with spare cells as revision A0 and then changed
+in metal only as revision A1. The ports, registers and behaviour are specified in the Mudanjiang-IDC interface
+specification. This document covers the structure, clocking, floorplan and budgets.
+
+Structure
+---------
+
+==================== ===== =============================================================================
+Unit                 Count Function
+==================== ===== =============================================================================
+``schedule_port``    8     cellular ingress register slice (4) or connectivity crossing FIFO (4)
+``cdc_fifo``         6     four-entry Gray-pointer FIFO: connectivity ports, ring requests and responses
+``timeline``         8     128-entry circular store in one 128x64 SRAM
+``window_predictor`` 1     sample counter, eight trackers, three symbol timers, gate registers
+``window_tracker``   8     current and next window of one timeline, end computed at load
+``symbol_timer``     3     symbol grid of one OFDM victim
+``mask_writer``      3     per-symbol codes and scales of one OFDM victim
+``mask_store``       3     even and odd banks of codes (256x64) and scales (256x32), clear, pending word
+``llr_lookup``       1     LLR tag pipeline, store look-up and word broadcast
+``soft_bit_lane``    28    code and scale select, product, rounding and saturation
+``ring_node``        1     ring stop on ``ring_clk``
+``register_bridge``  1     core-domain register bus and global registers
+==================== ===== =============================================================================
+
+Wrappers keep the kit's cells out of the units: ``sram_128x64``, ``sram_256x64`` and ``sram_256x32`` (each with
+its own clock gate), ``clock_gate``, ``sync_cell``, ``reset_sync`` and ``tie_cell``.
+
+Clocking
+--------
+
+==================== =========== ============ =========== ====================================
+Clock                Period      Setup margin Hold margin Domain
+==================== =========== ============ =========== ====================================
+``core_clk``         678.168 ps  20 ps        8 ps        everything not listed below
+``connectivity_clk`` 2083.333 ps 62.5 ps      8 ps        write side of the connectivity FIFOs
+``ring_clk``         10 ns       300 ps       8 ps        ring node, ring side of its FIFOs
+==================== =========== ============ =========== ====================================
+
+The core period is 12 periods of the 1474.56 MHz clock per 122.88 MHz sample, so one sample tick is 12 core
+cycles. The two slower clocks are asynchronous to the core and to each other. Each crossing is a single bit
+through a two-flop ``sync_cell``, or FIFO storage read under a synchronized Gray pointer, and is bounded by a
+maximum delay of one core period with its hold check cut.
+
+In the ``shift`` mode all three clocks run at 10 ns, ``scan_mode`` is 1 and ``scan_enable`` is a timed input.
+Chains never mix clocks: 16 chains on ``core_clk``, 2 on ``connectivity_clk`` and 1 on ``ring_clk``.
+
+Timing budgets
+--------------
+
+At the slow corner the core period less the setup uncertainty leaves 658 ps. The port budgets then leave the
+following time inside the block, so each port register is placed at its edge.
+
+================== ============ ===============================
+Interface          Budget       Left inside the block
+================== ============ ===============================
+LLR in             270 ps       388 ps to the first register
+LLR out            300 ps       358 ps from the last register
+cellular schedules 370 ps       288 ps
+time sync          370 ps       288 ps
+blanking gates     340 ps       318 ps
+connectivity       1.0 ns       1.02 ns of 2.02 ns
+ring               4 ns         5.7 ns of 9.7 ns
+================== ============ ===============================
+
+The SRAM's clock to output is 218 ps, 240 ps with the 10% derate of a typical-only view, so the LLR look-up
+stage after the SRAM holds only the bank, victim and bypass selects. The blanking-gate path is the sample
+counter, two 32-bit magnitude compares per held window, the enable and class terms and a 16-input OR, with
+every other term computed at load.
+
+Throughput
+----------
+
+One LLR per lane per core cycle gives 1.47456 G LLR/s per lane, 35.4 G LLR/s at 24 lanes. The latency from
+``llr_in`` to ``llr_out`` is seven cycles.
+
+Size
+----
+
+The first synthesis at 24 lanes gave 46,601 cells, about 600 a lane, against the 1,000 a lane that the plan was
+first estimated at. At 28 lanes synthesis gives 49,114 cells and placement with scan, the clock tree, hold
+buffers and spare cells about 57,600, so the top of the lane range is the nearest to the planned 80,000 placed
+cells. ``LANES`` is 28 (run 1 of the run records).
+
+Floorplan
+---------
+
+The outline is derived from the 28-lane synthesis: 7,850 um2 of cells with every flop counted as its scan twin,
+and 9,209 um2 of SRAMs. At 60% utilization (cells and SRAMs over the core) that asks for 28,432 um2, which at
+1.6:1 in whole steps of eight rows (2.16 um) is a core of 213.84 x 133.92 um (1.597:1, 59.6%). The die adds
+2.16 um on each side, 218.16 x 138.24 um. The outline is fixed in ``flow/config.tcl`` and does not follow later
+netlists.
+
+================== =============================================================================================
+Band               Contents
+================== =============================================================================================
+north              the eight timeline SRAMs (16.72 x 21.6 um) in one row, in mirrored pairs whose pin edges face a
+                   shared 10 um channel; cellular timelines west, connectivity timelines east, under their ports
+south              the twelve mask and scale SRAMs in one row, one group of four per victim (NR west, LTE centre,
+                   Wi-Fi east), each bank's code and scale SRAM mirrored about its channel
+middle             the LLR lanes, west to east, with the pipeline stages spread along x; the predictor and the
+                   mask writers between the two SRAM rows
+================== =============================================================================================
+
+Macros keep the orientations N and FN so that their M4 pins stay on the track grid. Halos of 1 um keep cells off
+the macro edges, and soft blockages 5 um deep keep logic out of the channel mouths during global placement.
+
+========= ======================================================================
+Edge      Ports
+========= ======================================================================
+west      ``llr_in_*`` (377 pins at 28 lanes)
+east      ``llr_out_*``
+north     cellular schedules, time sync, connectivity schedules, and the
+          connectivity clock and reset at the north-east corner
+south     test ports, blanking gates, core clock and reset, ring clock and
+          reset, ring flits
+========= ======================================================================
+
+Routing and power
+-----------------
+
+Signals route on M2 to M7. A third of the M7 tracks is kept free over the full height for the top's
+feedthroughs: in every period of 90 M7 tracks, 30 adjacent tracks are covered by a routing blockage aligned to
+the track grid, and the power via stacks stand between the stripes. M8 and M9 carry only power.
+
+The grid has M1 and M2 rails, M5 and M6 straps (M6 on a 5.4 um pitch), via stacks through M7 at the M8
+crossings, and a mesh of 1.6 um straps on M8 (10.8 um pitch) and M9 (11.52 um pitch). Each SRAM's M4 rails are
+joined by M5 straps over the macro. Static IR drop is judged with bumps modelled as pad footprints on the M9
+straps at a pitch of at most 50 um, and with each SRAM at its stated power (1.2 mW for a 128x64 or 256x32, 1.8
+mW for a 256x64, 27.6 mW for the twenty).
+
+Clock tree
+----------
+
+Each clock tree is built from its port, with clock-path slew held to 60 ps at the slow corner and skew bounded
+so that the registers at the ports on all four edges arrive within 5% of the period (34 ps) of the mean. Each
+SRAM clock pin hangs behind its wrapper's clock gate, enabled by the chip enable, so an idle SRAM draws no clock
+power.
+
+Scan
+----
+
+Every flop but the synchronizers' first stages and the reset synchronizers is swapped for its ``SDFH`` scan twin
+after the floorplan, and the chains are stitched by location after a first global placement: 16 chains on
+``core_clk``, 2 on ``connectivity_clk`` and 1 on ``ring_clk``. Chains never mix clocks and never end on a
+synchronizer's first stage. The spare flops sit on ``core_clk`` leaves.
+
+Spare cells
+-----------
+
+Spare cells take 2% of the standard-cell area, in clusters on a grid of at most 35 um, so that every kind lies
+within 25 um of any point of the core: INV, BUF, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI22, OAI22, tie cells and
+scan flops. Their inputs are tied and they are kept from optimization.
+
+Threshold voltages
+------------------
+
+Synthesis maps with all three threshold voltages and uses SLVT only where timing needs it. At most 35% of the
+cells may be SLVT. Run 2 placed 5.0% SLVT, 15.5% LVT and 79.5% RVT.
+
+Revisions
+---------
+
+A0 is closed with the inclusive connectivity window end. The end of a connectivity window is computed at load
+as start + duration + carry-in, and the carry-in of each of the four connectivity trackers comes from a tie-high
+cell that synthesis and layout keep. A1 changes the end to exclusive by reconnecting those four carry-ins to
+spare tie-low cells, with no other change to the trackers. A1 also adds the sticky late-schedule flag in the
+lowest reserved bit of ``STATUS`` (bit 2), set when an entry waits at the write port of a full timeline and
+cleared by writing 1, from spare gates and one spare flop near the status register.
