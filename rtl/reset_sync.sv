@@ -19,6 +19,21 @@ module reset_sync (
   end
 
   // raw port in test mode
-  assign reset_n_out = scan_mode ? reset_n_in : second_stage;
+  // Kit cells, so that synthesis cannot merge the select into a gate whose
+  // consensus term passes the raw reset in functional mode.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (reset_n_out)
+  );
 
 endmodule

@@ -11,7 +11,8 @@ BENCH_MACROS := tb/macros/fakeram7_128x64.sv tb/macros/fakeram_256x64.sv tb/macr
 BENCH_RTL = $(shell sed -e 's/\#.*//' rtl/files.f)
 BENCH_FILES = $(BENCH_MACROS) $(BENCH_RTL) tb/ring_master.sv tb/mudanjiang_idc_tb.sv
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-BENCH_CELLS ?= $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+BENCH_CELLS ?= $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BENCH_CASES := tests/cases/workload.hex tests/cases/traffic.hex tests/cases/timelines.hex tests/cases/grids.hex
 
 # one entry per run, as the sign-off configuration lists them
