@@ -140,7 +140,8 @@ Second review
      - moderate
      - The specification states that order is not kept across a passed-on request, and that a master waits a
        full round trip before a dependent request.
-     - Open: no directed bench case shows the reordering yet.
+     - ``ring``: a write passed on during a core reset lands over a later write that was taken first, and a
+       master that waits until the first write is taken gets the later value.
    * - R2-5
      - Shifting leaves random FIFO pointers that a core reset alone does not clear.
      - serious

@@ -187,6 +187,36 @@ def test_marks_and_scales():
     assert (scales >> 24) & 0xFF == 0x20
 
 
+def test_long_symbol_period_above_eight():
+    boundaries = m.grid_boundaries(100, 256, 0, 40, 14, 30)
+    steps = [boundaries[k + 1] - boundaries[k] for k in range(30)]
+    assert [k for k, step in enumerate(steps) if step == 296] == [0, 14, 28]
+    assert all(step == 256 for k, step in enumerate(steps) if k % 14)
+    stepper = m.GridStepper(100, 256, 0, 40, 14)
+    stepper.symbol = 0
+    for k in range(30):
+        assert stepper.next_start == boundaries[k + 1]
+        stepper.advance()
+
+
+def test_shared_tick_of_one_timeline():
+    # the current and next window of a connectivity timeline share a tick, and the lower scale stays
+    block = m.Block()
+    block.write_register(0x308, 300)
+    block.write_register(0x310, 0x0FF | 14 << 8)
+    block.write_register(0x320, 0x00BF7F00)
+    block.write_register(0x340, 0x1F000700)
+    block.push_entry(5, m.Window(40, 1, 2, 0, True).entry)
+    block.push_entry(5, m.Window(41, 1, 1, 0, True).entry)
+    block.write_register(0x300, 1)
+    for t in range(0, 301):
+        block.show_tick(t)
+    _, symbol, _, (mask, scales) = block.finished[0]
+    assert symbol == 0
+    assert [m.code_of(mask, s) for s in range(32)] == [1] * 8 + [0] * 24
+    assert scales == 0x4040407F
+
+
 def test_beat():
     block = m.Block()
     llrs = [(-128 + 11 * i) % 256 - 128 for i in range(24)]

@@ -1695,6 +1695,12 @@ module mudanjiang_idc_tb;
       int passed_before;
       int errors_before;
       int id;
+      int first_id;
+      int second_id;
+      int reordered;
+      int resent;
+      logic [31:0] first_value;
+      logic [31:0] second_value;
       power_on(8);
       wait_llr_ready();
 
@@ -1733,6 +1739,20 @@ module mudanjiang_idc_tb;
         expected = offsets[index][7:0] == 8'h08 && offsets[index] >= 12'h200 ? 32'h007C_FFFF : masks[index];
         register_expect(offsets[index], expected);
       end
+
+      // and back to 0, so that every writable bit is written both ways
+      foreach (offsets[index])
+        register_post(offsets[index], 32'h0);
+      register_fence();
+      ids.delete();
+      foreach (offsets[index])
+        ids.push_back(u_ring.post(2'd2, {4'h3, offsets[index]}, 32'h0));
+      u_ring.fence();
+      foreach (offsets[index])
+        if (u_ring.result[ids[index]] !== 32'h0)
+          fail($sformatf("register %h reads %h after a write of 0", offsets[index], u_ring.result[ids[index]]));
+      ids.delete();
+
       register_write(12'h000, 32'hFFFF_FFFF);
       register_write(12'h004, 32'hFFFF_FFFF);
       register_write(12'h008, 32'hFFFF_FFFF);
@@ -1845,6 +1865,61 @@ module mudanjiang_idc_tb;
       if (data != 32'h0 && data != 32'h0000_0055)
         fail($sformatf("GATE_CONFIG[2] reads %h", data));
       register_expect(12'h000, {16'h1DC0, 8'(LANES), 8'h00});
+
+      // two writes to one register in consecutive slots around the end of a core reset. The master sends new
+      // requests ahead of those that came back, so a first write that was passed on is resent after the second.
+      u_ring.issue_first = 1'b1;
+      reordered = 0;
+      for (int delay = 0; delay < 8; delay++) begin
+        first_value = 32'h1111_1100 + 32'(delay);
+        second_value = 32'h2222_2200 + 32'(delay);
+        fork
+          pulse_core_reset(4);
+        join_none
+        @(posedge core_reset_n);
+        repeat (delay) @(posedge ring_clk);
+        first_id = u_ring.post(2'd1, 16'h3204, first_value);
+        second_id = u_ring.post(2'd1, 16'h3204, second_value);
+        u_ring.fence();
+        wait_llr_ready();
+        register_read(12'h204, data);
+        // the write taken last stays
+        expected = u_ring.taken_edge[first_id] > u_ring.taken_edge[second_id] ? first_value : second_value;
+        if (data !== expected)
+          fail($sformatf("GRID_START reads %h after writes taken at ring edges %0d and %0d, expected %h",
+                         data, u_ring.taken_edge[first_id], u_ring.taken_edge[second_id], expected));
+        if (u_ring.tries[first_id] > 0 && u_ring.tries[second_id] == 0) begin
+          reordered++;
+          if (data !== first_value)
+            fail($sformatf("the first write, passed on and resent, did not stay: GRID_START reads %h", data));
+        end
+      end
+      if (reordered == 0)
+        fail("no first write was passed on while the second, one slot later, was taken");
+
+      // the same writes when the master waits a full round trip, until the first is taken, before the second
+      resent = 0;
+      for (int delay = 0; delay < 8; delay++) begin
+        first_value = 32'h3333_3300 + 32'(delay);
+        second_value = 32'h4444_4400 + 32'(delay);
+        fork
+          pulse_core_reset(4);
+        join_none
+        @(posedge core_reset_n);
+        repeat (delay) @(posedge ring_clk);
+        first_id = u_ring.post(2'd1, 16'h3204, first_value);
+        u_ring.fence_taken();
+        second_id = u_ring.post(2'd1, 16'h3204, second_value);
+        u_ring.fence();
+        wait_llr_ready();
+        register_expect(12'h204, second_value);
+        if (u_ring.tries[first_id] > 0)
+          resent++;
+      end
+      if (resent == 0)
+        fail("no first write was passed on before the master waited for it");
+      u_ring.issue_first = 1'b0;
+      $display("ring order: %0d of 8 write pairs reordered, %0d of 8 waited writes resent", reordered, resent);
     endtask
 
     task automatic enable_grids_idle();

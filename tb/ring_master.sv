@@ -39,6 +39,7 @@ module ring_master (
   bit          failed[int];
   logic [31:0] result[int];
   int          tries[int];
+  longint      taken_edge[int];
 
   longint ring_edge;
   longint ring_reset_age;
@@ -54,6 +55,7 @@ module ring_master (
   int     foreign_sent;
   bit     foreign_traffic;
   bit     idle_as_valid;
+  bit     issue_first;
   logic [63:0] random_state;
 
   initial begin
@@ -73,6 +75,7 @@ module ring_master (
     foreign_sent = 0;
     foreign_traffic = 1'b0;
     idle_as_valid = 1'b0;
+    issue_first = 1'b0;
     sent_present = 1'b0;
     random_state = 64'h1234_5678_9ABC_DEF1;
   end
@@ -200,6 +203,7 @@ module ring_master (
           else
             write_queue.push_back(sent);
           tries[sent.id] = sent.tries;
+          taken_edge[sent.id] = ring_edge;
           if (!empty_out && out_opcode != OPCODE_RESPONSE)
             complain($sformatf("slot of a taken request holds %h", out_flit));
         end
@@ -258,8 +262,12 @@ module ring_master (
       return;
     end
 
-    // next slot
-    if (resend_queue.size() > 0) begin
+    // next slot; with issue_first the master sends new requests before those that came back, as a master
+    // on a longer ring does, which has sent them before it sees the others return
+    if (issue_first && issue_queue.size() > 0) begin
+      next = issue_queue[0];
+      issue_queue.delete(0);
+    end else if (resend_queue.size() > 0) begin
       next = resend_queue[0];
       resend_queue.delete(0);
     end else if (issue_queue.size() > 0) begin
@@ -313,6 +321,8 @@ module ring_master (
     lost[flit.id] = 1'b0;
     failed[flit.id] = 1'b0;
     result[flit.id] = 32'h0;
+    tries[flit.id] = 0;
+    taken_edge[flit.id] = -1;
     issue_queue.push_back(flit);
     return flit.id;
   endfunction

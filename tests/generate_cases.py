@@ -259,6 +259,161 @@ def random_windows(scenario, port, first, last, gap=(0, 40), duration=(0, 90)):
         start += length
 
 
+# lte scales in pairs that differ in bit 6, and ranges with last below and above 16 on even and odd groups
+LTE_SCALES = [0xFF, 0xBF, 0x7F, 0x3F, 0xC0, 0x80, 0x41, 0x01, 0x60, 0x20, 0xE5, 0xA5, 0x4C, 0x0C, 0x99, 0x59]
+LTE_RANGES = [(0, 7), (3, 12), (8, 15), (16, 23), (12, 19), (24, 31), (5, 9), (20, 29),
+              (2, 13), (17, 30), (0, 31), (9, 9), (6, 22), (14, 15), (30, 28), (1, 26)]
+LTE_ERASE_MIN = 14
+
+
+def write_marking(scenario, victim, enable, erase_min, scales, ranges):
+    base = m.victim_base(victim)
+    scenario.write(base + 0x10, enable | erase_min << 8)
+    for j in range(4):
+        scenario.write(base + 0x20 + 4 * j, sum(scales[4 * j + b] << (8 * b) for b in range(4)))
+    for j in range(8):
+        word = 0
+        for half in range(2):
+            first, last = ranges[2 * j + half]
+            word |= (first | last << 8) << (16 * half)
+        scenario.write(base + 0x40 + 4 * j, word)
+
+
+def random_ranges(rng):
+    ranges = []
+    for group in range(m.GROUPS):
+        first = rng.randrange(32)
+        if rng.random() < 0.1:
+            last = rng.randrange(31)
+            first = rng.randint(last + 1, 31)
+        elif group % 2 == 0 and first < 16:
+            last = rng.randint(first, 15)
+        else:
+            last = rng.randint(first, 31)
+        ranges.append((first, last))
+    return ranges
+
+
+def port_fits(scenario, port, start):
+    history = scenario.pushed[port]
+    if history:
+        previous_start, previous_duration, _ = history[-1]
+        if start < previous_start + max(previous_duration, 1):
+            return False
+        if len(history) > 1 and start < history[-2][2] + 1:
+            return False
+    return True
+
+
+def place(scenario, ports, start, end, power_class, group):
+    """A window on the first port that takes it, covering start to end - 1; returns the port."""
+    for port in ports:
+        duration = end - start - (1 if port >= m.CELLULAR_TIMELINES else 0)
+        if duration >= 0 and port_fits(scenario, port, start):
+            scenario.window(port, start, duration, power_class, group)
+            return port
+    raise AssertionError((scenario.name, start, ports))
+
+
+def mark_symbol(scenario, rng, begin, end, k):
+    """An erasing window of group k, and two to four derating windows on one quarter band."""
+    ports = list(range(m.TIMELINES))
+    rng.shuffle(ports)
+    if k % 3 == 0:
+        first_tick, stop_tick = begin, begin + 1
+    elif k % 3 == 1:
+        first_tick, stop_tick = end - 2, end
+    else:
+        first_tick = begin + rng.randint(40, 120)
+        stop_tick = first_tick + rng.randint(1, 6)
+    used = place(scenario, ports, first_tick, stop_tick, rng.choice([LTE_ERASE_MIN, 15]), k % m.GROUPS)
+    ports.remove(used)
+
+    quarter = rng.randrange(m.QUARTERS)
+    touching = [group for group, (first, last) in enumerate(LTE_RANGES)
+                if first <= last and first <= 8 * quarter + 7 and last >= 8 * quarter]
+    classes = [rng.randrange(LTE_ERASE_MIN)]
+    other = [c for c in range(LTE_ERASE_MIN) if (LTE_SCALES[c] ^ LTE_SCALES[classes[0]]) & 0x40]
+    classes.append(rng.choice(other))
+    for _ in range(rng.choice([0, 1, 2])):
+        classes.append(rng.randrange(LTE_ERASE_MIN))
+    # the first two share their ticks, later ones start on later ticks
+    start = begin + rng.randint(150, end - begin - 90)
+    for index, power_class in enumerate(classes):
+        if index >= 2:
+            start += rng.randint(1, 12)
+        length = rng.randint(1, 12)
+        used = place(scenario, ports, start, start + length, power_class, rng.choice(touching))
+        ports.remove(used)
+
+
+def pair_symbols(scenario, rng, boundaries, first_symbol):
+    """Two derating windows on one tick for every pair of timelines, and the current and next window of each
+    connectivity timeline on their shared tick; each pair is alone on its quarter band in its symbol."""
+    cases = [(a, b) for a in range(m.TIMELINES) for b in range(a + 1, m.TIMELINES)]
+    cases += [(c, c) for c in range(m.CELLULAR_TIMELINES, m.TIMELINES) for _ in range(4)]
+    rng.shuffle(cases)
+    # the lower scale has bit 6 set and the higher has it clear, so that the pair's minimum decides the quarter
+    lower = [c for c in range(LTE_ERASE_MIN) if 0x40 <= LTE_SCALES[c] < 0x80]
+    higher = [c for c in range(LTE_ERASE_MIN) if 0x80 <= LTE_SCALES[c] < 0xC0]
+    quarter_groups = [0, 2, 3, 5]
+    for index, (a, b) in enumerate(cases):
+        k = first_symbol + index // m.QUARTERS
+        quarter = index % m.QUARTERS
+        tick = boundaries[k] + 20 + 55 * quarter
+        if a == b or rng.random() < 0.5:
+            classes = [rng.choice(lower), rng.choice(higher)]
+        else:
+            first = rng.randrange(LTE_ERASE_MIN)
+            classes = [first, rng.choice([c for c in range(LTE_ERASE_MIN) if (LTE_SCALES[c] ^ LTE_SCALES[first]) & 0x40])]
+        rng.shuffle(classes)
+        group = quarter_groups[quarter]
+        if a != b:
+            length = rng.randint(1, 4)
+            place(scenario, [a], tick, tick + length, classes[0], group)
+            place(scenario, [b], tick, tick + length, classes[1], group)
+        else:
+            # a connectivity window covers its end tick, which is the start tick of the next
+            scenario.window(a, tick - 1, 1, classes[0], group)
+            scenario.window(a, tick, 1, classes[1], group)
+    return first_symbol + -(-len(cases) // m.QUARTERS)
+
+
+def long_symbols(scenario):
+    """Long-symbol periods of 8 and more, and several derating windows per quarter band, on all grids."""
+    rng = scenario.rng
+    for victim in range(m.OFDM_VICTIMS):
+        scenario.write(m.victim_base(victim), 0)
+    origin = (scenario.tick | m.MASK32) + 1 + 0x0300_0000
+    settings = [(300, 0, 30, 9), (256, 0, 40, 14), (270, 77, 17, 11)]
+    offsets = [7, 0, 13]
+    random_gates(scenario)
+    for victim in range(m.OFDM_VICTIMS):
+        configure_grid(scenario, victim, origin + offsets[victim], settings[victim])
+    palette = [0xFF, 0xBF, 0xC0, 0x80, 0x7F, 0x3F, 0x40, 0x00, 0x41, 0x01, 0x90, 0xD0, 0x50, 0x10]
+    write_marking(scenario, 0, 0xEF, 12, [rng.choice(palette) for _ in range(m.CLASSES)], random_ranges(rng))
+    write_marking(scenario, 1, 0xFF, LTE_ERASE_MIN, LTE_SCALES, LTE_RANGES)
+    write_marking(scenario, 2, 0xFB, 13, [rng.choice(palette) for _ in range(m.CLASSES)], random_ranges(rng))
+    for victim in range(m.OFDM_VICTIMS):
+        scenario.write(m.victim_base(victim), 1)
+
+    # lte symbols 0 to 17 marked, the pairs from 18 on, then a jump to symbol 40 and symbols 41 to 44 marked
+    lte = m.grid_boundaries(origin, *settings[1], 46)
+    for k in range(18):
+        mark_symbol(scenario, rng, lte[k], lte[k + 1], k)
+    last = pair_symbols(scenario, rng, lte, 18)
+    for k in range(41, 45):
+        mark_symbol(scenario, rng, lte[k], lte[k + 1], k)
+    scenario.sync_at(scenario.tick + 3 * scenario.unsettled_writes + 20, origin - 8)
+    scenario.run_until(lte[last] + 12)
+    scenario.sync_at(lte[last] + 12, lte[41] - 60)
+    scenario.run_until(lte[45] + 12)
+    epoch = list(scenario.epoch)
+    for key, _, _, _ in scenario.symbols:
+        if key[1] == epoch[key[0]]:
+            scenario.selected.add(key)
+
+
 # scenarios
 
 def workload():
@@ -470,7 +625,9 @@ def grids():
     scenario.sync_at(nr[15] + 10, lte[8] - 60)
     scenario.run_until(lte[8] + 10)
     scenario.select_where(lambda victim, symbol, end_tick: end_tick >= start or end_tick < 200000)
-    return scenario.finish("Wi-Fi grids over 5.484 ms, nr and lte long symbols, and a symbol streamed across its end")
+    long_symbols(scenario)
+    return scenario.finish("Wi-Fi grids over 5.484 ms, nr and lte long symbols, long-symbol periods of 8 and more, "
+                           "derate scales per quarter band, and a symbol streamed across its end")
 
 
 def main():
