@@ -25,10 +25,10 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	$(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -h '^\(floorplan\|pdn\|place\|scan\|spare\|timing\|cts\|route\):' $(FLOW_BUILD)/$(1)/$(1).log || true
+	@grep -h '^\(floorplan\|pdn\|place\|scan\|spare\|timing\|cts\|route\|eco\|final\):' $(FLOW_BUILD)/$(1)/$(1).log || true
 endef
 
-.PHONY: synth floorplan pdn place cts groute
+.PHONY: synth floorplan pdn place cts groute route eco final-db timing equiv
 
 synth: $(SYNTH_NETLIST)
 
@@ -57,3 +57,82 @@ $(call STAGE_DB,cts): $(call STAGE_DB,place) flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW
 groute: $(call STAGE_DB,groute)
 $(call STAGE_DB,groute): $(call STAGE_DB,cts) flow/groute.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 	$(call run_stage,groute)
+
+route: $(call STAGE_DB,route)
+$(call STAGE_DB,route): $(call STAGE_DB,groute) flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(call run_stage,route)
+
+eco: $(call STAGE_DB,eco)
+$(call STAGE_DB,eco): $(call STAGE_DB,route) flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(call run_stage,eco)
+
+# the final stage writes the database, DEF, netlist and SPEF
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_OUTPUTS = $(addprefix $(FINAL_DIR)/$(DESIGN_TOP).,def v spef)
+
+final-db: $(call STAGE_DB,final)
+$(call STAGE_DB,final): $(call STAGE_DB,eco) flow/final.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,final)
+$(FINAL_OUTPUTS): $(call STAGE_DB,final)
+	@test -s $@
+
+# both modes side by side, each at every corner, on the final parasitics
+timing: $(FINAL_DIR)/timing.txt
+$(FINAL_DIR)/timing.txt: $(call STAGE_DB,final) $(FINAL_DIR)/$(DESIGN_TOP).spef flow/timing.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+	@mkdir -p $(FINAL_DIR)/timing
+	@rm -f $@
+	TIMING_STAGE=final TIMING_MODE=func $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/timing.tcl \
+	  > $(FINAL_DIR)/timing/func.log 2>&1 & func=$$!; \
+	TIMING_STAGE=final TIMING_MODE=shift $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/timing.tcl \
+	  > $(FINAL_DIR)/timing/shift.log 2>&1; shift=$$?; \
+	wait $$func; func=$$?; \
+	grep -h '^timing:' $(FINAL_DIR)/timing/func.log $(FINAL_DIR)/timing/shift.log | tee $@.new; \
+	test $$func = 0 -a $$shift = 0 || { tail -n 5 $(FINAL_DIR)/timing/*.log; exit 1; }
+	@mv $@.new $@
+
+# equivalence of the final netlist with the RTL, scan held off and its outputs taken away
+EQCHECK ?= eqcheck
+EQUIV_DIR = $(FLOW_BUILD)/equiv
+EQUIV_BUDGET ?= 2400
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+comma = ,
+empty =
+space = $(empty) $(empty)
+
+equiv: $(FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(SYNTH_FILES)
+	@test $(words $(EQUIV_LIBS)) = 18 || { echo "equiv: $(words $(EQUIV_LIBS)) libraries found, 18 expected"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(SYNTH_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] scan_out;\)$$/\1wire \2/' \
+	  -e '/^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$/d' $(FINAL_DIR)/$(DESIGN_TOP).v > $(EQUIV_DIR)/in/layout.v
+	grep -q '^ *wire \[18:0\] scan_out;$$' $(EQUIV_DIR)/in/layout.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/layout.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_TOP)'" \
+	  "verilog_design2_top: '$(DESIGN_TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'connectivity_clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "reset: {core_reset_n: 0, connectivity_reset_n: 0, ring_reset_n: 0}" \
+	  "reset_cycles: 6" \
+	  "constants: {scan_enable: 0, scan_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  "budget_wall_s: $(EQUIV_BUDGET)" \
+	  "threads: $(THREADS)" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 12 run.log; echo "equiv: the final netlist is not proved equal to the RTL"; exit 1; }
+	@grep -i 'verdict' $(EQUIV_DIR)/run.log | tail -n 1

@@ -39,7 +39,8 @@ read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
