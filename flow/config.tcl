@@ -21,7 +21,16 @@ set modes {func constraints/func.sdc shift constraints/shift.sdc}
 set utilization 0.60
 set aspect 1.6
 set core_margin 2.16
-set outline_step 2.16
+
+# outline, frozen with the RTL
+# The synthesis at 28 lanes gave 7,850 um2 of cells, flops counted as their scan twins, and 9,209 um2 of SRAMs.
+# At 60% utilization that asks for 28,432 um2 of core, which at 1.6:1 in whole steps of 2.16 um (eight rows)
+# is 213.84 x 133.92 um (1.597:1, 59.6%). The die adds the core margin on each side.
+set core_width 213.84
+set core_height 133.92
+set die_width 218.16
+set die_height 138.24
+
 set macro_halo_x 1.0
 set macro_halo_y 1.08
 set timeline_master fakeram7_128x64
@@ -66,13 +75,21 @@ set m8_pitch 10.8
 set m9_pitch 11.52
 set m8_m9_cut_pitch 0.114
 set stack_cut_pitch 0.078
+set stack_cut_rows 7
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# bumps for the drop analysis: pads of 16 um on M9, each rail on a pitch of at most 50 um
+set bump_layer M9
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_feed_step 2.0
+
 # placement
 set place_density 0.68
+set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -97,3 +114,17 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_slew 50
 set hold_margin 10
+
+# routing and fill
+set extraction_rules $platform/rcx_patterns.rules
+# decaps and fillers of every threshold voltage, since each filler must match the implant beside it
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set final_corners {SS TT FF}
+set slvt_share 0.35

@@ -12,7 +12,7 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
-# outline from the synthesized area, flops counted as their scan twins
+# the outline is frozen; the utilization that the netlist gives is reported against it
 set twins {}
 foreach {inst twin} [scan_candidates] {
   dict set twins [$inst getName] $twin
@@ -29,11 +29,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$outline_step * round(sqrt($core_area / $aspect) / $outline_step)}]
-set core_width [expr {$outline_step * round($aspect * $core_height / $outline_step)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {abs($die_width - $core_width - 2 * $core_margin) > 1e-6 || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+  error "floorplan: die and core sizes disagree with the core margin"
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -97,25 +95,26 @@ if {[llength $masks] != 6 || [llength $scales] != 6} {
 lassign [master_size $mask_master] mask_width mask_height
 lassign [master_size $scale_master] scale_width scale_height
 set group_width [expr {2 * ($mask_width + $scale_width + $mask_channel)}]
-set group_gap [expr {($core_width - 3 * $group_width) / 2}]
-if {$group_gap < 0} {
-  error "floorplan: three mask and scale groups of $group_width um do not fit the south edge"
+
+# the backs of neighbouring pairs never abut: their edge metal would break spacing, so the width left over is
+# shared by the five back-to-back gaps
+set back_gap [expr {($core_width - 3 * $group_width) / 5}]
+if {$back_gap < 4 * $site_width} {
+  error "floorplan: three mask and scale groups of $group_width um leave no gap between pairs on the south edge"
 }
 set south_height [expr {max($mask_height, $scale_height)}]
-for {set victim 0} {$victim < 3} {incr victim} {
-  set x [expr {$core_left + $victim * ($group_width + $group_gap)}]
-  for {set bank 0} {$bank < 2} {incr bank} {
-    set mask [lindex $masks [expr {2 * $victim + $bank}]]
-    set scale [lindex $scales [expr {2 * $victim + $bank}]]
-    set west [snap $x]
-    set east [snap [expr {$x + $mask_width + $mask_channel}]]
-    if {$victim == 2 && $bank == 1} {
-      set east [expr {$core_right - $scale_width}]
-    }
-    place_macro -macro_name [$mask getName] -location [list $west $core_bottom] -orientation MY -exact
-    place_macro -macro_name [$scale getName] -location [list $east $core_bottom] -orientation R0 -exact
-    set x [expr {$east + $scale_width}]
+set x $core_left
+for {set pair 0} {$pair < 6} {incr pair} {
+  set mask [lindex $masks $pair]
+  set scale [lindex $scales $pair]
+  set west [snap $x]
+  set east [snap [expr {$west + $mask_width + $mask_channel}]]
+  if {$pair == 5} {
+    set east [expr {$core_right - $scale_width}]
   }
+  place_macro -macro_name [$mask getName] -location [list $west $core_bottom] -orientation MY -exact
+  place_macro -macro_name [$scale getName] -location [list $east $core_bottom] -orientation R0 -exact
+  set x [expr {$east + $scale_width + $back_gap}]
 }
 set south_edge [expr {$core_bottom + $south_height}]
 

@@ -5,7 +5,7 @@ open_stage cts {SS FF} 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 file mkdir $build/groute
-global_route -guide_file $build/groute/$top.guide -congestion_report_file $build/groute/congestion.rpt
+global_route -guide_file $build/groute/$top.guide -congestion_report_file $build/groute/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_timing -setup

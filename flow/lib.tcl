@@ -44,6 +44,18 @@ proc read_modes {} {
   set_mode [lindex $modes 0]
 }
 
+# the first mode's scenes carry the corner's name, the others the mode's too
+proc scene_names {} {
+  global modes corner_libraries
+  set names [dict keys $corner_libraries]
+  foreach {mode sdc} [lrange $modes 2 end] {
+    foreach corner [dict keys $corner_libraries] {
+      lappend names ${mode}_$corner
+    }
+  }
+  return $names
+}
+
 proc read_physical {} {
   global tech_lef cell_lefs sram_lefs
   read_lef $tech_lef
@@ -104,4 +116,30 @@ proc macros_of {master_name} {
   }
   set names [lsort -dictionary [lmap inst $found { $inst getName }]]
   lmap name $names { [ord::get_db_block] findInst $name }
+}
+
+proc count_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# worst setup and hold slack with their totals, scene by scene
+proc report_scenes {stage scenes} {
+  set worst_setup inf
+  set worst_hold inf
+  foreach scene $scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    puts [format "%s: %-9s setup %7.1f ps, tns %8.1f ps, hold %7.1f ps, tns %8.1f ps" $stage $scene \
+      $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  list $worst_setup $worst_hold
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }

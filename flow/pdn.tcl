@@ -42,7 +42,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $m9_spacing -pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# the stack's pads on M6 and M7 run across those layers, which allow 0.64 um at most that way, so the cut arrays
+# stay short of the M8 strap's width
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # srams: their m4 rails join the m5 straps that cross them

@@ -13,6 +13,15 @@ insert_spares $build/place/spares.txt
 global_connect
 scan_stitch $build/place/scan_chains.txt
 
+# a buffer at every port that switches; the test controls are constants of the functional constraints, which
+# buffer_ports passes over, so they get theirs by name and keep them through the repairs
+buffer_ports
+foreach port {scan_enable scan_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_port -net_name ${port}_port]
+  set_dont_touch [get_cells [get_full_name $buffer]]
+}
+
 repair_design
 detailed_placement
 check_placement

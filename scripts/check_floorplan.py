@@ -201,6 +201,11 @@ class Layout:
                 width = int(tokens[1]) / self.dbu if special and len(tokens) > 1 and tokens[1].isdigit() else None
                 points, index, last = [], 1, None
                 while index < len(tokens):
+                    if tokens[index] == "RECT" and last:
+                        x1, y1, x2, y2 = (int(value) / self.dbu for value in tokens[index + 2:index + 6])
+                        shapes.append((net, layer, last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+                        index += 7
+                        continue
                     if tokens[index] == "(":
                         x, y = tokens[index + 1], tokens[index + 2]
                         last = (int(x) / self.dbu if x != "*" else last[0],
@@ -222,49 +227,61 @@ class Layout:
         return shapes
 
 
-def run(arguments):
-    settings = tcl_settings(arguments.config)
-    lef_dir = os.path.join(arguments.platform, "lef")
-    lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-    lefs += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(lef_dir, f"{master}.lef") for master in tcl_list(settings["sram_masters"])]
-    for path in lefs:
-        if not os.path.exists(path):
-            raise Failure(f"missing {path}")
-    sizes, cell_pins, lef_vias = read_lef(lefs)
-    layout = Layout(arguments.def_file, lef_vias)
-    failures, notes = [], []
+class Design:
+    def __init__(self, def_file, config, platform):
+        self.settings = tcl_settings(config)
+        lef_dir = os.path.join(platform, "lef")
+        lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+        lefs += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
+        self.sram_masters = set(tcl_list(self.settings["sram_masters"]))
+        lefs += [os.path.join(lef_dir, f"{master}.lef") for master in sorted(self.sram_masters)]
+        for path in lefs:
+            if not os.path.exists(path):
+                raise Failure(f"missing {path}")
+        self.sizes, self.cell_pins, lef_vias = read_lef(lefs)
+        self.layout = Layout(def_file, lef_vias)
+        die_x1, die_y1, die_x2, die_y2 = self.layout.die
+        margin = float(self.settings["core_margin"])
+        self.core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
+        self.macros, self.cells = {}, {}
+        for name, (master, x, y, orient) in self.layout.components.items():
+            (self.macros if master in self.sram_masters else self.cells)[name] = (master, x, y, orient)
+        self.fill = re.compile(r"^(FILLER|DECAP)")
+        self.tap = self.settings["tap_master"]
 
-    def fail(message):
-        failures.append(message)
-
-    def size(master):
-        if master not in sizes:
+    def size(self, master):
+        if master not in self.sizes:
             raise Failure(f"no LEF size for {master}")
-        return sizes[master]
+        return self.sizes[master]
 
-    die_x1, die_y1, die_x2, die_y2 = layout.die
-    margin = float(settings["core_margin"])
-    core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
+
+def check_outline(design, fail, notes):
+    settings = design.settings
+    core = design.core
+    die_x1, die_y1, die_x2, die_y2 = design.layout.die
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    sram_masters = set(tcl_list(settings["sram_masters"]))
-
-    # outline
     aspect = float(settings["aspect"])
     ratio = core_width / core_height
     notes.append(f"outline: die {die_x2 - die_x1:.2f} x {die_y2 - die_y1:.2f} um, core {core_width:.2f} x "
                  f"{core_height:.2f} um, ratio {ratio:.3f}")
     if abs(ratio - aspect) > 0.03 * aspect:
         fail(f"outline: core ratio {ratio:.3f}, {aspect} wanted with west and east the short edges")
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    if abs(die_x2 - die_x1 - frozen[0]) > 1e-3 or abs(die_y2 - die_y1 - frozen[1]) > 1e-3:
+        fail(f"outline: the die is not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
-    # utilization
-    macros, cells = {}, {}
-    for name, (master, x, y, orient) in layout.components.items():
-        (macros if master in sram_masters else cells)[name] = (master, x, y, orient)
+
+def check_utilization(design, fail, notes):
+    settings = design.settings
+    size = design.size
+    macros = design.macros
+    cells = design.cells
+    fill = design.fill
+    core = design.core
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
     if len(macros) != 20:
         fail(f"macros: {len(macros)} SRAMs, 20 expected")
     macro_area = sum(size(master)[0] * size(master)[1] for master, *_ in macros.values())
-    fill = re.compile(r"^(FILLER|DECAP)")
     cell_area = sum(size(master)[0] * size(master)[1] for master, *_ in cells.values() if not fill.match(master))
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["utilization"])
@@ -276,6 +293,16 @@ def run(arguments):
         fail(f"utilization: {100 * utilization:.1f}% is outside {100 * (target - 0.02):.0f} to "
              f"{100 * (target + 0.12):.0f}%")
 
+
+def check_macros(design, fail, notes):
+    settings = design.settings
+    layout = design.layout
+    cell_pins = design.cell_pins
+    size = design.size
+    core = design.core
+    macros = design.macros
+    cells = design.cells
+    die_x1, die_y1, die_x2, die_y2 = layout.die
     # macros: orientation, rows, pin edges facing channels
     boxes = {}
     for name, (master, x, y, orient) in macros.items():
@@ -386,7 +413,10 @@ def run(arguments):
     if placed != len(unassigned):
         fail(f"pins: {len(unassigned) - placed} ports have no side in the settings")
 
-    # routing layers
+
+def check_routing(design, fail, notes):
+    settings = design.settings
+    layout = design.layout
     order = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
     low_layer, high_layer = settings["signal_layers"].split("-")
     if high_layer != "M7":
@@ -404,7 +434,10 @@ def run(arguments):
     if not {"VDD", "VSS"} <= supply:
         fail("routing: the M8 and M9 mesh is missing")
 
-    # m7 reservation
+
+def check_m7(design, fail, notes):
+    layout = design.layout
+    die_x1, die_y1, die_x2, die_y2 = layout.die
     if ("M7", "X") not in layout.tracks:
         raise Failure("no M7 tracks in the DEF")
     start, count, step = layout.tracks[("M7", "X")]
@@ -431,7 +464,12 @@ def run(arguments):
     if 3 * free < count:
         fail(f"m7: {free} of {count} tracks kept free over the full height, a third wanted")
 
-    # scan chains
+
+def check_scan(design, fail, notes):
+    settings = design.settings
+    layout = design.layout
+    cell_pins = design.cell_pins
+    cells = design.cells
     port_directions = {name: kind for name, kind in
                        re.findall(r"- (\S+) \+ NET \S+.*?\+ DIRECTION (\w+)", layout.pin_text)}
 
@@ -481,7 +519,7 @@ def run(arguments):
                 master = layout.components[inst][0]
                 if pin == pin_name:
                     found.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|HB)", master):
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
                     queue.append(layout.net_of.get((inst, "Y")))
         return found
 
@@ -573,7 +611,14 @@ def run(arguments):
             fail(f"chains: {name} is left out of scan as a synchronizer but reads no other clock")
     notes.append(f"chains: {left_out} synchronizer first stages left out of scan")
 
-    # spare cells
+
+def check_spares(design, fail, notes):
+    settings = design.settings
+    size = design.size
+    core = design.core
+    cells = design.cells
+    fill = design.fill
+    tap = design.tap
     kinds = tcl_list(settings["spare_kinds"])
     spares = {name: value for name, value in cells.items() if name.startswith("spare_")}
     spare_area = sum(size(master)[0] * size(master)[1] for master, *_ in spares.values())
@@ -604,6 +649,15 @@ def run(arguments):
     if worst > reach:
         fail(f"spares: a point of the core lies {worst:.1f} um from the nearest spare of some kind, {reach} allowed")
 
+
+CHECKS = (check_outline, check_utilization, check_macros, check_routing, check_m7, check_scan, check_spares)
+
+
+def run(arguments):
+    design = Design(arguments.def_file, arguments.config, arguments.platform)
+    failures, notes = [], []
+    for check in CHECKS:
+        check(design, failures.append, notes)
     return failures, notes
 
 

@@ -1,0 +1,27 @@
+source flow/config.tcl
+source flow/lib.tcl
+
+open_stage route {SS FF} 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build/eco
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+lassign [report_scenes eco [scene_names]] setup hold
+set limits [limit_violations]
+puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+
+# repair only what the routed design still misses; a clean database passes unchanged
+if {$setup < 0 || $hold < 0 || $limits > 0} {
+  repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $build/eco/route_drc.rpt]
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  lassign [report_scenes eco [scene_names]] setup hold
+  puts [format "eco: repaired, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
+} else {
+  puts "eco: nothing to repair"
+}
+
+drt::check_drc -output_file $build/eco/drc.rpt
+puts "eco: [count_violations $build/eco/drc.rpt] violations, [check_wiring] wiring faults"
+
+save_stage eco
