@@ -1,5 +1,5 @@
 # Mudanjiang-IDC: RTL to GDS, bench and sign-off
-# build/ is a link to a cache folder; every result here is rebuilt from the committed files
+# build/ may be a link to a cache folder; every result here is rebuilt from the committed files
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -7,27 +7,29 @@ SHELL := /bin/bash
 DESIGN := mudanjiang_idc
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_DIR := build/signoff
+SIGNOFF_CORES ?= 8
 
 include tools/flow.mk
 include flow/flow.mk
 include tb/bench.mk
+include tools/checks.mk
 
-.PHONY: help ci signoff signoff-function signoff-mutants signoff-full own-checks model
+.PHONY: help ci signoff signoff-function signoff-whole
 
 help:
-	@echo "make ci          the checks that run on every landing (.ci/run)"
+	@echo "make ci          the checks of every landing: model, bench, coverage, mutants, flow to the routed"
+	@echo "                 layout, equivalence, own checks and early sign-off"
 	@echo "make bench       every bench run in the open simulator"
-	@echo "make synth | floorplan | pdn | place | cts | groute | route | final"
+	@echo "make synth | floorplan | pdn | place | cts | groute | route | eco | final"
 	@echo "make signoff     rebuild to GDS, then the whole sign-off and the project's own checks"
 
-# lock, design and bench in the sign-off command
+# lock, design, bench, coverage and mutants in the sign-off command
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
-signoff-mutants: signoff-function
-	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
+ci: model-test cases-check signoff-function flow-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad
 
-model:
-	$(PYTHON) model/test_idc_model.py
+signoff-whole: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN)
 
-ci: model signoff-function layout-check layout-check-bad early
+signoff: final own-checks reset-x scan-shift signoff-whole

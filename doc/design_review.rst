@@ -68,13 +68,15 @@ First review
      - serious
      - A clock gate in each SRAM wrapper enabled by the chip enable; bumps as pad footprints at a pitch of
        50 um or less.
-     - Open: sign-off power and IR on the sustained workload have not been run.
+     - Run 3 in the run records: sign-off power on the workload 70.8 mW (35.9 mW in the SRAMs, estimates on
+       typical-only views), static IR drop 1.40%.
    * - DR-8
      - A tree built to 60 ps of slew at the typical corner reads about 88 ps at the slow corner.
      - serious
      - The constraints limit clock-path slew to 60 ps and the tree is built to meet it at the slow corner;
        each SRAM clock pin is driven by its wrapper's gate.
-     - Open: the clock-slew script on the final layout at every corner and mode.
+     - The clock-slew script on the routed layout of run 4, every clock-tree pin, both modes: worst 51.3 ps at
+       SS, 42.1 ps at TT and 40.7 ps at FF.
    * - DR-9
      - A mask write waits while the look-up streams the same bank, and beats of symbol S read the codes of
        symbol S-512.
@@ -91,8 +93,8 @@ First review
      - A routing resource reduction on M7 still lets the detailed router use every track.
      - moderate
      - Routing blockages in north-south stripes aligned to the M7 track grid.
-     - The floorplan check counts free M7 tracks on the placed layout (1,140 of 3,409). Open on the routed
-       layout.
+     - The M7 check on the routed layout of run 4: 2,003 of 3,409 tracks carry no shape over the full height,
+       all 1,140 reserved tracks among them.
    * - DR-12
      - At 1,270 placed cells a lane, 80,000 placed cells needs 28 lanes, so an outline derived at 24 lanes would
        move.
