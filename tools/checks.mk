@@ -29,7 +29,7 @@ endef
 
 # four-state reset run
 RESET_X_DIR = $(CHECKS_DIR)/reset_x
-RESET_X_NETLIST ?= $(CHECKS_FLOW)/synth/$(CHECKS_TOP).v
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_BENCH := tests/reset_x_tb.sv
 RESET_X_BAD_RTL = $(patsubst rtl/%,$(RESET_X_DIR)/bad_rtl/%,$(CHECKS_RTL))
 
