@@ -170,3 +170,10 @@ cell that synthesis and layout keep. A1 changes the end to exclusive by reconnec
 spare tie-low cells, with no other change to the trackers. A1 also adds the sticky late-schedule flag in the
 lowest reserved bit of ``STATUS`` (bit 2), set when an entry waits at the write port of a full timeline and
 cleared by writing 1, from spare gates and one spare flop near the status register.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8b46e41, after the first whole sign-off (run 3 of the run records), full line and
+branch coverage, and the mutant bars were met. Later RTL changes need a reason from a report, a review finding or
+a failing test, given in their commit. The outline in ``flow/config.tcl`` is frozen with it.
