@@ -105,3 +105,8 @@ max = 7
 figure = "llr_latency_spread_cycles"
 value = "bench_max_llr_latency_cycles - bench_min_llr_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 30158
+max = 30159
