@@ -80,10 +80,11 @@ One LLR per lane per core cycle gives 1.47456 G LLR/s per lane, 35.4 G LLR/s at 
 Size
 ----
 
-The first synthesis at 24 lanes gave 46,601 cells, about 600 a lane, against the 1,000 a lane that the plan was
-first estimated at. At 28 lanes synthesis gives 49,114 cells and placement with scan, the clock tree, hold
-buffers and spare cells about 57,600, so the top of the lane range is the nearest to the planned 80,000 placed
-cells. ``LANES`` is 28 (run 1 of the run records).
+The block is planned at 28 lanes, the top of the accepted range: 49,114 synthesized cells and about 58,600
+placed standard cells with scan, the clock tree, repair buffers and spare cells (taps and fill aside). The
+first estimate of about 80,000 placed cells assumed 1,000 synthesized cells a lane, and the first synthesis
+gave about 600 (run 1 of the run records keeps the estimate and where it went wrong). Nothing is added to
+reach a size and nothing is cut.
 
 Floorplan
 ---------
