@@ -111,9 +111,19 @@ set spare_kinds {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI22x1 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_max_skew 30
+# Port inputs count from the mean arrival and registers from each other, so the skew bound sets most of the
+# hold padding: 15 ps in place of 30 took a fifth of the hold buffers away at global route, for 20 ps more
+# insertion delay.
+set cts_max_skew 15
 set cts_max_slew 50
-set hold_margin 10
+# The trunks take double spacing on every layer against coupling, and double width on M6 and M7, where
+# the long runs between levels lie, against resistance and slew.
+set trunk_spacing *2
+set trunk_width {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+
+# Sign-off reads hold at the fast corner about 2 ps below the router's figure, and a flat top about 5 ps
+# below the block alone, so repair aims 5 ps over the constraints' own 8 ps uncertainty and no further.
+set hold_margin 5
 
 # routing and fill
 set extraction_rules $platform/rcx_patterns.rules

@@ -286,3 +286,152 @@ proc scan_stitch {report} {
   close $out
   puts "scan: $chain chains stitched"
 }
+
+# the net that reaches a chain's first scan input from its port, through the port's buffers
+proc chain_head {chain} {
+  set net [[[ord::get_db_block] findBTerm scan_in\[$chain\]] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return $net
+      }
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  error "scan: no scan input behind scan_in\[$chain\]"
+}
+
+# the pin that takes a chain's last output on its way to the port: a buffer's input, or the port
+proc chain_tail {chain} {
+  set bterm [[ord::get_db_block] findBTerm scan_out\[$chain\]]
+  set pin $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $pin
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+  error "scan: no scan flop drives scan_out\[$chain\]"
+}
+
+# buffers left without loads once the scan inputs moved, the spares aside
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      if {$input ne "NULL" && [llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+        odb::dbNet_destroy $input
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# order each clock's chains again once the tree stands: leaf by leaf, so that a flop and the next one in its
+# chain mostly share a clock buffer and the shift path needs no hold padding for the skew between leaves
+proc scan_restitch {report} {
+  global scan_domains scan_band_rows
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band [expr {$scan_band_rows * $row_height}]
+
+  set heads {}
+  set tails {}
+  set chain 0
+  foreach {domain count} $scan_domains {
+    for {set part 0} {$part < $count} {incr part} {
+      lappend heads [chain_head $chain]
+      lappend tails [chain_tail $chain]
+      incr chain
+    }
+  }
+
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend leaves [flop_domain $inst] [list $leaf $inst]
+  }
+
+  set out [open $report w]
+  set chain 0
+  set crossings 0
+  foreach {domain count} $scan_domains {
+    # leaves in serpentine order of their flops' mean place, flops within a leaf likewise
+    set groups {}
+    foreach item [dict get $leaves $domain] {
+      lassign $item leaf inst
+      dict lappend groups $leaf $inst
+    }
+    set centres {}
+    dict for {leaf insts} $groups {
+      set x 0
+      set y 0
+      foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+      }
+      set row [expr {int($y / [llength $insts] / $band)}]
+      set along [expr {$x / [llength $insts]}]
+      lappend centres [list $row [expr {$row % 2 ? -$along : $along}] $leaf]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+      lappend order {*}[serpentine [dict get $groups [lindex $item 2]] $band]
+    }
+
+    set total [llength $order]
+    for {set part 0} {$part < $count} {incr part} {
+      set first [expr {$part * $total / $count}]
+      set last [expr {($part + 1) * $total / $count - 1}]
+      set previous [lindex $heads $chain]
+      set previous_leaf ""
+      foreach inst [lrange $order $first $last] {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $previous
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+          incr crossings
+        }
+        set previous_leaf $leaf
+        set previous [output_net $inst QN]
+      }
+      set tail [lindex $tails $chain]
+      $tail disconnect
+      $tail connect $previous
+      puts $out "chain $chain $domain [expr {$last - $first + 1}] [[lindex $order $first] getName] [[lindex $order $last] getName]"
+      incr chain
+    }
+  }
+  close $out
+  puts "scan: $chain chains ordered by clock leaf, $crossings steps between leaves, [remove_unloaded_buffers] unloaded buffers removed"
+}

@@ -15,6 +15,31 @@ foreach corner $final_corners {
 }
 report_parasitic_annotation
 
+# insertion delay and skew over the clock pins of each clock, rising edges
+proc report_latencies {mode corner report} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set found 0
+  set clock ""
+  foreach line $lines {
+    if {[regexp {^Clock (\S+)} $line -> name]} {
+      set clock $name
+      set edge ""
+    } elseif {[regexp {^(rise|fall) -> } $line -> edge]} {
+    } elseif {$clock ne "" && $edge eq "rise" && [regexp {^ *([-\d.]+) +([-\d.]+) latency$} $line -> early late]} {
+    } elseif {$clock ne "" && $edge eq "rise" && [regexp {^ *([-\d.]+) skew$} $line -> skew]} {
+      puts [format "timing: %-5s %-2s clock %-16s insertion %6.1f to %6.1f ps, skew %5.1f ps" $mode $corner $clock \
+        $early $late $skew]
+      set clock ""
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "timing: no clock latency in $report"
+  }
+}
+
 set reports $build/$stage/timing
 file mkdir $reports
 set failing {}
@@ -31,6 +56,8 @@ foreach corner $final_corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
     > $reports/${mode}_${corner}_hold.txt
   report_clock_skew -scenes $corner > $reports/${mode}_${corner}_skew.txt
+  report_clock_latency -scenes $corner > $reports/${mode}_${corner}_latency.txt
+  report_latencies $mode $corner $reports/${mode}_${corner}_latency.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_limits.txt
 set limits [limit_violations]
