@@ -78,7 +78,7 @@ reset-x-bad:
 SCAN_DIR = $(CHECKS_DIR)/scan_shift
 SCAN_STAGE ?= $(lastword $(foreach stage,place cts groute route eco final,$(if $(wildcard $(CHECKS_FLOW)/$(stage)/$(CHECKS_TOP).v),$(stage))))
 SCAN_NETLIST ?= $(CHECKS_FLOW)/$(SCAN_STAGE)/$(CHECKS_TOP).v
-SCAN_REPORT ?= $(firstword $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt) $(CHECKS_FLOW)/place/scan_chains.txt)
+SCAN_REPORT ?= $(firstword $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt $(CHECKS_FLOW)/cts/scan_chains.txt) $(CHECKS_FLOW)/place/scan_chains.txt)
 SCAN_BENCH := tests/scan_shift_tb.sv
 SCAN_CHAINS = python3 scripts/scan_chains.py
 

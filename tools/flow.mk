@@ -102,17 +102,18 @@ comma = ,
 empty =
 space = $(empty) $(empty)
 
-equiv: $(FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(SYNTH_FILES)
+# one proof: $(1) layout netlist, $(2) RTL files, $(3) synthesis stages, $(4) folder
+define equiv_run
 	@test $(words $(EQUIV_LIBS)) = 18 || { echo "equiv: $(words $(EQUIV_LIBS)) libraries found, 18 expected"; exit 1; }
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(4)
+	mkdir -p $(4)/in
 	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(SYNTH_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	  --findings $(4)/in/findings.txt -o $(4)/in/reference.v $(2) > $(4)/ref.log 2>&1 \
+	  || { tail -n 20 $(4)/ref.log; exit 1; }
 	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(\[[0-9]*:[0-9]*\] scan_out;\)$$/\1wire \2/' \
-	  -e '/^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$/d' $(FINAL_DIR)/$(DESIGN_TOP).v > $(EQUIV_DIR)/in/layout.v
-	grep -q '^ *wire \[18:0\] scan_out;$$' $(EQUIV_DIR)/in/layout.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	  -e '/^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$/d' $(1) > $(4)/in/layout.v
+	grep -q '^ *wire \[18:0\] scan_out;$$' $(4)/in/layout.v
+	cp -r $(3) $(4)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -132,7 +133,11 @@ equiv: $(FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(SYNTH_FILES)
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
 	  "budget_wall_s: $(EQUIV_BUDGET)" \
-	  "threads: $(THREADS)" > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	  || { tail -n 12 run.log; echo "equiv: the final netlist is not proved equal to the RTL"; exit 1; }
-	@grep -i 'verdict' $(EQUIV_DIR)/run.log | tail -n 1
+	  "threads: $(THREADS)" > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 12 run.log; echo "equiv: $(1) is not proved equal to its RTL"; exit 1; }
+	@grep -i 'verdict' $(4)/run.log | tail -n 1
+endef
+
+equiv: $(FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(SYNTH_FILES)
+	$(call equiv_run,$(FINAL_DIR)/$(DESIGN_TOP).v,$(SYNTH_FILES),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
