@@ -111,9 +111,7 @@ set spare_kinds {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI22x1 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
-# Port inputs count from the mean arrival, so the spread of the leaves sets much of the hold padding. Against
-# 30 ps, a bound of 15 ps took 260 to 380 hold buffers away in paired runs, for about 15 ps more insertion delay.
-set cts_max_skew 15
+set cts_max_skew 30
 set cts_max_slew 50
 # The trunks take double spacing on every layer against coupling, and double width on M6 and M7, where
 # the long runs between levels lie, against resistance and slew.
