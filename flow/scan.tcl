@@ -307,7 +307,9 @@ proc chain_head {chain} {
   error "scan: no scan input behind scan_in\[$chain\]"
 }
 
-# the pin that takes a chain's last output on its way to the port: a buffer's input, or the port
+# the pin that takes a chain's last output on its way to the port: the port itself, or the input of the
+# first buffer back from it whose net carries nothing else, since repair may share a flop's output net
+# between the port and functional loads
 proc chain_tail {chain} {
   set bterm [[ord::get_db_block] findBTerm scan_out\[$chain\]]
   set pin $bterm
@@ -320,13 +322,17 @@ proc chain_tail {chain} {
       return $pin
     }
     if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 1} {
+      return $pin
+    }
     set pin [$inst findITerm A]
     set net [$pin getNet]
   }
   error "scan: no scan flop drives scan_out\[$chain\]"
 }
 
-# buffers left without loads once the scan inputs moved, the spares aside
+# buffers and inverters left without loads once the scan inputs moved, the spares aside
 proc remove_unloaded_buffers {} {
   set removed 0
   set again 1
@@ -334,7 +340,7 @@ proc remove_unloaded_buffers {} {
     set again 0
     foreach inst [[ord::get_db_block] getInsts] {
       if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
       set input [[$inst findITerm A] getNet]
