@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=other_resets",
       "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_lengths +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_lengths +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=test_mode +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/interface.rst",

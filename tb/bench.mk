@@ -16,8 +16,9 @@ BENCH_CELLS ?= $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/asa
 BENCH_CASES := tests/cases/workload.hex tests/cases/traffic.hex tests/cases/timelines.hex tests/cases/grids.hex
 
 # one entry per run, as the sign-off configuration lists them
-BENCH_RUNS := workload grids timelines gates ring core_reset other_resets reset_lengths
+BENCH_RUNS := workload grids timelines gates ring core_reset other_resets reset_lengths test_mode
 BENCH_ARGS_reset_lengths := +verilator+rand+reset+2 +verilator+seed+3
+BENCH_ARGS_test_mode := +verilator+rand+reset+2 +verilator+seed+7
 
 # a run passes when its last line of its own is BENCH PASS
 define bench_verdict

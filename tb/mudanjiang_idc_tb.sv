@@ -16,6 +16,7 @@ module mudanjiang_idc_tb;
   localparam int CONNECTIVITY_ARRIVAL = 36;
   localparam int CONNECTIVITY_CROSSING = 22;
   localparam int CLEAR_MAX = 264;
+  localparam int TEST_MODE_CLEAR = 258;
   localparam real CONNECTIVITY_PERIOD_NS = 2.083333;
   localparam real RING_PERIOD_NS = 10.0;
   localparam longint WATCHDOG_CYCLES = 400_000;
@@ -95,13 +96,32 @@ module mudanjiang_idc_tb;
   logic [18:0]            scan_in;
   logic [18:0]            scan_out;
 
+  // The resets and scan_mode reach the design through processes of their own, because the simulator leaves
+  // the synchronizer bypass (a raw reset and scan_mode) stale when only a class task writes its inputs.
+  logic dut_core_reset_n;
+  logic dut_connectivity_reset_n;
+  logic dut_ring_reset_n;
+  logic dut_scan_mode;
+
+  initial begin
+    dut_core_reset_n = 1'b0;
+    dut_connectivity_reset_n = 1'b0;
+    dut_ring_reset_n = 1'b0;
+    dut_scan_mode = 1'b0;
+  end
+
+  always @(posedge core_reset_n or negedge core_reset_n) dut_core_reset_n = core_reset_n;
+  always @(posedge connectivity_reset_n or negedge connectivity_reset_n) dut_connectivity_reset_n = connectivity_reset_n;
+  always @(posedge ring_reset_n or negedge ring_reset_n) dut_ring_reset_n = ring_reset_n;
+  always @(posedge scan_mode or negedge scan_mode) dut_scan_mode = scan_mode;
+
   mudanjiang_idc dut (
     .core_clk                    (core_clk),
-    .core_reset_n                (core_reset_n),
+    .core_reset_n                (dut_core_reset_n),
     .connectivity_clk            (connectivity_clk),
-    .connectivity_reset_n        (connectivity_reset_n),
+    .connectivity_reset_n        (dut_connectivity_reset_n),
     .ring_clk                    (ring_clk),
-    .ring_reset_n                (ring_reset_n),
+    .ring_reset_n                (dut_ring_reset_n),
     .llr_in_tvalid               (llr_in_tvalid),
     .llr_in_tready               (llr_in_tready),
     .llr_in_tdata                (llr_in_tdata),
@@ -123,7 +143,7 @@ module mudanjiang_idc_tb;
     .ring_out_valid              (ring_out_valid),
     .ring_out_flit               (ring_out_flit),
     .scan_enable                 (scan_enable),
-    .scan_mode                   (scan_mode),
+    .scan_mode                   (dut_scan_mode),
     .scan_in                     (scan_in),
     .scan_out                    (scan_out)
   );
@@ -739,6 +759,9 @@ module mudanjiang_idc_tb;
       if (llr_in_tready) begin
         if (now - core_release_edge > CLEAR_MAX)
           fail($sformatf("llr_in_tready rose %0d cycles after the release", now - core_release_edge));
+        if (scan_mode && now - core_release_edge != TEST_MODE_CLEAR)
+          fail($sformatf("llr_in_tready rose %0d cycles after the release in test mode, expected %0d",
+                         now - core_release_edge, TEST_MODE_CLEAR));
         ready_rise_cycles = now - core_release_edge;
         ready_rise_pending = 1'b0;
         clearing = 1'b0;
@@ -754,6 +777,9 @@ module mudanjiang_idc_tb;
       if (cellular_rise_pending[p] && core_reset_n && cellular_schedule_ready[p]) begin
         if (now - core_release_edge > CLEAR_MAX)
           fail($sformatf("cellular_schedule_ready[%0d] rose %0d cycles after the release", p, now - core_release_edge));
+        if (scan_mode && now - core_release_edge != TEST_MODE_CLEAR)
+          fail($sformatf("cellular_schedule_ready[%0d] rose %0d cycles after the release in test mode, expected %0d",
+                         p, now - core_release_edge, TEST_MODE_CLEAR));
         cellular_rise_pending[p] = 1'b0;
       end
       if (cellular_rise_pending[p] && core_reset_n && now - core_release_edge > CLEAR_MAX) begin
@@ -872,10 +898,20 @@ module mudanjiang_idc_tb;
 
   // connectivity side
 
+  longint connectivity_release_edge;
+  bit     connectivity_rise_pending;
+
   initial begin
     connectivity_schedule_valid = 4'h0;
     connectivity_schedule_data = '0;
+    connectivity_release_edge = 0;
+    connectivity_rise_pending = 1'b0;
   end
+
+  function automatic void on_connectivity_release();
+    connectivity_release_edge = connectivity_edge;
+    connectivity_rise_pending = 1'b1;
+  endfunction
 
   always @(negedge connectivity_clk) connectivity_step();
 
@@ -893,6 +929,18 @@ module mudanjiang_idc_tb;
       fail("connectivity_schedule_ready high in connectivity reset");
     if (checks_on && (connectivity_reset_n || connectivity_reset_age >= RESET_GRACE) && $isunknown(connectivity_schedule_ready))
       fail("connectivity_schedule_ready is unknown");
+
+    // in test mode the emptied FIFOs are ready in the cycle after the first edge that samples the release
+    if (connectivity_reset_n && connectivity_rise_pending && scan_mode) begin
+      if (connectivity_edge <= connectivity_release_edge + 1 && connectivity_schedule_ready !== 4'h0)
+        fail($sformatf("connectivity_schedule_ready %b up to the first edge after the release in test mode",
+                       connectivity_schedule_ready));
+      if (connectivity_edge == connectivity_release_edge + 2 && connectivity_schedule_ready !== 4'hF)
+        fail($sformatf("connectivity_schedule_ready %b in the cycle after the first edge after the release in test mode",
+                       connectivity_schedule_ready));
+    end
+    if (connectivity_reset_n && connectivity_edge >= connectivity_release_edge + 2)
+      connectivity_rise_pending = 1'b0;
     connectivity_ready_seen = connectivity_schedule_ready;
     for (int p = 0; p < 4; p++) begin
       if (schedule_total[4 + p] > 0 && connectivity_edge > RESET_GRACE) begin
@@ -1035,6 +1083,7 @@ module mudanjiang_idc_tb;
 
   // workload stream
   bit stream_stop;
+  bit ring_stream_on;
 
   // background traffic on every port
 
@@ -1044,6 +1093,7 @@ module mudanjiang_idc_tb;
   initial begin
     background_on = 1'b0;
     background_reads = 0;
+    ring_stream_on = 1'b0;
   end
 
   // stimulus and checks that take time
@@ -1167,6 +1217,7 @@ module mudanjiang_idc_tb;
       repeat (cycles) @(posedge connectivity_clk);
       #(CONNECTIVITY_PERIOD_NS / 4.0);
       connectivity_reset_n = 1'b1;
+      on_connectivity_release();
     endtask
 
     task automatic pulse_ring_reset(int cycles);
@@ -1191,6 +1242,7 @@ module mudanjiang_idc_tb;
           repeat (cycles) @(posedge connectivity_clk);
           #(CONNECTIVITY_PERIOD_NS / 4.0);
           connectivity_reset_n = 1'b1;
+          on_connectivity_release();
         end
         begin
           repeat (cycles) @(posedge ring_clk);
@@ -2230,6 +2282,167 @@ module mudanjiang_idc_tb;
       end
     endtask
 
+    // a write for the node in every ring slot while ring_stream_on is set
+    task automatic ring_stream();
+      int count;
+      count = 0;
+      while (ring_stream_on) begin
+        if (u_ring.issue_queue.size() == 0) begin
+          void'(u_ring.post(2'd1, 16'h3204, 32'h5A00_0000 + 32'(count)));
+          count++;
+        end
+        @(posedge ring_clk);
+      end
+    endtask
+
+    // requests sampled from first to last are passed on, and the one sampled at the next edge is taken
+    function automatic void check_ring_edges(string reset, longint first, longint last);
+      bit seen_last;
+      bit seen_next;
+      seen_last = 1'b0;
+      seen_next = 1'b0;
+      foreach (u_ring.attempts[index]) begin
+        if (u_ring.attempts[index].sampled >= first && u_ring.attempts[index].sampled <= last && u_ring.attempts[index].taken)
+          fail($sformatf("%s in test mode: request taken at ring edge %0d, expected passed on at edges %0d to %0d",
+                         reset, u_ring.attempts[index].sampled, first, last));
+        if (u_ring.attempts[index].sampled == last)
+          seen_last = 1'b1;
+        if (u_ring.attempts[index].sampled == last + 1) begin
+          seen_next = 1'b1;
+          if (!u_ring.attempts[index].taken)
+            fail($sformatf("%s in test mode: request passed on at ring edge %0d, expected taken", reset, last + 1));
+        end
+      end
+      if (!seen_last || !seen_next)
+        fail($sformatf("%s in test mode: no request at ring edge %0d or %0d", reset, last, last + 1));
+    endfunction
+
+    task automatic test_test_mode();
+      int tags[3][2];
+      int taken[4];
+      longint release_edge;
+
+      // test mode from power-on, entered while every reset is asserted
+      @(posedge core_clk);
+      scan_mode = 1'b1;
+      u_ring.test_mode = 1'b1;
+      u_ring.log_attempts = 1'b1;
+      for (int v = 0; v < 3; v++) begin
+        tags[v][0] = 2 * below(256);
+        tags[v][1] = 2 * below(256) + 1;
+      end
+      banks_beats(tags);
+      for (int p = 0; p < 4; p++) begin
+        post_window(p, 32'h2000_0000 + 32'(64 * p), 5, 3, 0);
+        post_window(4 + p, 32'h2000_0000 + 32'(64 * p), 5, 3, 0);
+      end
+      register_post(12'h104, 32'h0000_0312);
+      power_on(4);
+      wait_llr_ready();
+      wait_llr_idle();
+      register_fence();
+      check_ring_edges("ring reset at power-on", u_ring.ring_release_edge + 2, u_ring.ring_release_edge + 2);
+      register_expect(12'h104, 32'h0000_0312);
+      register_expect(12'h008, 32'h0);
+      register_expect(12'h00C, 32'h0);
+      for (int i = 0; i < timeline_count; i++)
+        if (accepted_count[i] != 1)
+          fail($sformatf("schedule port %0d took %0d entries after the power-on reset, expected 1", i, accepted_count[i]));
+
+      // marking and gates in test mode
+      fork
+        burst_source();
+      join_none
+      run_scenario("tests/cases/traffic.hex");
+      wait_symbols();
+      wait_llr_idle();
+
+      // core reset at several phases of the ring clock, with a request for the node in every ring slot
+      for (int k = 0; k < 8; k++) begin
+        u_ring.fence();
+        core_wait(40);
+        u_ring.attempts.delete();
+        @(posedge ring_clk);
+        ring_stream_on = 1'b1;
+        fork
+          ring_stream();
+        join_none
+        #(1.9 * k);
+        fork
+          pulse_core_reset(20 + 9 * k);
+        join_none
+        @(negedge core_reset_n);
+        if (k == 7) begin
+          core_wait(READY_FALL + 1);
+          banks_beats(tags);
+          for (int p = 0; p < 4; p++) begin
+            taken[p] = accepted_count[p];
+            post_window(p, 32'h3000_0000 + 32'(64 * p), 5, 3, 0);
+          end
+        end
+        @(posedge core_reset_n);
+        repeat (6) @(posedge ring_clk);
+        ring_stream_on = 1'b0;
+        u_ring.fence();
+        check_ring_edges("core reset", u_ring.core_assert_edge + 2, u_ring.core_release_edge + 1);
+        foreach (u_ring.attempts[index])
+          if (u_ring.attempts[index].sampled == u_ring.core_assert_edge + 1 && !u_ring.attempts[index].taken)
+            fail($sformatf("core reset in test mode: request passed on at ring edge %0d, which samples the assertion first",
+                           u_ring.attempts[index].sampled));
+        wait_llr_ready();
+      end
+      wait_llr_idle();
+      wait_schedules_empty();
+      core_wait(40);
+      register_expect(12'h008, 32'h0);
+      for (int p = 0; p < 4; p++)
+        if (accepted_count[p] != taken[p] + 1)
+          fail($sformatf("cellular port %0d took %0d entries after the core reset, expected 1", p, accepted_count[p] - taken[p]));
+
+      // connectivity reset, with entries waiting for the first ready cycle
+      fork
+        pulse_connectivity_reset(4);
+      join_none
+      @(negedge connectivity_reset_n);
+      repeat (READY_FALL + 1) @(posedge connectivity_clk);
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < 4; n++)
+          post_window(4 + p, 32'h4000_0000 + 32'(64 * n), 5, 3, 0);
+      @(posedge connectivity_reset_n);
+      wait_schedules_empty();
+      core_wait(60);
+      register_expect(12'h00C, 32'h0202_0202);
+
+      // ring reset, with a write waiting for the first ring cycle
+      for (int k = 0; k < 3; k++) begin
+        u_ring.fence();
+        u_ring.attempts.delete();
+        fork
+          pulse_ring_reset(4 + k);
+        join_none
+        @(negedge ring_reset_n);
+        #(RING_PERIOD_NS / 2.0);
+        void'(u_ring.post(2'd1, 16'h3204, 32'h0000_0200 + 32'(k)));
+        @(posedge ring_reset_n);
+        register_expect(12'h204, 32'h0000_0200 + 32'(k));
+        release_edge = u_ring.ring_release_edge;
+        check_ring_edges("ring reset", release_edge + 2, release_edge + 2);
+      end
+
+      // back to functional mode through all three resets
+      scan_mode = 1'b0;
+      u_ring.test_mode = 1'b0;
+      u_ring.log_attempts = 1'b0;
+      fork
+        pulse_core_reset(4);
+        pulse_connectivity_reset(4);
+        pulse_ring_reset(4);
+      join
+      wait_llr_ready();
+      register_expect(12'h000, {16'h1DC0, 8'(LANES), 8'h00});
+      register_expect(12'h204, 32'h0);
+    endtask
+
   endclass
 
   initial begin
@@ -2250,6 +2463,7 @@ module mudanjiang_idc_tb;
       "core_reset": bench.test_core_reset();
       "other_resets": bench.test_other_resets();
       "reset_lengths": bench.test_reset_lengths();
+      "test_mode": bench.test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

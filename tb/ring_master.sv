@@ -27,6 +27,12 @@ module ring_master (
     bit          may_fail;
   } flit_t;
 
+  typedef struct {
+    int          id;
+    longint      sampled;
+    bit          taken;
+  } attempt_t;
+
   flit_t issue_queue[$];
   flit_t resend_queue[$];
   flit_t read_queue[$];
@@ -56,6 +62,9 @@ module ring_master (
   bit     foreign_traffic;
   bit     idle_as_valid;
   bit     issue_first;
+  bit     test_mode;
+  bit     log_attempts;
+  attempt_t attempts[$];
   logic [63:0] random_state;
 
   initial begin
@@ -76,6 +85,8 @@ module ring_master (
     foreign_traffic = 1'b0;
     idle_as_valid = 1'b0;
     issue_first = 1'b0;
+    test_mode = 1'b0;
+    log_attempts = 1'b0;
     sent_present = 1'b0;
     random_state = 64'h1234_5678_9ABC_DEF1;
   end
@@ -172,6 +183,8 @@ module ring_master (
     if ((ring_reset_n || ring_reset_age >= RESET_GRACE) && ring_edge > RESET_GRACE
         && ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_flit))))
       complain("ring output unknown");
+    if (test_mode && ring_reset_n && ring_edge <= ring_release_edge + 1 && out_valid !== 1'b0)
+      complain("ring_out_valid high before the first ring edge after the release in test mode");
     if (!ring_reset_n) begin
       if (ring_reset_age >= RESET_GRACE && out_valid !== 1'b0)
         complain("ring_out_valid high in ring reset");
@@ -183,10 +196,13 @@ module ring_master (
 
     // the slot that the node forwards now is the one sent a cycle ago
     if (sent_present) begin
-      // the node sees a core reset from one ring cycle after its assertion to three after its release
+      // the node sees a core reset from one ring cycle after its assertion to three after its release, or
+      // to the first edge that samples the release in test mode
       core_blocked = core_assert_edge >= 0 && ring_edge >= core_assert_edge + 2
-                     && (core_release_edge < core_assert_edge || ring_edge <= core_release_edge + 3);
+                     && (core_release_edge < core_assert_edge || ring_edge <= core_release_edge + (test_mode ? 1 : 3));
       if (sent.request) begin
+        if (log_attempts)
+          attempts.push_back('{sent.id, ring_edge, !(out_valid && out_flit == pack(sent))});
         if (out_valid && out_flit == pack(sent)) begin
           passed++;
           sent.tries++;
@@ -254,8 +270,8 @@ module ring_master (
       write_queue.delete(0);
     end
 
-    // the ring is used four cycles after its reset
-    if (ring_edge - ring_release_edge < 4) begin
+    // the ring is used four cycles after its reset, and from the first edge after the release in test mode
+    if (ring_edge - ring_release_edge < (test_mode ? 1 : 4)) begin
       ring_in_valid = 1'b0;
       ring_in_flit = '0;
       sent_present = 1'b0;

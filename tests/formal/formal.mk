@@ -1,0 +1,91 @@
+# proofs that the mutants no bench run can see leave the ports unchanged, run standalone
+# (make -f tests/formal/formal.mk formal) or from the top Makefile
+
+SHELL := /bin/bash
+
+SBY ?= sby
+PYTHON ?= python3
+
+# the proofs' configurations name these paths, so the folder is fixed
+FORMAL_DIR := build/formal
+FORMAL_LIBERTY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FORMAL_CELLS := $(addprefix $(FORMAL_DIR)/cells/,asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz)
+FORMAL_MUTATE = $(PYTHON) tests/formal/mutate.py
+
+# each job's configuration and task
+FORMAL_JOB_timeline := tests/formal/timeline_write_enable.sby proof
+FORMAL_JOB_tracker_cellular := tests/formal/tracker_taken_data.sby cellular
+FORMAL_JOB_tracker_connectivity := tests/formal/tracker_taken_data.sby connectivity
+FORMAL_JOB_reset_bypass := tests/formal/reset_bypass.sby proof
+FORMAL_JOB_timeline_bad := tests/formal/timeline_write_enable.sby bad
+FORMAL_JOB_tracker_bad := tests/formal/tracker_taken_data.sby bad
+FORMAL_JOB_reset_bypass_bad := tests/formal/reset_bypass.sby bad
+
+FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass
+FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad
+
+FORMAL_MUTANTS := $(FORMAL_DIR)/timeline_write_stuck.sv $(FORMAL_DIR)/reset_sync_bypass_stuck.sv
+FORMAL_BAD_INPUTS := $(FORMAL_DIR)/fakeram7_128x64_write_first.sv $(FORMAL_DIR)/window_tracker_unqualified.sv \
+  $(FORMAL_DIR)/reset_sync_select_stuck.sv
+
+.PHONY: formal formal-bad
+
+formal: $(addprefix formal-job-,$(FORMAL_PROOFS))
+
+formal-bad: $(addprefix formal-job-,$(FORMAL_BAD))
+
+# kit cells that the proofs read from Liberty
+$(FORMAL_DIR)/cells/%.lib.gz:
+	@mkdir -p $(dir $@)
+	@test -s $(FORMAL_LIBERTY_DIR)/$*.lib.gz || { echo "formal: no Liberty $(FORMAL_LIBERTY_DIR)/$*.lib.gz (FLOW_HOME unset?)"; exit 1; }
+	@cp $(FORMAL_LIBERTY_DIR)/$*.lib.gz $@
+
+# the drawn mutants
+$(FORMAL_DIR)/timeline_write_stuck.sv: rtl/timeline.sv tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) $< $@ 'module timeline (' 'module timeline_mutant (' \
+	  '.write_enable (write),' ".write_enable (1'b1),"
+
+$(FORMAL_DIR)/reset_sync_bypass_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) $< $@ 'module reset_sync (' 'module reset_sync_mutant (' \
+	  '.B1 (functional_mode),' ".B1 (1'b1),"
+
+# Bad inputs, each a change that the ports show: a memory that returns the word being written, a tracker
+# that loads taken_data without taken_valid, and a bypass select held in functional mode.
+$(FORMAL_DIR)/fakeram7_128x64_write_first.sv: tb/macros/fakeram7_128x64.sv tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) $< $@ 'rd_out <= words[addr_in];' 'rd_out <= we_in ? wd_in : words[addr_in];'
+
+$(FORMAL_DIR)/window_tracker_unqualified.sv: rtl/window_tracker.sv tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) $< $@ 'if (taken_valid && (take_slot == s[0])) begin' 'if (take_slot == s[0]) begin'
+
+$(FORMAL_DIR)/reset_sync_select_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) $< $@ 'module reset_sync (' 'module reset_sync_mutant (' \
+	  '.A (scan_mode),' ".A (1'b0)," '.A1 (scan_mode),' ".A1 (1'b0),"
+
+# A proof passes on PASS alone. A bad input must fail with a counterexample at one of the ports.
+formal-job-%: $(FORMAL_CELLS) $(FORMAL_MUTANTS) $(FORMAL_BAD_INPUTS)
+	@test -n '$(FORMAL_JOB_$*)' || { echo "formal: no job $*"; exit 1; }
+	@rm -rf $(FORMAL_DIR)/$* $(FORMAL_DIR)/$*.log
+	@$(SBY) -f -d $(FORMAL_DIR)/$* $(FORMAL_JOB_$*) > $(FORMAL_DIR)/$*.log 2>&1 || true
+	@verdict=$$(cut -d' ' -f1 $(FORMAL_DIR)/$*/status 2>/dev/null); \
+	  failed=$$(grep -o 'failed assertion [^ ]*' $(FORMAL_DIR)/$*.log | head -n 1 | cut -d' ' -f3); \
+	  case "$*" in \
+	    *_bad) expected="FAIL at a port"; \
+	      [ "$$verdict" = FAIL ] && [ -s $(FORMAL_DIR)/$*/engine_0/trace.vcd ] && [[ "$$failed" == *_port ]] \
+	        && verdict="FAIL at a port";; \
+	    *) expected=PASS;; \
+	  esac; \
+	  if [ "$$verdict" = "$$expected" ]; then \
+	    case "$*" in \
+	      *_bad) echo "formal $*: rejected, counterexample at $$failed";; \
+	      *) echo "formal $*: pass, $$(grep -o 'successful proof[^.]*' $(FORMAL_DIR)/$*.log | head -n 1)";; \
+	    esac; \
+	  else \
+	    grep -m 5 'ERROR\|failed assertion\|Assert failed' $(FORMAL_DIR)/$*.log; \
+	    echo "formal $*: $${verdict:-no verdict}, expected $$expected, see $(FORMAL_DIR)/$*.log"; exit 1; \
+	  fi
