@@ -8,7 +8,8 @@ windows on the exact sample. For the three OFDM victims the same windows mark ea
 erase code per subband, and the soft-bit lanes apply those codes to the demapper's log-likelihood ratios (LLRs)
 on their way to the decoder.
 
-This document specifies what is seen at the ports and in the registers. Cycle numbers refer to rising edges of
+This document specifies what is seen at the ports and in the registers of revisions A0 and A1, which behave
+alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges of
 the named clock. A signal "sampled at edge n" is the value present just before edge n, and an output "in cycle
 n" is the value present from edge n to edge n+1.
 
@@ -74,8 +75,8 @@ Clocks and resets
 -----------------
 
 The three clocks are asynchronous to each other. Each reset port is asserted asynchronously and released
-synchronously inside the block, in every domain that it reaches, by a two-stage synchronizer. With
-``scan_mode`` high the raw ports drive the resets directly.
+synchronously inside the block, in every domain that it reaches, by a two-stage synchronizer. Test mode
+bypasses the synchronizers, as described below.
 
 A reset must be held low for at least four cycles of its own clock (core 2.8 ns, connectivity 8.4 ns, ring
 40 ns). Every clock that a reset reaches must run for at least four of its own cycles after the release before
@@ -108,6 +109,32 @@ Reset                    Effect
                          configuration register keeps its value.
 ======================== ============================================================================
 
+Test mode
+^^^^^^^^^
+
+With ``scan_mode`` high the reset ports drive their logic directly, without the synchronizers. A reset is
+asserted as in functional operation, but the block responds to a release two cycles of the domain's clock
+earlier. The table gives the exact edges on which the ports respond while ``scan_enable`` is low. Edge a is
+the first edge of the named clock that samples the reset port low after its assertion, and edge r the first
+that samples it high after its release. The four-cycle wait after a release does not apply in test mode, and a
+port may be used from edge r+1.
+
+======================== ==================== ==========================================================
+Reset                    Clock                Response in test mode
+======================== ==================== ==========================================================
+``core_reset_n``         ``core_clk``         ``llr_in_tready`` and ``cellular_schedule_ready`` rise in
+                                              cycle r+257, when the mask stores are cleared.
+``core_reset_n``         ``ring_clk``         The ring node sees the core in reset from edge a+1 to edge
+                                              r. It passes on every request for its window sampled at
+                                              those edges. Requests sampled at edge a, or at edge r+1
+                                              and later, are taken on the conditions of Register ring.
+``connectivity_reset_n`` ``connectivity_clk`` ``connectivity_schedule_ready`` is low up to cycle r and
+                                              rises in cycle r+1.
+``ring_reset_n``         ``ring_clk``         ``ring_out_valid`` is low up to cycle r. The node forwards
+                                              flits sampled at edge r+1 and later, and can take requests
+                                              sampled at edge r+2 and later.
+======================== ==================== ==========================================================
+
 Leaving scan mode: ``scan_enable`` and ``scan_mode`` are brought low, and then all three resets are asserted
 together, each for at least its minimum length. Shifting leaves random values in every register and SRAM, and
 only the three resets together return the block to a known state.
@@ -138,10 +165,20 @@ cellular port's register slice), or 134 on a connectivity port, whose FIFO holds
 timeline must arrive in start order, must not overlap, and each window must end less than 2\ :sup:`31` ticks
 after the sample counter's value at its arrival.
 
-A window's end tick is start + duration (modulo 2\ :sup:`32`) on a cellular timeline. On a connectivity
-timeline the end tick is start + duration + 1 in this revision, so the window also covers its last tick
-start + duration. A window is active at tick t when start <= t < end, taken as a 32-bit comparison with the
-window wrapping past 2\ :sup:`32` when end < start. A cellular window of duration 0 is never active.
+A window's end tick is the first tick that it does not cover. It is taken modulo 2\ :sup:`32` and depends on
+the timeline and the revision:
+
+====================================== ======================== ========================
+Timeline                               End tick in A0           End tick in A1
+====================================== ======================== ========================
+cellular (0 to 3)                      start + duration         start + duration
+connectivity (4 to 7)                  start + duration + 1     start + duration
+====================================== ======================== ========================
+
+A window is active at tick t when start <= t < end, taken as a 32-bit comparison with the
+window wrapping past 2\ :sup:`32` when end < start. A window whose end tick equals its start (duration 0, except
+on an A0 connectivity timeline) is never active. The tracker, the gates and the marks all use this end tick, so
+in A1 a connectivity window no longer covers tick start + duration.
 
 Window tracker
 ^^^^^^^^^^^^^^
@@ -171,7 +208,9 @@ Blanking gates
 ``blank_gate[v]`` in cycle m+1 reflects the counter's value t in cycle m: it is high when some held window w
 is active at t, its timeline's bit in ``GATE_CONFIG[v].enable`` is set, and its power class is at least
 ``GATE_CONFIG[v].class_min``. So, after a sync of S at edge n, tick S+k is shown on the gates in cycles
-n+2+12k to n+13+12k. The gates are low while the counter is invalid. Victims are 0 NR, 1 LTE, 2 Wi-Fi and
+n+2+12k to n+13+12k, and a window alone on its gate holds it high from cycle n+2+12(start-S) until cycle
+n+1+12(end-S). With the same entry, a connectivity window's gate falls 12 cycles earlier in A1 than in A0.
+The gates are low while the counter is invalid. Victims are 0 NR, 1 LTE, 2 Wi-Fi and
 3 GNSS.
 
 Symbol grids
@@ -221,6 +260,10 @@ symbol (erase over derate over keep). The scale of quarter band q (subbands 8q t
 ``DERATE_SCALE[v]`` entry of the classes of the derating windows whose range touches the quarter band, or 64 (unity) when
 none does. A tick that a
 sync cuts short may be left unmarked, or marked in part.
+
+A window whose end tick is B\ :sub:`k+1` marks symbol k and not symbol k+1. A connectivity window with
+start + duration = B\ :sub:`k+1` therefore marks symbol k alone in A1, while in A0 it also covers tick
+B\ :sub:`k+1` and marks symbol k+1 as well.
 
 The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`. Each
 finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
@@ -321,9 +364,10 @@ read-only fields are ignored.
      - 31:16 0x1DC0, 15:8 ``LANES``, 7:0 revision 0
    * - 0x004
      - ``STATUS``
-     - RO
+     - RO, and in A1 bit 2 W1C
      - 0
-     - 0 tick valid, 1 mask stores clearing, 2 reserved, 15:8 timeline i full on bit 8+i
+     - 0 tick valid, 1 mask stores clearing, 2 late_schedule in A1 (reserved in A0), 15:8 timeline i full on
+       bit 8+i
    * - 0x008
      - ``LEVEL_CELLULAR``
      - RO
@@ -381,8 +425,37 @@ read-only fields are ignored.
      - group 2j: 4:0 first, 12:8 last; group 2j+1: 20:16 first, 28:24 last; j 0 to 7
 
 The registers from ``GRID_CONTROL`` on are repeated for each OFDM victim at V = 0x200 + 0x100v (v is 0 NR,
-1 LTE, 2 Wi-Fi). ``STATUS`` bit 2 is the lowest reserved bit. ``TICK`` reads 0 while the
+1 LTE, 2 Wi-Fi). ``TICK`` reads 0 while the
 counter is invalid. ``LEVEL`` counts the entries that a timeline holds, not those in its tracker.
+
+Late-schedule flag
+^^^^^^^^^^^^^^^^^^
+
+In A1, ``STATUS.late_schedule`` records that a schedule entry arrived for a full timeline. It is set at edge
+n+1 when, in cycle n, some timeline holds 128 entries (its full bit in ``STATUS``) and an entry waits to be
+written to it. It then stays set until a ring write or a core reset clears it.
+
+========================== ==========================================================================
+Event                      Effect on ``late_schedule``
+========================== ==========================================================================
+cellular port i            Sets it while the port holds an entry that it has taken and not yet written
+                           and timeline i holds 128 entries. With 128 entries in the timeline and two
+                           in its tracker, the next entry that the port takes sets it: an entry
+                           transferred at edge m, while the timeline holds 128 entries in cycle m,
+                           sets it at edge m+1 at the latest.
+connectivity port i        Sets it while the oldest entry in the port's FIFO has reached the core
+                           side and timeline 4+i holds 128 entries. An entry that finds the FIFO
+                           empty reaches the core side at the second or third core edge after its
+                           transfer, and sets the flag at the next core edge.
+ring write to ``STATUS``   With bit 2 at 1, clears it at the edge after the write is performed, unless
+                           the same edge sets it. A write with bit 2 at 0 leaves it as it is. The
+                           write's other bits are ignored.
+``core_reset_n``           Clears it from the second core edge after the assertion. After the release
+                           it stays 0 until a timeline is full again and a further entry waits for it.
+``connectivity_reset_n``   None. The FIFOs are emptied, so an entry that waited there no longer sets
+                           the flag.
+``ring_reset_n``           None. A clear that the reset cuts short may be executed or lost.
+========================== ==========================================================================
 
 Where requests meet
 -------------------
@@ -393,14 +466,50 @@ Case                                       Outcome
 Mask writer and LLR look-up on one bank    The look-up wins. The writer waits for a cycle in which the
                                            look-up does not read that victim's bank. Beats read the pending
                                            word meanwhile.
-Schedule entry for a full timeline         Ready is low and the entry waits at the port.
-Ring write to a register that the core     No register in this revision is written by both. Writes to
-updates                                    ``STATUS``, ``LEVEL`` and ``TICK`` are ignored.
+Schedule entry for a full timeline         Ready is low and the entry waits at the port. In A1 the waiting
+                                           entry sets ``STATUS.late_schedule``.
+Ring write to a register that the core     In A0 no register is written by both. In A1 the core sets
+updates                                    ``STATUS.late_schedule`` and a ring write clears it, as the next
+                                           three rows give. Other writes to ``STATUS``, ``LEVEL`` and
+                                           ``TICK`` are ignored.
+Set and clear of ``late_schedule`` in one  The set wins and the flag stays 1. An entry that waits at a full
+cycle (A1)                                 timeline sets it in every cycle, so a clear written while the
+                                           entry waits leaves the flag set.
+Set of ``late_schedule`` during a core     The reset wins. A set at the first core edge after the assertion
+reset (A1)                                 is undone at the next edge, and the flag reads 0 after the
+                                           release.
+Set of ``late_schedule`` in the first      Does not occur. The flag and the timelines leave the reset at the
+cycle after a core reset (A1)              same edge with every timeline empty, so no entry waits at a full
+                                           one. Entries that a connectivity FIFO kept through the reset are
+                                           written to the empty timeline without setting the flag. The
+                                           earliest set needs a timeline refilled to 128 entries and one
+                                           more entry for it.
 Time sync during a window                  The gates and marks follow the counter. A window is active for
                                            the ticks that the counter shows, and ended windows are dropped.
 Two windows of one timeline on one tick    Both are compared. The gate is their OR, the code the more severe.
+                                           In A0 this happens when a connectivity window starts on the last
+                                           tick (start + duration) of the one before it. In A1 the two abut
+                                           and share no tick.
 Ring requests in consecutive ring cycles   Taken in order while the FIFOs have room, else passed on.
 Core reset during a ring read              The read is answered with an error response.
 Connectivity entry during a core reset     Accepted while the FIFO has room, written to the timeline after
                                            the release.
 ========================================== ===================================================================
+
+Revisions
+---------
+
+A1 is a metal-only change of A0, and both revisions are in use. ``ID`` reads revision 0 in both, and every
+register, port and reset not named below behaves alike.
+
+=================================== ================================= =================================
+Behaviour                           A0                                A1
+=================================== ================================= =================================
+connectivity window end tick        start + duration + 1              start + duration
+last tick that a connectivity       start + duration                  start + duration - 1, none for
+window gates and marks                                                duration 0
+connectivity window with start +    also marks symbol k+1             leaves symbol k+1 unmarked
+duration = B\ :sub:`k+1`
+``STATUS`` bit 2                    reserved, reads 0                 ``late_schedule``, write 1 to
+                                                                      clear
+=================================== ================================= =================================
