@@ -11,25 +11,45 @@ SIGNOFF_CORES ?= 8
 
 include tools/flow.mk
 include flow/flow.mk
+include flow/xor.mk
+include flow/views.mk
+include tools/views.mk
 include tb/bench.mk
+include eco/eco.mk
+include tools/eco.mk
+include flow/a1.mk
 include tools/checks.mk
+include tests/formal/formal.mk
 
-.PHONY: help ci signoff signoff-function signoff-whole
+.PHONY: help ci signoff signoff-function signoff-whole a1-ci handoff
 
 help:
 	@echo "make ci          the checks of every landing: model, bench, coverage, mutants, flow to the routed"
 	@echo "                 layout, equivalence, own checks and early sign-off"
 	@echo "make bench       every bench run in the open simulator"
 	@echo "make synth | floorplan | pdn | place | cts | groute | route | eco | final"
-	@echo "make signoff     rebuild to GDS, then the whole sign-off and the project's own checks"
+	@echo "make signoff     rebuild A0 and A1 to GDS, then both sign-offs, the project's own checks and the XOR"
+	@echo "make a1          revision A1: both metal-only changes on the routed A0, their timing and proofs"
+	@echo "make views       hand-off views of one routed database (VIEWS_REV=a1 VIEWS_DB=build/a1/change_2/final)"
 
 # lock, design, bench, coverage and mutants in the sign-off command
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
-ci: model-test cases-check signoff-function flow-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad
+ci: model-test cases-check formal formal-bad signoff-function flow-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad \
+  a1-ci
+
+# revision A1 in CI: both steps' sources, bench and function checks, the metal changes on the routed A0, their
+# proofs, timing and the base-layer XOR
+a1-ci: a1-test a1-layout a1-timing a1-equiv a1-gds a1-xor xor-bad
 
 signoff-whole: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
 
-signoff: final own-checks reset-x scan-shift signoff-whole
+# A0 to GDS with its checks and sign-off, then A1 on it: both changes, proofs, checks, XOR and sign-off
+signoff: final own-checks reset-x scan-shift signoff-whole a1 a1-gds a1-own-checks a1-xor signoff-a1 handoff
+
+# the hand-off views of both revisions
+handoff: final a1-layout
+	$(MAKE) views VIEWS_REV=a0 VIEWS_DB=$(FLOW_BUILD)/final
+	$(MAKE) views VIEWS_REV=a1 VIEWS_DB=$(A1_DIR)/change_2/final
