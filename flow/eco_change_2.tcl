@@ -70,6 +70,7 @@ set clear [spare_gate NOR2x1 late_clear [list A $write_or_data_n B $status_n] $b
 
 # the flag: a spare scan flop on a core clock leaf, set wins over clear, cleared in core reset
 set flag [take_spare SDFHx1 $bridge_aim "late_schedule flag"]
+set spare_name [$flag getName]
 set flag_n [[$flag findITerm QN] getNet]
 touch $flag_n
 set keep_n [spare_gate OR2x2 late_keep_n [list A $flag_n B $clear] $bridge_aim]
@@ -104,7 +105,10 @@ for {set step 0} {$step < 2000 && $chain eq ""} {incr step} {
     set net [[$driver findITerm A] getNet]
   }
 }
-eco_note "flag flop [$flag getName] on clock net [[[$flag findITerm CLK] getNet] getName], [expr {$position + 1}] flops from $chain"
+eco_note "flag flop $spare_name on clock net [[[$flag findITerm CLK] getNet] getName], [expr {$position + 1}] flops from $chain"
+
+# the flop keeps its name in the layout; this line maps it to the register that it holds, for equivalence
+eco_note "register $spare_name u_bridge.late_schedule\$_DFFE_PP_"
 
 eco_route $out/route_drc.rpt
 eco_save $out

@@ -70,14 +70,8 @@ start = "build/flow/final/mudanjiang_idc.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision A1 is a metal-only change of the routed A0, built from its spare cells"
 
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
+# cells_added and cells_removed count netlist entries, so a tie whose output is cut and a spare that gains its
+# first connection show there; placement and base_layers above carry the rule that no cell is added or removed
 [[goal]]
 figure = "cells_moved"
 max = 0
