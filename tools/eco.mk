@@ -52,6 +52,11 @@ a1-timing-%: $(A1_DIR)/%/final/$(DESIGN_TOP).odb $(A1_DIR)/%/final/$(DESIGN_TOP)
 	  | tee $(A1_DIR)/$*/final/timing.txt; \
 	test $$func = 0 -a $$shift = 0
 
-# each step's layout against its own patched RTL
+# each step's layout against its own patched RTL; a spare flop that took a register's job goes by that
+# register's name in the proof's copy of the netlist, as the step's record maps it
 a1-equiv-%: $(A1_DIR)/%/final/$(DESIGN_TOP).v $(A1_DIR)/%/synth/$(DESIGN_TOP).v
-	$(call equiv_run,$(A1_DIR)/$*/final/$(DESIGN_TOP).v,$(call a1_files,$*),$(A1_DIR)/$*/synth/stages,$(A1_DIR)/$*/equiv)
+	@mkdir -p $(A1_DIR)/$*/named
+	awk '$$1 == "register" { printf "s/ %s (/ \\\\%s  (/\n", $$2, $$3 }' $(A1_DIR)/$*/final/eco_record.txt \
+	  > $(A1_DIR)/$*/named/names.sed
+	sed -f $(A1_DIR)/$*/named/names.sed $(A1_DIR)/$*/final/$(DESIGN_TOP).v > $(A1_DIR)/$*/named/$(DESIGN_TOP).v
+	$(call equiv_run,$(A1_DIR)/$*/named/$(DESIGN_TOP).v,$(call a1_files,$*),$(A1_DIR)/$*/synth/stages,$(A1_DIR)/$*/equiv)
