@@ -89,6 +89,12 @@ reach a size and nothing is cut.
 Floorplan
 ---------
 
+.. image:: layout.png
+   :width: 500
+
+The floorplan as ``flow/picture.tcl`` draws it: the timeline SRAMs along the north edge, the mask and scale SRAMs
+along the south edge, logic between them, and the M7 stripes kept free for the top's feedthroughs.
+
 The outline is derived from the 28-lane synthesis: 7,850 um2 of cells with every flop counted as its scan twin,
 and 9,209 um2 of SRAMs. At 60% utilization (cells and SRAMs over the core) that asks for 28,432 um2, which at
 1.6:1 in whole steps of eight rows (2.16 um) is a core of 213.84 x 133.92 um (1.597:1, 59.6%). The die adds
@@ -167,10 +173,75 @@ Revisions
 
 A0 is closed with the inclusive connectivity window end. The end of a connectivity window is computed at load
 as start + duration + carry-in, and the carry-in of each of the four connectivity trackers comes from a tie-high
-cell that synthesis and layout keep. A1 changes the end to exclusive by reconnecting those four carry-ins to
-spare tie-low cells, with no other change to the trackers. A1 also adds the sticky late-schedule flag in the
-lowest reserved bit of ``STATUS`` (bit 2), set when an entry waits at the write port of a full timeline and
-cleared by writing 1, from spare gates and one spare flop near the status register.
+cell. Placement keeps these four ties and their nets as they are (dont_touch), because repair would otherwise
+fold the constant into the incrementers behind them. A1 makes two changes in metal only, on A0's routed
+database, using the spare cells that A0 carries (41 clusters of three rounds of 13 kinds, 2.4% of the cell
+area). The behaviour of both revisions is given in the interface specification, section Revisions.
+
+Revision A1
+-----------
+
+Each change is a script on the routed database before it: change 1 on A0 (``flow/eco_change_1.tcl``), change 2
+on change 1's result (``flow/eco_change_2.tcl``). Both find their nets by the names of registers and ties, take
+the nearest free spare of each kind (a spare is free while its inputs sit on its cluster's tie-low net and its
+output drives nothing, a scan input aside), add, move and resize no cell, remove the wires of the nets they
+touch and route only those again. The RTL, model and bench changes are patches in ``eco/``, which make applies
+to copies of the frozen sources.
+
+Change 1 cuts each tie-high from its carry net and joins the nearest free spare tie-low to it. The carry nets
+are constants, so no timed path changes. The figures below are those of the layout built from the A0 scripts of
+this revision, in the record of the A0 base run.
+
+============ ==================== ================
+Tracker      Spare tie-low        From the old tie
+============ ==================== ================
+4            spare_35_TIELOx1_2   9.1 um
+5            spare_19_TIELOx1_2   29.1 um
+6            spare_22_TIELOx1_1   11.3 um
+7            spare_26_TIELOx1_1   25.1 um
+============ ==================== ================
+
+Change 2 builds the flag in the register bridge from 57 spare gates and one spare scan flop, in 11 clusters.
+Registers drive only their complements (QN), so the logic works on inverted inputs where that saves a gate.
+
+======================== ==================================================== ==========================
+Term                     Function                                             Spare gates
+======================== ==================================================== ==========================
+cellular late, 4         entry waiting and timeline full                      1 NOR2 each
+connectivity late, 4     FIFO not empty (three Gray bit compares), its read   3 XOR2, 2 OR2, 2 NOR2 each
+                         reset released, timeline full
+arrival                  any of the eight                                     4 NOR2, 2 NAND2, 1 NOR2
+STATUS decode            ``access_address[11:2]`` equal to 1                  5 NAND2, 4 OR2, 1 INV
+clear                    write strobe, data bit 2, STATUS decode              1 OR2, 1 NOR2
+next state               core reset released and (arrival or flag and not     1 OR2, 1 AND2, 1 NOR2
+                         clear)
+read                     read strobe, STATUS decode and flag, joined to the   1 OR2, 1 NOR2, 1 OR2
+                         D input of ``global_read_data[2]``
+======================== ==================================================== ==========================
+
+The flag flop is ``spare_21_SDFHx1_0``, already on the core clock leaf ``clknet_leaf_188_core_clk`` and the 192nd
+flop of scan chain 2, whose D input moves from its cluster's tie-low net to the next-state gate. It keeps its name
+in the layout, and the change's record maps it to the register ``late_schedule`` for the equivalence check. The
+gates are taken beside the drivers of their inputs, so that the bridge's address and strobe nets, which every
+unit's decode reads, gain little wire.
+
+Expected timing of the new paths, on the routed and extracted layout (worst path to each new endpoint):
+
+======================================== ============ ============ ========= =========
+Endpoint                                 Setup SS     Setup FF     Hold SS   Hold FF
+======================================== ============ ============ ========= =========
+flag flop D (from a FIFO's read reset)   +52.6 ps     +356.6 ps    +137.0 ps +57.5 ps
+``global_read_data[2]`` D (from address) +22.6 ps     +339.9 ps    +137.7 ps +63.0 ps
+======================================== ============ ============ ========= =========
+
+The added loads cost existing paths from ``register_read`` and ``access_address`` into the mask writers' read
+registers about 4 ps, and the worst functional setup slack at SS becomes +6.2 ps. Change 1 alone leaves A0's
+timing as it is. The status read path therefore still fits the 678 ps period at SS.
+
+A1 is signed off in two steps, change 1 alone and both changes, by ``signoff/mudanjiang_idc_a1.toml`` (variable
+``step``), with the A0 database as its frozen start: ports, placement, base layers, clock tree, pins, pin order
+and outline are kept, and no cell is moved or resized. A script XORs the A0 and A1 GDS on every layer below M1
+and fails on any difference.
 
 RTL freeze
 ----------
