@@ -14,10 +14,11 @@ CLOCK_SLEW = python3 scripts/check_clock_slew.py --platform $(PLATFORM_DIR) --ma
   --limit $(CLOCK_SLEW_LIMIT) --openroad $(OPENROAD)
 
 OWN_CHECKS = layout-check final-layout-check final-checks clock-slew power-sources
-BAD_CHECKS = layout-check-bad slvt-check-bad spare-check-bad utilization-check-bad m7-check-bad clock-slew-bad \
-  power-sources-bad
+BAD_CHECKS = layout-check-bad slvt-check-bad spare-check-bad free-spare-check-bad utilization-check-bad m7-check-bad \
+  clock-slew-bad power-sources-bad
 
 .PHONY: final gds picture early flow-ci own-checks bad-checks slvt-check spare-check utilization-check m7-check \
+  free-spare-check-bad \
   $(OWN_CHECKS) $(BAD_CHECKS)
 
 final: $(FINAL_OUTPUTS) $(FLOW_BUILD)/final/timing.txt $(FINAL_GDS) $(FLOW_BUILD)/final/layout.png
@@ -84,6 +85,14 @@ spare-check-bad: $(FINAL_DEF)
 	grep -q 'FAIL: spares: no XOR2x1' $(BAD)/spares.txt
 	grep -q 'FAIL: spares: a point of the core lies' $(BAD)/spares.txt
 	@echo "the spare cell check rejects the bad layout"
+
+# every XOR2 spare's inputs taken off its cluster's tie-low net, as if a change had used them all
+free-spare-check-bad: $(FINAL_DEF)
+	@mkdir -p $(BAD)
+	sed -e '/^NETS/,/^END NETS/s/ ( spare_[0-9]*_XOR2x1_[0-9]* [AB] )//g' $(FINAL_DEF) > $(BAD)/free_spares.def
+	! $(LAYOUT_CHECK) --def $(BAD)/free_spares.def --only free_spares > $(BAD)/free_spares.txt
+	grep -q 'FAIL: free spares: no free XOR2x1' $(BAD)/free_spares.txt
+	@echo "the free spare check rejects the layout with every XOR2 spare in use"
 
 utilization-check: $(FINAL_DEF)
 	$(LAYOUT_CHECK) --def $(FINAL_DEF) --only utilization

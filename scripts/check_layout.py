@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import re
 import collections
 import math
 import sys
@@ -90,9 +91,65 @@ def check_m7(design, fail, notes):
         fail(f"m7: {free} of {count} tracks kept free over the full height, a third wanted")
 
 
+SPARE_OUTPUTS = {"Y", "H", "L", "QN"}
+SPARE_FIXED_INPUTS = {"CLK", "SE", "SI"}
+
+
+# a spare is free while its inputs sit on its cluster's tie-low net and its output drives nothing, a scan input aside
+def free_spare(layout, name, pins):
+    for pin, direction in pins.items():
+        net = layout.net_of.get((name, pin))
+        if pin in SPARE_OUTPUTS:
+            if net is not None and any(end != (name, pin) and end[1] != "SI" for end in layout.nets[net]):
+                return False
+        elif direction == "INPUT" and pin not in SPARE_FIXED_INPUTS:
+            if net is None or not re.fullmatch(r"spare_\d+_low", net):
+                return False
+    return True
+
+
+# after a metal change only the spares still free count, and every kind must still reach every point
+def check_free_spares(design, fail, notes):
+    settings = design.settings
+    size = design.size
+    core = design.core
+    layout = design.layout
+    kinds = check_floorplan.tcl_list(settings["spare_kinds"])
+    reach = float(settings["spare_reach"])
+    spares = {name: value for name, value in design.cells.items() if name.startswith("spare_")}
+    free = {}
+    for name, value in spares.items():
+        pins = {pin: direction for pin, (direction, rects) in design.cell_pins[value[0]].items()}
+        if free_spare(layout, name, pins):
+            free[name] = value
+    worst = 0.0
+    worst_kind = None
+    for kind in kinds:
+        spots = [(x + size(master)[0] / 2, y + size(master)[1] / 2) for master, x, y, _ in free.values()
+                 if master.startswith(kind + "_")]
+        if not spots:
+            fail(f"free spares: no free {kind}")
+            continue
+        step = 2.0
+        y = core[1]
+        while y <= core[3]:
+            x = core[0]
+            while x <= core[2]:
+                nearest = min(math.hypot(x - sx, y - sy) for sx, sy in spots)
+                if nearest > worst:
+                    worst, worst_kind = nearest, kind
+                x += step
+            y += step
+    notes.append(f"free spares: {len(free)} of {len(spares)} spare cells free, farthest point {worst:.1f} um from a "
+                 f"free spare of some kind ({worst_kind})")
+    if worst > reach:
+        fail(f"free spares: a point of the core lies {worst:.1f} um from the nearest free {worst_kind}, {reach} allowed")
+
+
 CHECKS = {
     "slvt": check_slvt,
     "spares": check_floorplan.check_spares,
+    "free_spares": check_free_spares,
     "utilization": check_utilization,
     "m7": check_m7,
 }
