@@ -4,7 +4,7 @@
 A1_GDS = $(A1_DIR)/$(1)/final/$(DESIGN_TOP).gds
 A1_CONFIG ?= signoff/mudanjiang_idc_a1.toml
 
-.PHONY: a1-gds a1-own-checks a1-xor signoff-a1
+.PHONY: a1-gds a1-own-checks a1-netlist-checks a1-xor signoff-a1
 
 a1-gds: $(foreach step,$(A1_STEPS),$(call A1_GDS,$(step)))
 
@@ -12,12 +12,18 @@ $(A1_DIR)/%/final/$(DESIGN_TOP).gds: $(A1_DIR)/%/final/$(DESIGN_TOP).def scripts
 	python3 scripts/merge_gds.py --def $< --platform $(PLATFORM_DIR) --top $(DESIGN_TOP) --black-box $(MACROS) \
 	  --output $@
 
-# the checks that A0 passes, on each step's layout
-a1-own-checks: $(foreach step,$(A1_STEPS),a1-own-checks-$(step))
+# the checks that A0 passes, on each step's layout, and the scan shift and four-state reset run on the netlist
+# with both changes; the spares that A1 uses are no longer free, so the reach of the free ones is A0's check
+a1-own-checks: $(foreach step,$(A1_STEPS),a1-own-checks-$(step)) a1-netlist-checks
+
+a1-netlist-checks: $(A1_DIR)/change_2/final/$(DESIGN_TOP).v
+	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(A1_DIR)/change_2/final/$(DESIGN_TOP).v \
+	  SCAN_REPORT=$(FLOW_BUILD)/cts/scan_chains.txt RESET_X_NETLIST=$(A1_DIR)/change_2/final/$(DESIGN_TOP).v \
+	  CHECKS_DIR=build/checks/a1
 
 a1-own-checks-%: $(A1_DIR)/%/final/$(DESIGN_TOP).def $(A1_DIR)/%/final/$(DESIGN_TOP).spef
 	$(FLOORPLAN_CHECK) --def $(A1_DIR)/$*/final/$(DESIGN_TOP).def
-	$(LAYOUT_CHECK) --def $(A1_DIR)/$*/final/$(DESIGN_TOP).def
+	$(LAYOUT_CHECK) --def $(A1_DIR)/$*/final/$(DESIGN_TOP).def --only slvt spares utilization m7
 	$(CLOCK_SLEW) --def $(A1_DIR)/$*/final/$(DESIGN_TOP).def --spef $(A1_DIR)/$*/final/$(DESIGN_TOP).spef \
 	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --corner SS --corner TT --corner FF \
 	  --report $(A1_DIR)/$*/final/clock_slew.txt
