@@ -7,9 +7,9 @@ A1_BASE_change_1 = $(FLOW_BUILD)/final
 A1_BASE_change_2 = $(A1_DIR)/change_1/final
 a1_files = $(addprefix $(A1_DIR)/$(1)/,$(SYNTH_FILES))
 
-.PHONY: a1 a1-synth a1-layout a1-timing a1-equiv
+.PHONY: a1 a1-synth a1-layout a1-timing a1-paths a1-equiv
 
-a1: a1-layout a1-timing a1-equiv
+a1: a1-layout a1-timing a1-paths a1-equiv
 a1-synth: $(foreach step,$(A1_STEPS),$(A1_DIR)/$(step)/synth/$(DESIGN_TOP).v)
 a1-layout: $(foreach step,$(A1_STEPS),$(A1_DIR)/$(step)/final/$(DESIGN_TOP).odb)
 a1-timing: $(foreach step,$(A1_STEPS),a1-timing-$(step))
@@ -51,6 +51,13 @@ a1-timing-%: $(A1_DIR)/%/final/$(DESIGN_TOP).odb $(A1_DIR)/%/final/$(DESIGN_TOP)
 	grep -h '^timing:' $(A1_DIR)/$*/final/timing/func.log $(A1_DIR)/$*/final/timing/shift.log \
 	  | tee $(A1_DIR)/$*/final/timing.txt; \
 	test $$func = 0 -a $$shift = 0
+
+# worst setup and hold into every register that change 2's new nets reach, at SS and FF
+a1-paths: $(A1_DIR)/change_2/final/$(DESIGN_TOP).odb $(A1_DIR)/change_2/final/$(DESIGN_TOP).spef flow/eco_paths.tcl
+	@mkdir -p $(A1_DIR)/change_2/final/timing
+	FLOW_BUILD=$(A1_DIR)/change_2 TIMING_STAGE=final $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/eco_paths.tcl \
+	  > $(A1_DIR)/change_2/final/timing/eco_paths.log 2>&1 || { tail -n 20 $(A1_DIR)/change_2/final/timing/eco_paths.log; exit 1; }
+	@grep -h '^eco paths:' $(A1_DIR)/change_2/final/timing/eco_paths.log
 
 # each step's layout against its own patched RTL; a spare flop that took a register's job goes by that
 # register's name in the proof's copy of the netlist, as the step's record maps it
