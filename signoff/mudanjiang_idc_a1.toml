@@ -1,4 +1,5 @@
 include = "signoff/mudanjiang_idc_a1.limits.toml"
+name = "mudanjiang_idc_a1-$step"
 design = "build/a1/$step/design.json"
 
 # step change_2 holds both changes, and change_1 the first alone
