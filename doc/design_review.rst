@@ -2,7 +2,8 @@ Design review
 =============
 
 The implementation plan was reviewed before design work by reviewers who had only the requirements and the
-plan, and once more later by reading the plan and the requirements. Each finding below was worked through
+plan, once more later by reading the plan and the requirements, and its revision A1 section by a reviewer who
+had no part in it, against the requirements and the layout facts of A0. Each finding below was worked through
 against the plan. The last column names the bench run (``+test=NAME`` of the sign-off bench) or the layout run
 that covers it, and says where that is still open.
 
@@ -129,8 +130,9 @@ Second review
      - serious
      - The carry-in of each connectivity end incrementer comes from a kept tie-high cell, so A1 only moves
        four carry-ins to spare tie-low cells.
-     - Synthesis run 1: the four tie-high cells and their adders are in the netlist. The A1 change itself is
-       not built yet.
+     - Synthesis run 1 kept the ties and the adders, but placement repair folded the constant (run 7), so the
+       four ties and their nets are now kept through placement. A1 change 1 is proved equal to its RTL
+       (``a1-equiv``, run 9).
    * - R2-3
      - A time sync that jumps past a symbol boundary leaves the symbol grids undefined.
      - serious
@@ -150,3 +152,56 @@ Second review
      - Leaving scan mode needs all three resets together, each at its minimum length.
      - ``reset_lengths``: all three resets together at minimum length from a random start of every register
        and SRAM.
+
+Revision A1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R3-1
+     - The plan's table of new paths was taken from reports of an earlier change-2 database; the database that
+       was delivered had been rebuilt since, and no make step timed the new paths.
+     - serious
+     - ``make a1-paths`` times every register that change 2's new nets reach, at SS and FF, on the delivered
+       database, as part of ``make a1`` and ``make signoff``; the plan's figures come from it.
+     - Run 9: ``a1-paths`` and the A1 sign-off's slack at both corners.
+   * - R3-2
+     - The new gates load the bridge's ``register_read`` and address nets, which every unit's decode reads; the
+       plan's "about 4 ps" understated the loss on existing read paths into the mask writers.
+     - moderate
+     - Gates are taken beside the drivers of their inputs. Taps through spare buffers were tried and left the
+       worst existing path at 0.0 ps, because the nearest free buffers lie 21 to 43 um from the flops. The loss
+       is stated per path in the plan from the delivered layout.
+     - Run 9: the worst existing path stays positive at SS in the A1 sign-off.
+   * - R3-3
+     - Change 2 takes every spare of some kinds in seven clusters, so after A1 a point of the core lies up to
+       35.7 um from the nearest free XOR2 (A0: 24.1 um for every kind), against the 25 um reach of the spare
+       target.
+     - moderate
+     - Not fixed. Keeping the last spare of each kind in each cluster moved the gates so far that existing read
+       paths missed setup by 12.9 ps at SS. The reach of the free spares is checked on A0 (``free_spares``)
+       and given for A1 as a figure; a later change must work within it.
+     - ``make free-spare-check-bad``; the A1 figure in run 9.
+   * - R3-4
+     - The A1 netlist got no scan shift or four-state reset run, though change 2 reroutes the flag flop's
+       output net, which carries scan chain 2 on.
+     - minor
+     - ``make a1-own-checks`` shifts all 19 chains of the netlist with both changes and runs the four-state
+       reset check on it.
+     - Run 9: scan shift and reset-x on the change-2 netlist.
+   * - R3-5
+     - The A1 goals "no cell added or removed" were dropped after the frozen check counted 4 and 5 cells added and
+       removed, which reads as a relaxed target.
+     - minor
+     - The rule stands: the frozen check keeps placement and base layers, and both pass with all 132,633 placed
+       cells identical. Its added and removed figures are counted on the netlist, where change 1's four rewired
+       ties alone give 4 and 4, so the goals bound moved and resized cells, and the XOR of every layer below M1
+       holds the rest.
+     - Run 9: frozen placement and base layers, and ``a1-xor``.
