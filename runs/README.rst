@@ -5,16 +5,20 @@ Each run that decided something has a record beside this table. ``signoff.csv`` 
 command in run 5 and holds its figures. Figures are at the slow corner in the
 functional mode unless the record says otherwise. Hold is the worst over both modes and every corner.
 
-=== ============================== ============= ======== ======== ======== ======== ===== ======
-Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Overflow DRC   Cells
-=== ============================== ============= ======== ======== ======== ======== ===== ======
-1   001_first_synthesis.rst        synthesis     n/a      n/a      n/a      n/a      n/a   49,114
-2   002_first_placement.rst        global route  +7.2     0        +10.0    0        n/a   57,631
-3   003_first_signoff.rst          sign-off      +8.4     0        +5.5     0        258   58,062
-4   004_signoff_after_fixes.rst    sign-off      +13.1    0        +8.4     0        0     58,616
-5   005_signoff_record.rst         SIGNOFF PASS  +13.1    0        +8.4     0        0     58,616
-=== ============================== ============= ======== ======== ======== ======== ===== ======
+=== ============================== ============= ======== ======== ======== ======== ===== ====== ========
+Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Overflow DRC   Cells  Area um2
+=== ============================== ============= ======== ======== ======== ======== ===== ====== ========
+1   001_first_synthesis.rst        synthesis     n/a      n/a      n/a      n/a      n/a   49,114 6,760
+2   002_first_placement.rst        global route  +7.2     0        +10.0    0        n/a   57,631 n/a
+3   003_first_signoff.rst          sign-off      +8.4     0        +5.5     0        258   58,062 n/a
+4   004_signoff_after_fixes.rst    sign-off      +13.1    0        +8.4     0        0     58,616 8,702
+5   005_signoff_record.rst         SIGNOFF PASS  +13.1    0        +8.4     0        0     58,616 8,702
+6   006_hold_and_clock_tree.rst    routed trials +10.6    0        +8.5     1        0     58,434 8,714
+7   007_equivalence_findings.rst   equivalence   n/a      n/a      n/a      n/a      n/a   n/a    n/a
+=== ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
-placed standard cells, fill and taps aside, for the others. The DRC column counts the sign-off deck's markers
+placed standard cells, fill and taps aside, for the others. Area is the cell area of the same cells without the
+SRAMs; runs 2 and 3 did not record it. Run 6's figures are the flow's own on its last layout, which run 8 signs
+off. The DRC column counts the sign-off deck's markers
 outside the rules that stock blocks break too.
