@@ -225,18 +225,21 @@ in the layout, and the change's record maps it to the register ``late_schedule``
 gates are taken beside the drivers of their inputs, so that the bridge's address and strobe nets, which every
 unit's decode reads, gain little wire.
 
-Expected timing of the new paths, on the routed and extracted layout (worst path to each new endpoint):
+Expected timing of the new paths, on the routed and extracted layout (``make a1-paths``, worst path into each
+register that the new nets reach):
 
 ======================================== ============ ============ ========= =========
 Endpoint                                 Setup SS     Setup FF     Hold SS   Hold FF
 ======================================== ============ ============ ========= =========
-flag flop D (from a FIFO's read reset)   +52.6 ps     +356.6 ps    +137.0 ps +57.5 ps
-``global_read_data[2]`` D (from address) +22.6 ps     +339.9 ps    +137.7 ps +63.0 ps
+flag flop D (from a FIFO's read pointer) +51.8 ps     +357.2 ps    +136.9 ps +57.5 ps
+``global_read_data[2]`` D (from address) +21.7 ps     +338.9 ps    +141.1 ps +64.8 ps
 ======================================== ============ ============ ========= =========
 
-The added loads cost existing paths from ``register_read`` and ``access_address`` into the mask writers' read
-registers about 4 ps, and the worst functional setup slack at SS becomes +6.2 ps. Change 1 alone leaves A0's
-timing as it is. The status read path therefore still fits the 678 ps period at SS.
+The added loads slow existing paths from ``register_read`` and ``access_address`` into the mask writers' read
+registers. The worst of them, from ``register_read`` into ``g_victim[0].u_writer.register_read_data[12]``, has
++6.2 ps at SS, and it is not among A0's five worst paths, which end at +13.1 ps. The worst functional setup
+slack at SS is therefore +6.2 ps for both changes against +10.6 ps for A0 and change 1 alone, and the status
+read path fits the 678 ps period with +21.7 ps.
 
 A1 is signed off in two steps, change 1 alone and both changes, by ``signoff/mudanjiang_idc_a1.toml`` (variable
 ``step``), with the A0 database as its frozen start: ports, placement, base layers, clock tree, pins, pin order
