@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command in run 5 and holds its figures. Figures are at the slow corner in the
+command with ``--record`` in runs 8 and 9 and holds the figures of A0 and of both A1 steps. Figures are at the slow corner in the
 functional mode unless the record says otherwise. Hold is the worst over both modes and every corner.
 
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
@@ -15,10 +15,13 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 5   005_signoff_record.rst         SIGNOFF PASS  +13.1    0        +8.4     0        0     58,616 8,702
 6   006_hold_and_clock_tree.rst    routed trials +10.6    0        +8.5     1        0     58,434 8,714
 7   007_equivalence_findings.rst   equivalence   n/a      n/a      n/a      n/a      n/a   n/a    n/a
+8   008_a0_base.rst                SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
+9   009_a1.rst (change 1)          SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
+9   009_a1.rst (both changes)      SIGNOFF PASS  +10.2    0        +7.6     0        0     58,434 8,714
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
 placed standard cells, fill and taps aside, for the others. Area is the cell area of the same cells without the
 SRAMs; runs 2 and 3 did not record it. Run 6's figures are the flow's own on its last layout, which run 8 signs
-off. The DRC column counts the sign-off deck's markers
+off; runs 8 and 9 give sign-off's. Overflow is that of the last global route. The DRC column counts the sign-off deck's markers
 outside the rules that stock blocks break too.

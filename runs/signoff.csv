@@ -6,18 +6,62 @@ mudanjiang_idc,bench_llr_latency_cycles,7
 mudanjiang_idc,bench_workload_beats,14643
 mudanjiang_idc,bench_workload_end_ns,12000.6
 mudanjiang_idc,bench_workload_start_ns,2073.3
-mudanjiang_idc,cell_area_um2,8701.78
+mudanjiang_idc,cell_area_um2,8714.44
 mudanjiang_idc,core_area_um2,28637.5
 mudanjiang_idc,die_area_um2,30158.4
 mudanjiang_idc,excepted_endpoints,1604
 mudanjiang_idc,exceptions,21
-mudanjiang_idc,hold_slack_ns,0.008369
+mudanjiang_idc,hold_slack_ns,0.007673
 mudanjiang_idc,llr_gsps_per_lane,1.47456
 mudanjiang_idc,llr_latency_spread_cycles,0
 mudanjiang_idc,max_delays_ns,0.678
 mudanjiang_idc,period_ns,0.678168
-mudanjiang_idc,power_mw,70.5404
-mudanjiang_idc,setup_slack_ns,0.013138
+mudanjiang_idc,power_mw,71.1573
+mudanjiang_idc,setup_slack_ns,0.010116
 mudanjiang_idc,synth_cells,49364
 mudanjiang_idc,timed_endpoints,59161
-mudanjiang_idc,wire_length_um,474079
+mudanjiang_idc,wire_length_um,482258
+mudanjiang_idc_a1-change_1,bench_cycles,17708
+mudanjiang_idc_a1-change_1,bench_lanes,28
+mudanjiang_idc_a1-change_1,bench_llr_gsps,41.2877
+mudanjiang_idc_a1-change_1,bench_llr_latency_cycles,7
+mudanjiang_idc_a1-change_1,bench_workload_beats,14643
+mudanjiang_idc_a1-change_1,bench_workload_end_ns,12000.6
+mudanjiang_idc_a1-change_1,bench_workload_start_ns,2073.3
+mudanjiang_idc_a1-change_1,cell_area_um2,8714.44
+mudanjiang_idc_a1-change_1,core_area_um2,28637.5
+mudanjiang_idc_a1-change_1,die_area_um2,30158.4
+mudanjiang_idc_a1-change_1,excepted_endpoints,1604
+mudanjiang_idc_a1-change_1,exceptions,21
+mudanjiang_idc_a1-change_1,hold_slack_ns,0.007673
+mudanjiang_idc_a1-change_1,llr_gsps_per_lane,1.47456
+mudanjiang_idc_a1-change_1,llr_latency_spread_cycles,0
+mudanjiang_idc_a1-change_1,max_delays_ns,0.678
+mudanjiang_idc_a1-change_1,period_ns,0.678168
+mudanjiang_idc_a1-change_1,power_mw,71.1568
+mudanjiang_idc_a1-change_1,setup_slack_ns,0.010116
+mudanjiang_idc_a1-change_1,synth_cells,49651
+mudanjiang_idc_a1-change_1,timed_endpoints,59161
+mudanjiang_idc_a1-change_1,wire_length_um,482329
+mudanjiang_idc_a1-change_2,bench_cycles,17708
+mudanjiang_idc_a1-change_2,bench_lanes,28
+mudanjiang_idc_a1-change_2,bench_llr_gsps,41.2877
+mudanjiang_idc_a1-change_2,bench_llr_latency_cycles,7
+mudanjiang_idc_a1-change_2,bench_workload_beats,14643
+mudanjiang_idc_a1-change_2,bench_workload_end_ns,12000.6
+mudanjiang_idc_a1-change_2,bench_workload_start_ns,2073.3
+mudanjiang_idc_a1-change_2,cell_area_um2,8714.44
+mudanjiang_idc_a1-change_2,core_area_um2,28637.5
+mudanjiang_idc_a1-change_2,die_area_um2,30158.4
+mudanjiang_idc_a1-change_2,excepted_endpoints,1604
+mudanjiang_idc_a1-change_2,exceptions,21
+mudanjiang_idc_a1-change_2,hold_slack_ns,0.007649
+mudanjiang_idc_a1-change_2,llr_gsps_per_lane,1.47456
+mudanjiang_idc_a1-change_2,llr_latency_spread_cycles,0
+mudanjiang_idc_a1-change_2,max_delays_ns,0.678
+mudanjiang_idc_a1-change_2,period_ns,0.678168
+mudanjiang_idc_a1-change_2,power_mw,71.1597
+mudanjiang_idc_a1-change_2,setup_slack_ns,0.010213
+mudanjiang_idc_a1-change_2,synth_cells,50280
+mudanjiang_idc_a1-change_2,timed_endpoints,59163
+mudanjiang_idc_a1-change_2,wire_length_um,484285
