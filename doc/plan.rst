@@ -171,7 +171,8 @@ cells may be SLVT. Run 2 placed 5.0% SLVT, 15.5% LVT and 79.5% RVT.
 Revisions
 ---------
 
-A0 is closed with the inclusive connectivity window end. The end of a connectivity window is computed at load
+The tape-out base of A0 is the routed database that ``make signoff`` builds from commit 40f70bd (release 1.0,
+run 8 of the run records); A1 is built on it. A0 is closed with the inclusive connectivity window end. The end of a connectivity window is computed at load
 as start + duration + carry-in, and the carry-in of each of the four connectivity trackers comes from a tie-high
 cell. Placement keeps these four ties and their nets as they are (dont_touch), because repair would otherwise
 fold the constant into the incrementers behind them. A1 makes two changes in metal only, on A0's routed
