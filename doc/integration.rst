@@ -1,0 +1,327 @@
+Mudanjiang-IDC integration notes
+================================
+
+Mudanjiang-IDC is placed in the chip as one hard block, top module ``mudanjiang_idc``, in ASAP7. The die is
+218.16 x 138.24 um with the core 2.16 um inside it on every side. The block holds its 20 SRAMs, routes its signals
+on M1 to M7, carries its supply on M8 and M9, and has its pins on the die edge. Figures come from the layout of
+run 8 of the run records, the A0 base built from a clean checkout and signed off in that run, unless another
+run is named. Figures of the hand-off views come from ``make views`` on that layout.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty
+8 ps. Insertion delay is the network latency from the clock pin to the register clock pins at SS, without
+derates, as ``make views`` reports it.
+
+==================== =========== ================ ===================== ==================================
+Clock pin            Period      Pin              Insertion delay at SS Domain
+==================== =========== ================ ===================== ==================================
+``core_clk``         678.168 ps  south, x 102.9   188 to 213 ps         everything not listed below
+``connectivity_clk`` 2083.333 ps north, x 196.4   86 to 100 ps          write side of the connectivity FIFOs
+``ring_clk``         10 ns       south, x 130.9   93 to 103 ps          ring node, ring side of its FIFOs
+==================== =========== ================ ===================== ==================================
+
+The timing models carry the insertion delay in their arcs, so a top that times the block through them needs no
+latency of its own for the block's clocks. In the ``shift`` mode all three clocks run at 10 ns.
+
+Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in every domain
+that it reaches. A reset must be held for at least four cycles of its own clock, and every clock that it reaches
+must run for at least four of its own cycles after the release before the logic behind it is used. The reset
+pins are timed only up to their synchronizers, with a maximum delay of one core period (678 ps) and no hold
+check.
+
+======================== ================ ========== =============================================
+Reset pin                Pin              Minimum    Clears
+======================== ================ ========== =============================================
+``core_reset_n``         south, x 115.6   2.8 ns     core domain, timelines, sample counter
+``connectivity_reset_n`` north, x 198.4   8.4 ns     connectivity FIFOs on both sides
+``ring_reset_n``         south, x 130.8   40 ns      ring node, ring FIFOs, register bridge requests
+======================== ================ ========== =============================================
+
+The full effect of each reset is given in the interface specification, section Clocks and resets. After a core
+reset ``llr_in_tready`` stays low for at most 264 core cycles while the mask stores are cleared.
+
+Shifting writes every register and SRAM at random, and only the three resets together return the block to a
+known state. Scan mode is left in this order:
+
+1. ``scan_enable`` and ``scan_mode`` are brought low.
+2. ``core_reset_n``, ``connectivity_reset_n`` and ``ring_reset_n`` are asserted together, with all three clocks
+   running, each for at least its minimum length.
+3. The resets are released, and each clock runs at least four of its cycles before its domain is used.
+4. The LLR input is used once ``llr_in_tready`` is high.
+
+Pins and port budgets
+---------------------
+
+Pins are placed by ``flow/floorplan.tcl`` from the sides in ``flow/config.tcl``. West and east pins are on M4
+(84 x 24 nm), north and south pins on M5 (24 x 84 nm), all on the die edge. The spans below are pin centres in
+um from the south-west corner of the die.
+
+======================== ===== ======================= ===== ============ =========
+Interface                Pins  Side and span           Layer Clock        Budget
+======================== ===== ======================= ===== ============ =========
+LLR in                   377   west, y 51.0 to 96.6    M4    core         270 ps
+LLR out                  376   east, y 49.6 to 100.0   M4    core         300 ps
+cellular schedules       264   north, x 11.0 to 100.3  M5    core         370 ps
+time sync                33    north, x 100.4 to 117.8 M5    core         370 ps
+connectivity schedules   264   north, x 117.9 to 196.3 M5    connectivity 1.0 ns
+connectivity clock/reset 2     north, x 196.4 to 198.4 M5
+test                     40    south, x 4.4 to 61.1    M5    each chain's 40% of period
+blanking gates           4     south, x 97.8 to 98.1   M5    core         340 ps
+core clock/reset         2     south, x 102.9 to 115.6 M5
+ring clock/reset         2     south, x 130.8 to 130.9 M5
+ring flits               102   south, x 181.2 to 207.2 M5    ring         4 ns
+======================== ===== ======================= ===== ============ =========
+
+A budget is the time that the top may use outside the block, in both directions, counted from the mean clock
+arrival at the block's registers. The constraints take that mean as the register nearest it (the reference pin
+of each port delay). The port skew, the spread of those registers about the mean, is 5.7 ps on ``core_clk`` in
+the ``func`` mode at SS against a limit of 34 ps (5% of the core period), and at most 6.0 ps at any corner in
+either mode (run 8). Every input is specified as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded
+with 5 fF. In the ``shift`` mode every functional port has 4 ns and the test ports 40% of 10 ns.
+
+M7 tracks left to the top
+-------------------------
+
+The top routes its modem-to-RF feedthroughs across the block on M7. The block keeps a third of the M7 tracks
+free over its full height, in north-south stripes that ``flow/floorplan.tcl`` blocks on the router's track grid
+(``m7_period_tracks`` and ``m7_reserved_tracks`` in ``flow/config.tcl``). M7 has 3,409 vertical tracks at a
+pitch of 64 nm, the first at x = 0.016 um. Every 90 tracks (5.76 um), the first 30 (1.92 um) are reserved:
+38 stripes, the first from x = 0 to 1.904 um and the last from x = 213.104 to 215.024 um, 1,140 tracks in all.
+The power via stacks from M5 to M8 stand between the stripes.
+
+=============================================== ====================== ======================
+Where counted                                   Free over full height  Reserved tracks free
+=============================================== ====================== ======================
+routed layout, layout check (run 8)             2,229 of 3,409         1,140 of 1,140
+abstract LEF, ``make views`` on run 8's layout  1,574 of 3,409         1,140 of 1,140
+=============================================== ====================== ======================
+
+The abstract grows the block's own M7 shapes by its bloat, so it leaves fewer free tracks than the layout, but
+every reserved track stays open. M8 and M9 carry the block's supply over the whole block and no signal of the
+top.
+
+Supply
+------
+
+The grid is built by ``flow/pdn.tcl``: M1 and M2 rails, M5 strap pairs between the M7 stripes, M6 straps on a
+5.4 um pitch, via stacks of at most seven cut rows from M5 to M8 at the M8 crossings, and a mesh of 1.6 um straps
+on M8 (horizontal, 10.8 um pitch) and M9 (vertical, 11.52 um pitch). The SRAMs' M4 rails are joined by M5
+straps over each macro.
+
+The supply pins are the M9 straps: 18 for ``VDD`` and 18 for ``VSS``, 1.6 um wide and alternating 5.76 um apart,
+from y = 2.151 to 136.089 um. The first ``VDD`` strap is centred at x = 8.784 um and the first ``VSS`` strap at
+x = 14.544 um. The chip connects to these straps from above.
+
+Static IR drop was analysed with bumps modelled as 16 um pads on the M9 straps, each rail on a grid of at most
+50 um (15 bumps a rail over the core, the ``VSS`` grid offset by half a pitch from the ``VDD`` grid). The feed
+points are the ``[power]`` sources of ``signoff/mudanjiang_idc.toml``, written by ``scripts/power_sources.py``.
+The drop inside the block is 1.39% of the supply on ``VDD`` and 1.50% on ``VSS`` (run 8, estimates), so the
+block uses that much of the specification's limit of 3% a rail. The drops of the levels add, so the chip's
+bumps, package and grid up to the block's pads may use at most 1.61% on ``VDD`` and 1.50% on ``VSS``. The
+block's figures hold only where its straps are fed at least as densely as modelled. Power on the sustained
+workload is 71.2 mW, 35.9 mW of it in the SRAMs (run 8, estimate).
+
+SRAMs and estimates
+-------------------
+
+========================= ===== ============= ==================================================
+Macro                     Count Size (um)     Use, power stated for the drop analysis
+========================= ===== ============= ==================================================
+``fakeram7_128x64``       8     16.72 x 21.6  timelines, 1.2 mW each
+``fakeram_256x64``        6     16.72 x 42.0  mask stores, 1.8 mW each
+``fakeram7_256x32``       6     8.36 x 42.0   scale stores, 1.2 mW each
+========================= ===== ============= ==================================================
+
+The SRAMs' LEF and Liberty are the kit's. The Liberty is typical only and serves every corner, so the
+constraints derate the SRAM cells by 10% (twice the OCV of other cells). Their simulation models are the
+project's own, in ``tb/macros/``. The kit has no layout of them: the block's GDS holds each SRAM as an empty
+cell, which the chip's stream-out must fill with the memory's own layout.
+
+These figures rest on the SRAM views and are estimates: every timing figure of a path through an SRAM, the
+power, and the static IR drop, which adds the stated SRAM powers (27.6 mW for the twenty) to the analysed
+power. Every functional port meets a register placed at the block's edge (implementation plan, section Timing
+budgets), so the port arcs of the timing models pass no SRAM and do not rest on its view.
+
+Scan and test
+-------------
+
+Scan is full: every flop except the synchronizers' first stages and the reset synchronizers is an ``SDFHx1``
+scan flop, the spare flops included. ``flow/scan.tcl`` swaps the flops after the floorplan, stitches the chains
+by location after placement and orders them again leaf by leaf once the clock tree is built. Each stitching
+writes the chains with their clocks, lengths and end flops to ``scan_chains.txt`` beside its database. Chains
+never mix clocks.
+
+======== ==================== ============== ======================================
+Chains   Clock                Flops a chain  Output against input
+======== ==================== ============== ======================================
+0 to 15  ``core_clk``         613 or 614     inverted on the chains of 613
+16, 17   ``connectivity_clk`` 534            true
+18       ``ring_clk``         277            inverted
+======== ==================== ============== ======================================
+
+The lengths are those of run 8, 11,159 scan flops in all. ``SDFHx1`` has only an inverted output, so each flop
+inverts, and a chain of odd length returns its pattern inverted. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+In test mode ``scan_mode`` is held at 1, which hands every reset to its pin past the synchronizers, and
+``scan_enable`` selects shift. The clock gates pass the clock while ``scan_enable`` is high. The shift mode
+runs all three clocks at 10 ns. ``scripts/scan_chains.py`` traces the chains through a netlist, and
+``make scan-shift`` shifts a pattern through all 19 in simulation. In run 8 the trace of the routed netlist,
+whose cells and connections are those of the hand-off netlist, found 19 chains with 11,159 scan flops and no
+structural fault, and the pattern came through every chain intact.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one revision's routed database into ``build/views/REV/``, reads each of them
+back in OpenROAD's timer (OpenSTA) and checks them. The database folder and the revision are ``VIEWS_DB`` and
+``VIEWS_REV`` (``build/flow/final`` and ``a0`` by default), for example
+``make views VIEWS_REV=a1 VIEWS_DB=build/a1/change_2/final``. ``make handoff`` writes the views of both
+revisions, and ``make signoff`` ends with it.
+``make views-bad`` feeds the checks a bad copy of each view and fails unless every one is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Content
+     - Read back
+   * - ``mudanjiang_idc.lef``
+     - abstract with the M9 supply pins and the M7 stripes left open
+     - with the models in a wrapper: size, pins, free M7 tracks
+   * - ``mudanjiang_idc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the ``func`` mode at each corner, each written in a session of its own
+     - in the wrapper: port timing against the routed database
+   * - ``mudanjiang_idc.v``
+     - netlist without fill and tap cells
+     - linked with the kit's Liberty
+   * - ``mudanjiang_idc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each corner
+     - onto the netlist, every driver checked
+   * - ``mudanjiang_idc_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, port delays resolved to reference pins
+     - applied to the netlist, no object unmatched
+   * - ``mudanjiang_idc.gds``
+     - copy of the routed layout's GDS
+     - top cell and outline
+
+The kit has one extraction rules file with a single process model, so the three SPEF files hold the same
+parasitics. The models are written from a copy of the functional constraints without ``set_driving_cell``,
+which would otherwise be counted into every arc, and they leave out path exceptions with ``-through`` or
+``-to``, which are all inside the block. The abstract is written with the M7 stripes' routing blockages taken
+out, which it would otherwise turn into obstructions.
+
+Results of ``make views`` on run 8's layout, which took 97 s in all with four threads:
+
+====================================== =============================================================
+Check                                  Result
+====================================== =============================================================
+netlist                                58,454 instances (58,434 cells and 20 SRAMs) of 227 masters,
+                                       1,466 ports, every master with a Liberty cell
+parasitics, each corner                every driver annotated but 1,436 open outputs (1,435 of spare
+                                       cells and the unused carry of one full adder) and 61 outputs
+                                       without a load, which the router leaves unrouted; no net
+                                       unmatched
+constraints, ``func`` and ``shift``    no object unmatched
+abstract                               218.16 x 138.24 um, 1,466 signal pins, 1,574 M7 tracks free
+models against the routed database     21 figures (7 ports, 3 corners), at most 0.43 ps apart
+GDS                                    top cell ``mudanjiang_idc``, 218.16 x 138.24 um
+====================================== =============================================================
+
+The ports are compared on the same terms on both sides: ideal clock and input edges, 5% OCV, no uncertainty
+and 5 fF on each output. The tolerance is 5 ps.
+
+============================================= ============= ========== ========== ===========
+Port (SS)                                     Figure        Block (ps) Model (ps) Netlist (ps)
+============================================= ============= ========== ========== ===========
+``llr_in_tvalid``                             setup         147.55     147.55     147.21
+``llr_out_tvalid``                            clock to out  474.29     474.64     474.47
+``cellular_schedule_valid[0]``                setup         -10.10     -10.10     -10.13
+``connectivity_schedule_valid[0]``            setup         317.59     317.59     317.35
+``blank_gate[0]``                             clock to out  450.87     451.08     451.00
+``ring_in_valid``                             setup         779.94     780.00     768.11
+``ring_out_valid``                            clock to out  348.94     349.37     348.94
+============================================= ============= ========== ========== ===========
+
+The netlist column is the hand-off netlist timed by OpenSTA with the kit's Liberty and the SPEF. It agrees with
+the model within 0.43 ps but for ``ring_in_valid``, where it is 11.9 ps faster. The paths from that port pass
+``OA332`` cells whose inputs A2 and A3 share one net. The router's timer adds 10 ps for inputs that switch
+together there, and OpenSTA does not, so the model is the more pessimistic of the two.
+
+Revision A1
+-----------
+
+A1 is a metal-only change of the A0 layout. It adds and moves no cell and keeps every layer below M1, so the
+outline, pins, M7 stripes and supply grid above stay as they are. The differences that firmware sees are
+specified in the interface specification, section Revisions:
+
+================================= =============================== =====================================
+Behaviour                         A0                              A1
+================================= =============================== =====================================
+connectivity window end           inclusive: a window ending on   exclusive: a window ending on a
+                                  a symbol boundary also marks    symbol boundary no longer marks that
+                                  the symbol that starts there    symbol
+``STATUS`` bit 2                  reserved, reads 0               ``late_schedule``: sticky, set while
+                                                                  an entry waits at a full timeline,
+                                                                  cleared by writing 1 and by a core
+                                                                  reset
+``ID``                            0x1DC01C00 (``LANES`` 28,       the same value as A0
+                                  revision 0)
+================================= =============================== =====================================
+
+These are the only differences that firmware sees. ``ID`` reads the same value on both revisions, so firmware
+cannot tell them apart by reading it.
+
+A1 is built in two steps on the database of run 8, change 1 alone and both changes, and run 9 of the run records
+signed off each step with every check passed. The frozen checks found no change to the ports, placement, base
+layers, clock tree, pins, pin order or outline, and no cell moved or resized. Each step was proved equivalent to
+its changed RTL. The A1 views are written from the database with both changes by
+``make views VIEWS_REV=a1 VIEWS_DB=build/a1/change_2/final``, and every read-back of the hand-off views passed
+on them. The figures below are those of both changes in run 9 unless a step is named.
+
+============================= =================================================================================
+Item                          A1 (run 9)
+============================= =================================================================================
+spare cells taken             62 of 1,599: 4 tie-lows (change 1), 57 gates and one scan flop in 11 clusters
+                              (change 2)
+nets routed again             4 (change 1) and 124 (change 2), no router violation
+XOR against A0, base layers   16 layers and the 20 SRAM placements, no difference, for each step
+XOR against A0, metal         differences on M2 to M5 and V1 to V4 (change 1), on M2 to M7 and V1 to V6 (both
+                              changes), none on M1, V7, M8 or M9
+free M7 tracks, layout check  2,218 of 3,409 (2,229 with change 1 alone), all 1,140 reserved tracks free
+free M7 tracks, abstract LEF  1,565 of 3,409, all 1,140 reserved tracks free
+static IR drop                1.39% on ``VDD`` and 1.50% on ``VSS`` for each step (estimates)
+power on the workload         71.2 mW, 35.9 mW of it in the SRAMs, for each step (estimate)
+hand-off netlist              58,454 instances of 227 masters, 1,379 open outputs, 61 outputs without a load
+views run time                102 s with four threads
+============================= =================================================================================
+
+Change 2 adds 123 M7 shapes, which close 11 of the tracks that A0 leaves free over the full height. None of them
+lies in a reserved stripe, so the top's feedthroughs find the same M7 tracks over both revisions. The static drop
+and the power are A0's to within 0.01 points and 0.01 mW, so the supply budget of the chip given above holds for
+A1 as well. The 57 gates and four tie-lows that A1 takes no longer count as open outputs (the flag flop already
+drove its scan chain), and the four tie-highs that change 1 cuts from their carry nets now do.
+
+The clock tree is A0's. The insertion delays that the A1 views report differ from A0's by at most 0.06 ps, so the
+clock table above holds for both revisions. The flag flop was already the 192nd flop of scan chain 2, so the
+chains keep their lengths, and run 9 traced all 19 on the A1 netlist and shifted a pattern through each intact.
+
+The ports of the A1 views are compared on the same terms as A0's (SS):
+
+============================================= ============= ========== ========== ===========
+Port (SS)                                     Figure        Block (ps) Model (ps) Netlist (ps)
+============================================= ============= ========== ========== ===========
+``llr_in_tvalid``                             setup         147.54     147.54     147.20
+``llr_out_tvalid``                            clock to out  474.35     474.70     474.53
+``cellular_schedule_valid[0]``                setup         -10.07     -10.07     -10.10
+``connectivity_schedule_valid[0]``            setup         317.58     317.58     317.33
+``blank_gate[0]``                             clock to out  450.98     451.19     451.11
+``ring_in_valid``                             setup         780.00     780.06     768.17
+``ring_out_valid``                            clock to out  349.00     349.43     349.00
+============================================= ============= ========== ========== ===========
+
+Every figure at every corner lies within 0.11 ps of A0's. The models are within 0.43 ps of the block, and the
+netlist is again 11.9 ps faster than the model on ``ring_in_valid``.
