@@ -50,6 +50,9 @@ The flow's own timing on the extracted layout reads the worst setup slack at SS 
 an existing read path that change 2's loads slowed (plan, section Revision A1); sign-off's extraction reads
 +10.2 ps. The sign-off's draw of 30 mutants on the A1 RTL leaves three: the two that run 8 leaves, proved
 harmless, and an inverted bit 6 of victim 1's scale minimum in the mask writer, which A0's cases catch and
-the A1 cases, with connectivity windows no longer reaching into the next symbol, do not. The bar of 26 is met;
-that survivor is an open item until the A1 cases reach it again. The hand-off views of both revisions were
+the A1 cases, with connectivity windows no longer reaching into the next symbol, do not. The bar of 26 is met.
+That line takes the smaller scale of one timeline's current and next window when both are active on one tick;
+with the exclusive end, windows of one timeline never share a tick under the schedule rules. A generator case
+with two overlapping windows caught it (28 of 30 in both steps, with 100% line and branch coverage), but such
+a schedule breaks the interface's rules, so the case was left out and the survivor stays listed. The hand-off views of both revisions were
 written and read back at the end of the run (``make handoff``, 102 s each).
