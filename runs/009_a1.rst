@@ -56,3 +56,12 @@ with the exclusive end, windows of one timeline never share a tick under the sch
 with two overlapping windows caught it (28 of 30 in both steps, with 100% line and branch coverage), but such
 a schedule breaks the interface's rules, so the case was left out and the survivor stays listed. The hand-off views of both revisions were
 written and read back at the end of the run (``make handoff``, 102 s each).
+
+Afterwards ``signoff run --release`` on the same build gave, for A0 and for A1 with both changes:
+
+::
+
+   SIGNOFF PASS mudanjiang_idc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mudanjiang_idc_a1-change_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both now pass ``record`` against the figures that this run wrote.
