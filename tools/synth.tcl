@@ -39,6 +39,11 @@ read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# a revision's own settings, such as clock gating
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+  source $::env(SYNTH_SETTINGS)
+}
+
 # inner stages guide the equivalence check
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
