@@ -41,7 +41,8 @@ set mask_channel 10.0
 set mouth_depth 5.0
 set least_gap 5.0
 
-# pins
+# pins; a revision that keeps another layout's slot takes the pins from its DEF instead
+set pin_source ""
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_sides {
@@ -88,6 +89,8 @@ set bump_pad 16.0
 set bump_feed_step 2.0
 
 # placement
+# the end carries of the connectivity trackers, tie cells that revision A1 changes in metal
+set end_carry_ties 4
 set place_density 0.68
 set port_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
@@ -113,6 +116,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_slew 50
+set cts_options {}
 # The trunks take double spacing on every layer against coupling, and double width on M6 and M7, where
 # the long runs between levels lie, against resistance and slew.
 set trunk_spacing *2
@@ -135,3 +139,8 @@ set fill_cells {
 }
 set final_corners {SS TT FF}
 set slvt_share 0.35
+
+# a revision's own settings replace the values above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

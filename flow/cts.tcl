@@ -10,7 +10,7 @@ estimate_parasitics -placement
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew \
-  -apply_ndr none
+  -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # trunk rule: every clock net that drives only the tree's own buffers; the leaves keep the default rule

@@ -169,30 +169,76 @@ for {set first 0} {$first < [llength $tracks]} {incr first $m7_period_tracks} {
 }
 puts [format "floorplan: m7 tracks %d, reserved %d (%.1f%%)" [llength $tracks] $reserved [expr {100.0 * $reserved / [llength $tracks]}]]
 
-# pins by side
-set middle_low [expr {$south_edge + $macro_halo_y}]
-set middle_high [expr {$north_edge - $macro_halo_y}]
-foreach {side low high patterns} $pin_sides {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
+# pins at the places that another layout's DEF gives them, so that its abstract stays valid
+proc pins_from_def {file} {
+  set in [open $file]
+  set section 0
+  set placed 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set section 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {!$section} {
+      continue
+    } elseif {[regexp {^\s+- (\S+) \+ NET} $line -> name]} {
+      set special [string match "*+ SPECIAL*" $line]
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      set shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$special} continue
+      if {$orient ne "N"} {
+        error "floorplan: pin $name of $file is turned $orient"
       }
+      lassign $shape layer x1 y1 x2 y2
+      place_pin -pin_name $name -layer $layer \
+        -location [list [dbu_to_um [expr {$x + ($x1 + $x2) / 2}]] [dbu_to_um [expr {$y + ($y1 + $y2) / 2}]]] \
+        -pin_size [list [dbu_to_um [expr {$x2 - $x1}]] [dbu_to_um [expr {$y2 - $y1}]]]
+      incr placed
     }
   }
-  if {![llength $names]} {
-    error "floorplan: no port matches $patterns"
+  close $in
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
   }
-  if {$side in {left right}} {
-    set from [expr {$middle_low + $low * ($middle_high - $middle_low)}]
-    set to [expr {$middle_low + $high * ($middle_high - $middle_low)}]
-  } else {
-    set from [expr {$low * $die_width}]
-    set to [expr {$high * $die_width}]
+  if {$placed != $ports} {
+    error "floorplan: $file places $placed pins of $ports"
   }
-  set_io_pin_constraint -pin_names $names -region $side:$from-$to
+  puts "floorplan: $placed pins placed as in $file"
+  return $placed
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# pins by side
+if {$pin_source ne ""} {
+  pins_from_def $pin_source
+} else {
+  set middle_low [expr {$south_edge + $macro_halo_y}]
+  set middle_high [expr {$north_edge - $macro_halo_y}]
+  foreach {side low high patterns} $pin_sides {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend names [$bterm getName]
+        }
+      }
+    }
+    if {![llength $names]} {
+      error "floorplan: no port matches $patterns"
+    }
+    if {$side in {left right}} {
+      set from [expr {$middle_low + $low * ($middle_high - $middle_low)}]
+      set to [expr {$middle_low + $high * ($middle_high - $middle_low)}]
+    } else {
+      set from [expr {$low * $die_width}]
+      set to [expr {$high * $die_width}]
+    }
+    set_io_pin_constraint -pin_names $names -region $side:$from-$to
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 save_stage floorplan

@@ -9,12 +9,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The end carries of the connectivity trackers come from tie cells that revision A1 replaces in metal. Repair
 # would fold the constant into the incrementers behind them, so the ties and their nets are kept as they are.
-set end_carries [get_cells -hierarchical *u_end_carry*]
-if {[llength $end_carries] != 4} {
-  error "place: [llength $end_carries] end-carry ties, 4 expected"
+set end_carries [get_cells -quiet -hierarchical *u_end_carry*]
+if {[llength $end_carries] != $end_carry_ties} {
+  error "place: [llength $end_carries] end-carry ties, $end_carry_ties expected"
 }
-set_dont_touch $end_carries
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $end_carries -filter "direction == output"]]
+if {$end_carry_ties} {
+  set_dont_touch $end_carries
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $end_carries -filter "direction == output"]]
+}
 
 global_placement -timing_driven -density $place_density
 

@@ -142,6 +142,47 @@ proc replace_flop {inst twin enable} {
   return $flop
 }
 
+# Synthesis ties the test enable of the clock gates that it infers. Each takes the scan enable instead, so
+# that shift clocks every flop behind a shut gate.
+proc connect_gate_test_enables {enable} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable} continue
+    $pin disconnect
+    if {$net ne "NULL"} {
+      remove_undriven_cone_of_tie $net
+    }
+    $pin connect $enable
+    incr count
+  }
+  if {$count} {
+    puts "scan: $count clock gates take scan_enable as test enable"
+  }
+}
+
+# a tie cell whose last load went
+proc remove_undriven_cone_of_tie {net} {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 proc scan_swap {} {
   set block [ord::get_db_block]
   set enable [$block findNet scan_enable]
@@ -153,6 +194,7 @@ proc scan_swap {} {
     replace_flop $inst $twin $enable
     incr count
   }
+  connect_gate_test_enables $enable
   set left {}
   foreach inst [$block getInsts] {
     if {[is_flop $inst] && ![string match SDF* [[$inst getMaster] getName]]} {
