@@ -18,6 +18,10 @@ include tb/bench.mk
 include eco/eco.mk
 include tools/eco.mk
 include flow/a1.mk
+include flow/b0.mk
+include tools/b0.mk
+include flow/release.mk
+include flow/power.mk
 include tools/checks.mk
 include tests/formal/formal.mk
 
