@@ -21,9 +21,17 @@ FORMAL_JOB_reset_bypass := tests/formal/reset_bypass.sby proof
 FORMAL_JOB_timeline_bad := tests/formal/timeline_write_enable.sby bad
 FORMAL_JOB_tracker_bad := tests/formal/tracker_taken_data.sby bad
 FORMAL_JOB_reset_bypass_bad := tests/formal/reset_bypass.sby bad
+FORMAL_JOB_late_schedule := tests/formal/late_schedule.sby proof
+FORMAL_JOB_late_schedule_bad := tests/formal/late_schedule.sby bad
+FORMAL_JOB_window_pair_cellular := tests/formal/window_pair.sby cellular
+FORMAL_JOB_window_pair_connectivity := tests/formal/window_pair.sby connectivity
+FORMAL_JOB_window_pair_bad := tests/formal/window_pair.sby bad
+FORMAL_JOB_window_pair_b0_cellular := tests/formal/window_pair.sby b0_cellular
+FORMAL_JOB_window_pair_b0_connectivity := tests/formal/window_pair.sby b0_connectivity
 
-FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass
-FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad
+FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule window_pair_cellular \
+  window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity
+FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad
 
 FORMAL_MUTANTS := $(FORMAL_DIR)/timeline_write_stuck.sv $(FORMAL_DIR)/reset_sync_bypass_stuck.sv
 FORMAL_BAD_INPUTS := $(FORMAL_DIR)/fakeram7_128x64_write_first.sv $(FORMAL_DIR)/window_tracker_unqualified.sv \
@@ -67,6 +75,21 @@ $(FORMAL_DIR)/reset_sync_select_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.
 	@$(FORMAL_MUTATE) $< $@ 'module reset_sync (' 'module reset_sync_mutant (' \
 	  '.A (scan_mode),' ".A (1'b0)," '.A1 (scan_mode),' ".A1 (1'b0),"
 
+# A1's proofs read the patched copy, which the configurations name
+FORMAL_A1_DIR := build/a1/change_2
+
+formal-job-late_schedule: $(FORMAL_A1_DIR)/.patched
+formal-job-late_schedule_bad: $(FORMAL_DIR)/register_bridge_clear_first.sv
+formal-job-window_pair_cellular formal-job-window_pair_connectivity formal-job-window_pair_bad: $(FORMAL_A1_DIR)/.patched
+formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched
+
+# a clear that wins over a set in the same cycle
+$(FORMAL_DIR)/register_bridge_clear_first.sv: $(FORMAL_A1_DIR)/.patched tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) $(FORMAL_A1_DIR)/rtl/register_bridge.sv $@ \
+	  $$'    end else if (late_arrival) begin\n      late_schedule <= 1\'b1;\n    end else if (late_clear) begin\n      late_schedule <= 1\'b0;\n' \
+	  $$'    end else if (late_clear) begin\n      late_schedule <= 1\'b0;\n    end else if (late_arrival) begin\n      late_schedule <= 1\'b1;\n'
+
 # A proof passes on PASS alone. A bad input must fail with a counterexample at one of the ports.
 formal-job-%: $(FORMAL_CELLS) $(FORMAL_MUTANTS) $(FORMAL_BAD_INPUTS)
 	@test -n '$(FORMAL_JOB_$*)' || { echo "formal: no job $*"; exit 1; }
@@ -89,3 +112,11 @@ formal-job-%: $(FORMAL_CELLS) $(FORMAL_MUTANTS) $(FORMAL_BAD_INPUTS)
 	    grep -m 5 'ERROR\|failed assertion\|Assert failed' $(FORMAL_DIR)/$*.log; \
 	    echo "formal $*: $${verdict:-no verdict}, expected $$expected, see $(FORMAL_DIR)/$*.log"; exit 1; \
 	  fi
+
+# run standalone, the patched copy comes from the revision's own rules
+ifeq ($(filter eco/eco.mk,$(MAKEFILE_LIST)),)
+include eco/eco.mk
+endif
+ifeq ($(filter flow/b0.mk,$(MAKEFILE_LIST)),)
+include flow/b0.mk
+endif
