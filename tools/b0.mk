@@ -24,3 +24,13 @@ b0-final: b0-synth $(B0_PIN_SOURCE)
 
 b0-equiv: b0-final
 	$(B0_MAKE) equiv
+
+# insertion delay of the gated core registers against the others, at SS and FF, for B0 and for A0
+.PHONY: b0-latency
+b0-latency: b0-final $(FINAL_OUTPUTS)
+	@rm -f $(B0_DIR)/final/latency.txt
+	for build in $(B0_DIR) $(FLOW_BUILD); do for corner in SS FF; do \
+	  FLOW_BUILD=$$build LATENCY_CORNER=$$corner $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/gated_latency.tcl \
+	    > $(B0_DIR)/final/latency_$$corner.log 2>&1 || { tail -n 5 $(B0_DIR)/final/latency_$$corner.log; exit 1; }; \
+	  sed -n "s|^latency: |$$build |p" $(B0_DIR)/final/latency_$$corner.log | tee -a $(B0_DIR)/final/latency.txt; \
+	done; done
