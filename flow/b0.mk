@@ -45,7 +45,7 @@ b0-early: b0-place
 # A0's own checks on B0's layout, then scan shift and the four-state reset run on its final netlist
 B0_FINAL = $(B0_DIR)/final/$(DESIGN_TOP)
 
-.PHONY: b0-own-checks b0-netlist-checks signoff-b0
+.PHONY: b0-own-checks b0-netlist-checks signoff-b0 b0-power
 
 b0-own-checks: b0-final
 	$(FLOORPLAN_CHECK) --def $(B0_DIR)/place/$(DESIGN_TOP).def
@@ -63,3 +63,9 @@ b0-netlist-checks: b0-final
 
 signoff-b0: b0-sources b0-final $(FINAL_DEF)
 	signoff run $(B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/b0
+
+# B0's power by cell class, unit and gate against A0's, from both sign-off runs
+b0-power:
+	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_DIR)/b0 POWER_NETLIST=$(B0_FINAL).v POWER_LABEL=B0 \
+	  POWER_COMPARE_RUN=$(SIGNOFF_DIR)/$(DESIGN_TOP) POWER_COMPARE_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v \
+	  POWER_COMPARE_LABEL=A0 POWER_OUT=$(B0_DIR)/power

@@ -44,7 +44,7 @@ define views_step
 	  cat $(VIEWS_WORK)/$(1).log; test $$status = 0 || { mv $(VIEWS_WORK)/$(1).log $(VIEWS_WORK)/$(1).failed; exit 1; }
 endef
 
-.PHONY: views views-bad
+.PHONY: views views-bad views-slot views-slot-bad
 
 views: $(VIEWS_WORK)/ports.log $(VIEWS_WORK)/abstract.log $(VIEWS_WORK)/gds.log
 	@echo "views $(VIEWS_REV) in $(VIEWS_OUT), from $(VIEWS_DB):"
@@ -128,3 +128,39 @@ views-bad: $(VIEWS_WORK)/netlist.log $(VIEWS_WORK)/abstract_SS.log $(VIEWS_TOP).
 	grep -q '^views: FAIL: .*_SS.spef: .*views_no_such_net.* not found' $(VIEWS_BAD)/netlist.log
 	grep -q '^views: FAIL: func: .*views_no_such_cell.* not found' $(VIEWS_BAD)/netlist.log
 	@echo "views-bad: every bad view was refused"
+
+# B0's abstract in A0's slot at the top, both abstracts taken as they stand
+VIEWS_SLOT_LEF = build/views/b0/$(DESIGN_TOP).lef
+VIEWS_SLOT_AGAINST = build/views/a0/$(DESIGN_TOP).lef
+VIEWS_SLOT_BAD = build/views/slot
+VIEWS_SLOT = $(VIEWS_CHECK) slot --tech-lef $(VIEWS_TECH_LEF) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  --config flow/config.tcl --against $(VIEWS_SLOT_AGAINST)
+
+views-slot:
+	$(VIEWS_SLOT) --lef $(VIEWS_SLOT_LEF)
+
+# Bad copies of B0's abstract, each of which must be refused: the first pin one M5 track to the east, the first
+# two pins in swapped order, an M7 obstruction over the first reserved stripe, and a missing file.
+views-slot-bad:
+	@rm -rf $(VIEWS_SLOT_BAD) && mkdir -p $(VIEWS_SLOT_BAD)
+	awk '/^  PIN blank_gate\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; pin = 0 } \
+	  { print }' $(VIEWS_SLOT_LEF) > $(VIEWS_SLOT_BAD)/moved.lef
+	! $(VIEWS_SLOT) --lef $(VIEWS_SLOT_BAD)/moved.lef > $(VIEWS_SLOT_BAD)/moved.txt
+	@grep '^FAIL' $(VIEWS_SLOT_BAD)/moved.txt
+	grep -q '^FAIL: slot: pin blank_gate\[0\] is moved by +0.048 +0 um on M5$$' $(VIEWS_SLOT_BAD)/moved.txt
+	awk '/^  PIN blank_gate\[0\]$$/ { held = 1 } held { pin = pin $$0 "\n" } /^  END blank_gate\[0\]$$/ { held = 0; next } \
+	  held { next } { print } /^  END blank_gate\[1\]$$/ { printf "%s", pin }' \
+	  $(VIEWS_SLOT_LEF) > $(VIEWS_SLOT_BAD)/swapped.lef
+	! $(VIEWS_SLOT) --lef $(VIEWS_SLOT_BAD)/swapped.lef > $(VIEWS_SLOT_BAD)/swapped.txt
+	@grep '^FAIL' $(VIEWS_SLOT_BAD)/swapped.txt
+	grep -q "^FAIL: slot: 2 of [0-9]* pins out of the slot's order, the first at position 1: blank_gate\[1\]" \
+	  $(VIEWS_SLOT_BAD)/swapped.txt
+	sed -e 's/^  OBS$$/  OBS\n    LAYER M7 ;\n      RECT 0 0 1 138.24 ;/' $(VIEWS_SLOT_LEF) > $(VIEWS_SLOT_BAD)/closed.lef
+	! $(VIEWS_SLOT) --lef $(VIEWS_SLOT_BAD)/closed.lef > $(VIEWS_SLOT_BAD)/closed.txt
+	@grep '^FAIL' $(VIEWS_SLOT_BAD)/closed.txt
+	grep -q '^FAIL: slot: 16 of [0-9]* reserved M7 tracks are blocked in the abstract, the first at x = 0.016 um' \
+	  $(VIEWS_SLOT_BAD)/closed.txt
+	! $(VIEWS_SLOT) --lef $(VIEWS_SLOT_BAD)/missing.lef > $(VIEWS_SLOT_BAD)/missing.txt
+	@grep '^FAIL' $(VIEWS_SLOT_BAD)/missing.txt
+	grep -q '^FAIL: slot: cannot read .*missing.lef' $(VIEWS_SLOT_BAD)/missing.txt
+	@echo "views-slot-bad: every bad abstract was refused"
