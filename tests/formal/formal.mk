@@ -28,9 +28,11 @@ FORMAL_JOB_window_pair_connectivity := tests/formal/window_pair.sby connectivity
 FORMAL_JOB_window_pair_bad := tests/formal/window_pair.sby bad
 FORMAL_JOB_window_pair_b0_cellular := tests/formal/window_pair.sby b0_cellular
 FORMAL_JOB_window_pair_b0_connectivity := tests/formal/window_pair.sby b0_connectivity
+FORMAL_JOB_tracker_b0_cellular := tests/formal/tracker_taken_data.sby b0_cellular
+FORMAL_JOB_tracker_b0_connectivity := tests/formal/tracker_taken_data.sby b0_connectivity
 
 FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule window_pair_cellular \
-  window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity
+  window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity
 FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad
 
 FORMAL_MUTANTS := $(FORMAL_DIR)/timeline_write_stuck.sv $(FORMAL_DIR)/reset_sync_bypass_stuck.sv
@@ -82,6 +84,7 @@ formal-job-late_schedule: $(FORMAL_A1_DIR)/.patched
 formal-job-late_schedule_bad: $(FORMAL_DIR)/register_bridge_clear_first.sv
 formal-job-window_pair_cellular formal-job-window_pair_connectivity formal-job-window_pair_bad: $(FORMAL_A1_DIR)/.patched
 formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched
+formal-job-tracker_b0_cellular formal-job-tracker_b0_connectivity: build/b0/.patched
 
 # a clear that wins over a set in the same cycle
 $(FORMAL_DIR)/register_bridge_clear_first.sv: $(FORMAL_A1_DIR)/.patched tests/formal/mutate.py
