@@ -2,8 +2,8 @@ Design review
 =============
 
 The implementation plan was reviewed before design work by reviewers who had only the requirements and the
-plan, once more later by reading the plan and the requirements, and its revision A1 section by a reviewer who
-had no part in it, against the requirements and the layout facts of A0. Each finding below was worked through
+plan, once more later by reading the plan and the requirements, and its revision A1 and B0 sections by reviewers
+who had no part in them. Each finding below was worked through
 against the plan. The last column names the bench run (``+test=NAME`` of the sign-off bench) or the layout run
 that covers it, and says where that is still open.
 
@@ -205,3 +205,120 @@ Revision A1 review
        ties alone give 4 and 4, so the goals bound moved and resized cells, and the XOR of every layer below M1
        holds the rest.
      - Run 9: frozen placement and base layers, and ``a1-xor``.
+
+Revision B0 review
+------------------
+
+The B0 section of the plan was reviewed twice: against the requirements and the released A0 and A1 before the
+B0 work (R4-1 to R4-4), and, while the first B0 layout ran, by a reviewer who had no part in it and read only the
+requirements, the plan and the interface specification, and who gave each finding a failing case (R4-5 to
+R4-14). Runs 10 to 12 are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R4-1
+     - If the tree does not balance across the gates, registers behind a gate clock a gate delay late: a gated
+       sample counter would launch late into every tracker's compare, the mean arrival would move away from the
+       ungated port registers, and wire-only paths into gated registers would need more hold buffers.
+     - serious
+     - The tree is built through the gates and balanced across them; the sample counter, its increment and tick
+       end stay ungated, as do the port registers.
+     - Run 11 (``make b0-latency``): gated registers arrive at SS at a mean of 222.3 ps, the others at 216.4 ps
+       (A0: 212.3 ps); the trackers' compares have +11.0 ps and the counter +8.8 ps of setup at SS;
+       port-register skew 15.4 ps against 34 ps; 2,712 hold buffers against A0's 2,604.
+   * - R4-2
+     - The synthesis script barred the clock gates and never turned gating on, and synthesis ties each gate's
+       test enable, so a register behind a shut gate would not shift.
+     - moderate
+     - B0 has its own synthesis settings with one named gate (``ICGx2_ASAP7_75t_L``), and the scan stage
+       connects every gate's ``SE`` to ``scan_enable``.
+     - Run 11: 226 gates in synthesis, all 226 given the scan enable; the scan shift through all 19 chains
+       (11,160 flops) of B0's final netlist passes (``make b0-own-checks``).
+   * - R4-3
+     - Many predictor and mask-writer registers load in every cycle, so a budget from guessed duties could
+       miss 64.0 mW once the gates' own power is paid.
+     - moderate
+     - The budget is set from A0's breakdown and checked against the measured one. The trackers' capture and
+       sum stages and the units' read data now load only when needed, and the look-up and lane stages, on in
+       83% of the cycles, stay ungated.
+     - Runs 10 and 11: cell power 43.56 to 33.86 mW, 226 gates of 20.3 bits on average, enable duty 0.1% to
+       21.7% by group; sign-off power 61.46 mW.
+   * - R4-4
+     - A1's change-1 patch only flips the tie, so B0 would keep four ties and four 32-bit carry stages that
+       serve only the metal change, and placement would still require them.
+     - minor
+     - B0's patch computes the end as start plus duration with no tie; placement expects no tie in B0.
+     - Run 11: no end-carry tie in B0's netlist; ``make b0-equiv`` and the sign-off's equivalence pass.
+   * - R4-5
+     - Enables that come from the trackers' per-cycle compare now end at gate enables, which are clocked
+       earlier than the registers, and A0's worst setup path has only about +10 ps.
+     - serious
+     - The gate enables are timed as gating checks at SS and FF in both modes.
+     - Run 11: the worst gate enable has +13.1 ps of setup and +163.0 ps of hold at SS; the sign-off's slack
+       check passes every mode and corner. The bench's ``timelines`` run holds abutting windows across a tick.
+   * - R4-6
+     - The budget took a 10% duty for every low-duty group before anything was measured, and "8,500 fewer
+       enable multiplexers" exceeds the number of gated bits.
+     - serious
+     - The plan gives each group's measured duty and the measured breakdown. The 8,500 were cells, not
+       multiplexers, and the line is gone.
+     - Run 11: duties from the sign-off's activity, 0.1% to 21.7%.
+   * - R4-7
+     - The workload beats 83% of the cycles, under one LLR per lane per clock. Gated look-up and lane stages
+       would cost more at a higher beat rate, past the margin.
+     - moderate
+     - The look-up and lane stages stay ungated, so their clock power no longer depends on the beat rate, as in
+       A0. The workload itself is the specification's and stays as it is.
+     - Runs 10 and 11: the same power with and without their gates on the workload. Not run: another beat rate.
+   * - R4-8
+     - No named check measures or signs off the 64.0 mW target.
+     - moderate
+     - The sign-off's power check runs the locked workload on the final netlist with extracted parasitics, and
+       the B0 limits carry the power goal; the plan names ``signoff/mudanjiang_idc_b0.toml``.
+     - B0's sign-off (run 12): ``power_mw`` against the goal of 64.0 mW.
+   * - R4-9
+     - The interface specification covered A0 and A1 only, and did not say what ``ID`` reads in B0.
+     - moderate
+     - The interface specification, section Revisions, names B0: it behaves as A1 and ``ID`` reads revision 0,
+       so the chip's revision register tells the three apart.
+     - ``make b0-test`` and the B0 sign-off bench: A1's ten bench runs, ``late_schedule`` among them, pass on
+       B0's RTL.
+   * - R4-10
+     - B0's LEF obstructions follow its own wiring, so a top routed through a gap in A0's obstructions could
+       short to B0.
+     - moderate
+     - The top may cross the block only on the reserved M7 tracks and with the M8 and M9 supply straps
+       (integration notes). B0's abstract must match A0's in size, pins, pin order and free reserved tracks.
+     - ``make views-slot`` compares B0's abstract with A0's; ``views-slot-bad`` shows a moved pin and a swapped
+       pin order rejected.
+   * - R4-11
+     - Balancing through the gates adds a gate stage to every branch, and the later launch eats the output
+       budgets.
+     - moderate
+     - Port budgets count from the mean arrival, which the constraints take from the built tree.
+     - Run 11: the mean arrival at SS is 4 to 10 ps over A0's; the sign-off's slack check passes every output.
+   * - R4-12
+     - A spare flop on a gated leaf would be clocked only with its group's enable and so useless to a later
+       metal change such as A1's flag.
+     - moderate
+     - Spare flops are placed and clocked as in A0, on ungated ``core_clk`` leaves.
+     - Run 11 (``make b0-latency``): 123 spare flops on ungated leaves, none behind a gate.
+   * - R4-13
+     - Without the gates turned back into enables, every gated register would fail equivalence.
+     - minor
+     - Equivalence reads the gated netlist with ``scan_enable`` held at 0, as for A0.
+     - ``make b0-equiv`` and the sign-off's equivalence: equivalent.
+   * - R4-14
+     - Digests tie the release check to byte-identical tool output, so a tool update would fail it with no
+       design change.
+     - minor
+     - The digests are the check that A0 and A1 are unchanged. If a later tool version does not repeat them, the
+       run record says so and the layout figures are compared instead.
+     - ``make release-check`` on the rebuild of run 12; ``release-check-bad`` rejects a changed DEF.

@@ -325,3 +325,51 @@ Port (SS)                                     Figure        Block (ps) Model (ps
 
 Every figure at every corner lies within 0.11 ps of A0's. The models are within 0.43 ps of the block, and the
 netlist is again 11.9 ps faster than the model on ``ring_in_valid``.
+
+Revision B0
+-----------
+
+B0 is a full-mask revision for a chip that reuses A0's slot. It behaves as A1 at every port and register
+(interface specification, section Revisions), and ``ID`` reads the same value. Its layout is new, but it keeps
+A0's outline, pins in the same places and order, M7 reservation, supply straps and bump positions, so its
+abstract drops in where A0's was. The figures below are those of run 11 and its views (``make views
+VIEWS_REV=b0 VIEWS_DB=build/b0/final``) unless another run is named.
+
+============================= =================================================================================
+Item                          B0
+============================= =================================================================================
+abstract against A0's         ``make views-slot``: same size, 1,466 signal pins in A0's order with the same
+                              shapes, the same supply pins, all 1,140 reserved M7 tracks open in both; the
+                              obstructions on M2 to M7 follow B0's own wiring
+free M7 tracks, abstract LEF  1,547 of 3,409 (A0: 1,574), all 1,140 reserved tracks free
+bump positions                the same feed points as A0 (``scripts/power_sources.py`` on B0's layout)
+clock gating                  226 gates of ``ICGx2_ASAP7_75t_L`` on ``core_clk`` for 4,588 of 11,085 register
+                              bits; each gate's test enable is ``scan_enable``
+insertion delay, ``core_clk`` 204 to 232 ps at SS for gated registers and 207 to 225 ps for the others (A0: 206
+                              to 219 ps, ``make b0-latency``)
+power on the workload         61.5 mW (A0: 71.2 mW), 33.9 mW of it in cells (estimate)
+hand-off netlist              53,391 instances of 217 masters
+views run time                117 s with four threads
+============================= =================================================================================
+
+A top that was timed with A0's views and that crosses the block only on the reserved M7 tracks and with the M8
+and M9 straps needs no change of floorplan or routing for B0. The port figures move by up to 44 ps, so the top
+is timed again with B0's views. The models are within 0.49 ps of the block at every port and corner. Gated
+registers count into the mean arrival as the others do, and the registers at the ports stay within 15.4 ps of
+it.
+
+============================================= ============= ========== ========== ==========
+Port (SS)                                     Figure        A0 (ps)    B0 (ps)    B0 model
+============================================= ============= ========== ========== ==========
+``llr_in_tvalid``                             setup         147.55     145.43     145.43
+``llr_out_tvalid``                            clock to out  474.29     457.33     457.59
+``cellular_schedule_valid[0]``                setup         -10.10     -10.75     -10.75
+``connectivity_schedule_valid[0]``            setup         317.59     273.74     273.74
+``blank_gate[0]``                             clock to out  450.87     439.09     439.35
+``ring_in_valid``                             setup         779.94     788.01     788.10
+``ring_out_valid``                            clock to out  348.94     336.93     337.42
+============================================= ============= ========== ========== ==========
+
+Scan is A0's: 19 chains of the same lengths, with every gate open while ``scan_enable`` is high, so shift needs
+no other control. Run 11 shifted a pattern through each chain of B0's final netlist intact. Power and the static
+drop rest on the SRAMs' typical views and are estimates.

@@ -499,11 +499,12 @@ Connectivity entry during a core reset     Accepted while the FIFO has room, wri
 Revisions
 ---------
 
-A1 is a metal-only change of A0, and both revisions are in use. ``ID`` reads revision 0 in both, and every
-register, port and reset not named below behaves alike.
+A1 is a metal-only change of A0, and B0 is a full-mask revision that behaves as A1. All three are in use.
+``ID`` reads revision 0 in each, so the chip's own revision register, not the block's, tells them apart. Every
+register, port and reset not named below behaves alike in the three, and B0's clock gating shows at no port.
 
 =================================== ================================= =================================
-Behaviour                           A0                                A1
+Behaviour                           A0                                A1 and B0
 =================================== ================================= =================================
 connectivity window end tick        start + duration + 1              start + duration
 last tick that a connectivity       start + duration                  start + duration - 1, none for

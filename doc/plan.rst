@@ -247,6 +247,126 @@ A1 is signed off in two steps, change 1 alone and both changes, by ``signoff/mud
 and outline are kept, and no cell is moved or resized. A script XORs the A0 and A1 GDS on every layer below M1
 and fails on any difference.
 
+Revision B0
+-----------
+
+B0 is the next full-mask revision, for a chip that reuses A0's slot. It carries A1's function with both changes
+in the RTL and no metal-change logic, gates the register clocks, and must use at most 64.0 mW on the sustained
+workload (A0: 71.2 mW). Clocks, modes, corners, port budgets and every other target are A0's. It is signed off
+by ``signoff/mudanjiang_idc_b0.toml`` with the B0 limits of the specification, whose power goal the sign-off's
+own power check on the locked workload judges.
+
+Sources
+~~~~~~~
+
+B0's sources are A0's RTL with A1's two patches and then B0's own (``b0/``), applied by make to a copy in
+``build/b0``. B0's RTL patch does three things, none of which shows at a port:
+
+* The window end is start plus duration. The end-carry tie and the carry stage that served only the metal
+  change are gone, so placement checks for no tie in B0. The tracker's pipeline depth is A1's.
+* The duration capture register loads only with ``taken_valid`` and the sum stage only with
+  ``capture_valid``. In A0 both load on every edge although nothing reads them outside those cycles.
+* The read data registers of the symbol timers, the mask writers, the gate configuration and the bridge load
+  only on the read strobe, where A0 cleared them on every other edge. The bridge takes them in the cycle after
+  the strobe alone (state ``COLLECT``), so their value between reads is never used.
+
+A0 and A1 stay as released. ``signoff/release_digests.txt`` holds the digests of their synthesized and routed
+netlists and DEFs from a build of commit 40f70bd, and ``make signoff`` fails when a rebuilt file differs. If a
+later tool version does not repeat them byte for byte, the run record says so and the layout figures are
+compared instead.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis turns register enables into clock gates of one cell, ``ICGx2_ASAP7_75t_L``, where 8 or more bits
+share an enable, with at most 32 bits behind one gate. These registers keep their multiplexers:
+
+================================================ =================================================
+Registers                                        Reason
+================================================ =================================================
+sample counter, its increment and tick end       they feed every tracker's compare on the next edge
+schedule ports, ring node, look-up input stage   port registers, held near the mean clock arrival
+and output tags, lane outputs, blank gates, time for the port budgets
+sync inputs
+look-up stages 2 to 6 and lane stages 4 to 6     enabled with every LLR beat, 83% of the workload's
+                                                 cycles, where a gate and its buffers cost what it
+                                                 saves
+synchronizer and reset synchronizer stages       a plain clock on every crossing
+================================================ =================================================
+
+The crossing bounds of the functional constraints name all registers of a clock, and synthesis leaves every
+register that an exception names without a gate. Its copy of the constraints therefore names the two clocks
+of each bound instead, which bounds exactly the same paths. Layout and sign-off read the constraints as A0 does.
+
+Synthesis gates 4,588 of 11,085 register bits with 226 gates, 8 to 32 bits a gate and 20.3 on average. The
+enable duty is the share of the workload's cycles in which a gate is open, read from the sign-off's activity
+of run 11. A gate can clock registers of several groups, so the gate counts add up to more than 226.
+
+=========================================== ====== ===== =============== =====================================
+Group                                       Bits   Gates Enable duty     Enable
+=========================================== ====== ===== =============== =====================================
+tracker slots (start, end, class, group)    1,168  112   0.1%            a schedule entry taken
+tracker capture and sum stages              424    32    0.2%            an entry in the stage
+symbol timers                               633    39    0.1% to 7.4%    register writes, symbol steps, reads
+gate configuration and its read data        80     9     0.1%            register writes and reads
+mask writers                                1,407  99    under 0.1% to   register writes, scale loads, reads
+                                                         21.7%
+mask stores                                 684    33    under 0.1% to   pending writes and reads
+                                                         20.5%
+timeline levels                             64     8     0.4%            a push or pop
+register bridge                             128    7     0.1% to 0.4%    a request
+=========================================== ====== ===== =============== =====================================
+
+Scan and test
+~~~~~~~~~~~~~
+
+Synthesis ties each gate's test enable low. The scan stage connects every gate's ``SE`` to ``scan_enable``,
+so that shift clocks every flop whatever the enables hold. Chains are stitched as in A0 and re-stitched by clock
+leaf after the tree. Scan shift through every chain and the four-state reset run are repeated on B0's final
+netlist. The test-mode bench run and the reset rules of the interface specification hold unchanged. The spare
+flops stay on ungated ``core_clk`` leaves, so a later metal change can use one as A1 did.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates, and the tree builder balances the branches behind the gates against the
+rest, so that a gated register arrives with the others. A gate whose registers spread may be copied. Clock-pin
+slew stays at most 60 ps at SS at every pin of the tree, gate pins included, and the registers at the ports stay
+within 34 ps of the mean arrival. The gates' enable checks are timed at SS and FF in both modes with the
+constraints' uncertainties, as the sign-off's slack check does.
+
+Power budget
+~~~~~~~~~~~~
+
+A0's sign-off power is 71.2 mW, of which 43.6 mW is cell power and the rest the SRAMs' stated power. B0 must
+save 7.2 mW, all of it in cell power, so its cells may take at most 36.4 mW. A0's flops take 20.7 mW, almost all
+of it clock-pin power on every edge, and the predictor's and mask writers' 5,219 flops 9.3 mW of it. The budget
+was set from A0's breakdown before layout, and the table gives it beside the measured B0 (run 11,
+``make power-breakdown``).
+
+============================ ======== ======== ======== ===============================================
+Class                        A0 mW    B0 aim   B0 mW    Basis of the aim
+============================ ======== ======== ======== ===============================================
+flops                        20.73    13.5     12.85    predictor and writers gated at a low duty
+register clock gates         0.00     0.8      0.15     one gate clocked on every edge per 20 bits
+SRAM clock gates             0.02     0.02     0.02     unchanged
+clock-tree buffers           7.44     7.0      5.43     fewer sinks on the tree above the gates
+SRAM cells                   8.29     8.3      8.29     unchanged
+other buffers, inverters     3.84     3.6      3.82
+other logic                  2.84     2.4      2.79     fewer enable multiplexers
+hold buffers                 0.41     0.4      0.52
+**cell power**               43.56    36.0     33.86    at most 36.4
+============================ ======== ======== ======== ===============================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+B0 keeps A0's outline, ports, pins and their order, M7 reservation, power straps and bump positions. The
+floorplan script is A0's with the pins placed where A0's routed DEF has them, so B0's LEF abstract has A0's
+size, pins and reserved M7 tracks. Its obstructions follow its own wiring, as A0's do, and the top may cross
+the block only on the reserved M7 tracks and with the M8 and M9 supply straps, as the integration notes say.
+The timing views differ in their figures, and the integration notes give them.
+
 RTL freeze
 ----------
 
