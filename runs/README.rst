@@ -18,6 +18,8 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 8   008_a0_base.rst                SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
 9   009_a1.rst (change 1)          SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
 9   009_a1.rst (both changes)      SIGNOFF PASS  +10.2    0        +7.6     0        0     58,434 8,714
+10  010_b0_gating.rst (run 10)     partial       +20.2    0        +7.0     n/a      n/a   n/a    n/a
+11  010_b0_gating.rst (run 11)     partial       +8.7     0        +6.4     3        n/a   53,371 n/a
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
