@@ -59,6 +59,45 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_cl
   }
 }
 puts "latency: $corner spare flops [dict get $spares free] on free leaves, [dict get $spares gated] behind a gate"
+
+# how far each register gate lies from the registers behind it, through any buffers below it
+proc gate_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[gate_registers [[$inst findITerm Y] getNet]]
+    } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set distances {}
+set spread {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set registers [gate_registers [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set farthest 0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  lappend distances [dbu_to_um $farthest]
+  if {[dbu_to_um $farthest] > 30} {
+    lappend spread "[$inst getName] [format %.1f [dbu_to_um $farthest]]"
+  }
+}
+if {[llength $distances]} {
+  set sorted [lsort -real $distances]
+  puts [format "latency: %-2s register gates %d, farthest register %.1f um on average, %.1f um at most" $corner \
+    [llength $distances] [expr "([join $distances +]) / [llength $distances]"] [lindex $sorted end]]
+  puts "latency: $corner [llength $spread] register gates reach registers over 30 um away: [lrange [lsort -real -decreasing -index 1 $spread] 0 4]"
+}
 foreach kind {gated free} {
   set values [dict get $arrivals $kind]
   if {![llength $values]} {

@@ -80,5 +80,9 @@ hold +6.4 ps (sign-off), port-register skew 15.4 ps and clock skew 29.9 ps. On r
 setup at SS, the trackers' compares +11.0 ps and the sample counter +8.8 ps. All 123 spare flops sit on ungated
 leaves.
 
-What was not run: the power at a beat rate other than the workload's, and a tree with gates copied where their
-flops spread; the tree builder was allowed to copy gates and made no copy.
+The tree builder was allowed to copy gates and made no copy. A gate's farthest register lies 11.6 um away on
+average; 16 of the 226 gates reach registers more than 30 um away, 67 um at most (``clockgate$_131``, bits of one
+symbol timer), through the buffers below them.
+
+What was not run: the power at a beat rate other than the workload's, and a tree with the spread gates copied by
+hand.
