@@ -23,6 +23,7 @@ FORMAL_JOB_tracker_bad := tests/formal/tracker_taken_data.sby bad
 FORMAL_JOB_reset_bypass_bad := tests/formal/reset_bypass.sby bad
 FORMAL_JOB_late_schedule := tests/formal/late_schedule.sby proof
 FORMAL_JOB_late_schedule_bad := tests/formal/late_schedule.sby bad
+FORMAL_JOB_late_schedule_b0 := tests/formal/late_schedule.sby b0
 FORMAL_JOB_window_pair_cellular := tests/formal/window_pair.sby cellular
 FORMAL_JOB_window_pair_connectivity := tests/formal/window_pair.sby connectivity
 FORMAL_JOB_window_pair_bad := tests/formal/window_pair.sby bad
@@ -31,7 +32,7 @@ FORMAL_JOB_window_pair_b0_connectivity := tests/formal/window_pair.sby b0_connec
 FORMAL_JOB_tracker_b0_cellular := tests/formal/tracker_taken_data.sby b0_cellular
 FORMAL_JOB_tracker_b0_connectivity := tests/formal/tracker_taken_data.sby b0_connectivity
 
-FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule window_pair_cellular \
+FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule late_schedule_b0 window_pair_cellular \
   window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity
 FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad
 
@@ -81,6 +82,7 @@ $(FORMAL_DIR)/reset_sync_select_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.
 FORMAL_A1_DIR := build/a1/change_2
 
 formal-job-late_schedule: $(FORMAL_A1_DIR)/.patched
+formal-job-late_schedule_b0: build/b0/.patched
 formal-job-late_schedule_bad: $(FORMAL_DIR)/register_bridge_clear_first.sv
 formal-job-window_pair_cellular formal-job-window_pair_connectivity formal-job-window_pair_bad: $(FORMAL_A1_DIR)/.patched
 formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched
