@@ -248,8 +248,8 @@ R4-14). Runs 10 to 12 are in the run records.
      - The budget is set from A0's breakdown and checked against the measured one. The trackers' capture and
        sum stages and the units' read data now load only when needed, and the look-up and lane stages, on in
        83% of the cycles, stay ungated.
-     - Runs 10 and 11: cell power 43.56 to 33.86 mW, 226 gates of 20.3 bits on average, enable duty 0.1% to
-       21.7% by group; sign-off power 61.46 mW.
+     - Runs 10 and 11: cell power 43.56 to 33.86 mW, 226 gates of 20.3 bits on average, enable duty under 0.1%
+       to 21.7% by group; sign-off power 61.46 mW.
    * - R4-4
      - A1's change-1 patch only flips the tie, so B0 would keep four ties and four 32-bit carry stages that
        serve only the metal change, and placement would still require them.
@@ -269,7 +269,7 @@ R4-14). Runs 10 to 12 are in the run records.
      - serious
      - The plan gives each group's measured duty and the measured breakdown. The 8,500 were cells, not
        multiplexers, and the line is gone.
-     - Run 11: duties from the sign-off's activity, 0.1% to 21.7%.
+     - Run 11: duties from the sign-off's activity, under 0.1% to 21.7%.
    * - R4-7
      - The workload beats 83% of the cycles, under one LLR per lane per clock. Gated look-up and lane stages
        would cost more at a higher beat rate, past the margin.
@@ -288,7 +288,7 @@ R4-14). Runs 10 to 12 are in the run records.
      - moderate
      - The interface specification, section Revisions, names B0: it behaves as A1 and ``ID`` reads revision 0,
        so the chip's revision register tells the three apart.
-     - ``make b0-test`` and the B0 sign-off bench: A1's ten bench runs, ``late_schedule`` among them, pass on
+     - ``make b0-test`` and the B0 sign-off bench: A1's bench runs, ``late_schedule`` among them, pass on
        B0's RTL.
    * - R4-10
      - B0's LEF obstructions follow its own wiring, so a top routed through a gap in A0's obstructions could

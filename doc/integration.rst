@@ -340,7 +340,8 @@ Item                          B0
 ============================= =================================================================================
 abstract against A0's         ``make views-slot``: same size, 1,466 signal pins in A0's order with the same
                               shapes, the same supply pins, all 1,140 reserved M7 tracks open in both; the
-                              obstructions on M2 to M7 follow B0's own wiring
+                              obstructions on M2 to M7 and the threshold-voltage layers follow B0's own
+                              wiring
 free M7 tracks, abstract LEF  1,547 of 3,409 (A0: 1,574), all 1,140 reserved tracks free
 bump positions                the same feed points as A0 (``scripts/power_sources.py`` on B0's layout)
 clock gating                  226 gates of ``ICGx2_ASAP7_75t_L`` on ``core_clk`` for 4,588 of 11,085 register

@@ -499,7 +499,7 @@ Connectivity entry during a core reset     Accepted while the FIFO has room, wri
 Revisions
 ---------
 
-A1 is a metal-only change of A0, and B0 is a full-mask revision that behaves as A1. All three are in use.
+A1 is a metal-only change of A0, and B0 is a full-mask revision that behaves as A1.
 ``ID`` reads revision 0 in each, so the chip's own revision register, not the block's, tells them apart. Every
 register, port and reset not named below behaves alike in the three, and B0's clock gating shows at no port.
 

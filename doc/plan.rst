@@ -267,7 +267,7 @@ B0's sources are A0's RTL with A1's two patches and then B0's own (``b0/``), app
 * The duration capture register loads only with ``taken_valid`` and the sum stage only with
   ``capture_valid``. In A0 both load on every edge although nothing reads them outside those cycles.
 * The read data registers of the symbol timers, the mask writers, the gate configuration and the bridge load
-  only on the read strobe, where A0 cleared them on every other edge. The bridge takes them in the cycle after
+  only on the read strobe, where A0 cleared them on every edge without a read. The bridge takes them in the cycle after
   the strobe alone (state ``COLLECT``), so their value between reads is never used.
 
 A0 and A1 stay as released. ``signoff/release_digests.txt`` holds the digests of their synthesized and routed
@@ -305,16 +305,18 @@ of run 11. A gate can clock registers of several groups, so the gate counts add 
 =========================================== ====== ===== =============== =====================================
 Group                                       Bits   Gates Enable duty     Enable
 =========================================== ====== ===== =============== =====================================
-tracker slots (start, end, class, group)    1,168  112   0.1%            a schedule entry taken
+tracker slots (start, end, class, group)    1,168  112   under 0.1%      a schedule entry taken
 tracker capture and sum stages              424    32    0.2%            an entry in the stage
-symbol timers                               633    39    0.1% to 7.4%    register writes, symbol steps, reads
-gate configuration and its read data        80     9     0.1%            register writes and reads
+symbol timers                               633    39    under 0.1% to   register writes, symbol steps, reads
+                                                         7.4%
+gate configuration and its read data        80     9     under 0.1%      register writes and reads
 mask writers                                1,407  99    under 0.1% to   register writes, scale loads, reads
                                                          21.7%
 mask stores                                 684    33    under 0.1% to   pending writes and reads
                                                          20.5%
 timeline levels                             64     8     0.4%            a push or pop
-register bridge                             128    7     0.1% to 0.4%    a request
+register bridge                             128    7     under 0.1% to   a request
+                                                         0.4%
 =========================================== ====== ===== =============== =====================================
 
 Scan and test

@@ -14,8 +14,8 @@ after placement only 2 of them did. Placement repair had folded the constant int
 metal change alone would not have made the end exclusive.
 
 Placement now marks the four ties and their nets dont_touch before the first repair (``flow/place.tcl``). On
-the next layout all 66 end and wrap registers of each tracker read the carry, and the proof of change 1 ends
-EQUIVALENT in about a minute.
+the next layout all 66 end and wrap registers of each tracker read the carry, and the proof of change 1 shows
+the netlist equal in about a minute.
 
 Chain end behind a shared buffer
 --------------------------------
@@ -24,15 +24,11 @@ The first version of the scan re-stitch after the clock tree walked back from ea
 buffers to find the chain's end. On some chains repair had put a slew buffer on the last flop's output that
 also drives functional logic, and the re-stitch moved that buffer's input to the new last flop. The proof of
 the clock-tree netlist then searched without a verdict. With every scan input tied to 0 in a copy (scan is held
-off, so this changes nothing that should matter) it ended at once:
+off, so this changes nothing that should matter) it failed at once, with a difference at the output
+``ring_out_flit[12]``.
 
-::
-
-   Found difference for PO: ring_out_flit[12] (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
-
-A chain's end now stops at the first net that carries anything else, and the proof of the clock-tree netlist ends
-EQUIVALENT in about a minute. The layouts built with the faulty re-stitch (two trial builds) were dropped.
+A chain's end now stops at the first net that carries anything else, and the proof of the clock-tree netlist shows it
+equal in about a minute. The layouts built with the faulty re-stitch (two trial builds) were dropped.
 
 Spare flop without a name
 -------------------------
@@ -40,5 +36,5 @@ Spare flop without a name
 Change 2 gives the register ``late_schedule`` to a spare scan flop, which keeps its spare's name. The proof
 paired registers by behaviour and searched for over 10 minutes. Renaming the flop in the database made it pass
 in a minute, but sign-off's frozen check then counts a cell removed and one added. The flop keeps its name, the
-change's record maps it to the register, and the proof reads a copy of the netlist with that name; it ends
-EQUIVALENT in about a minute.
+change's record maps it to the register, and the proof reads a copy of the netlist with that name; it shows the
+netlist equal in about a minute.

@@ -17,7 +17,7 @@ Change 1 rewired four nets with four spare tie-lows. Change 2 used 57 spare gate
 124 nets again, the spares' tie-low nets among them. Both changes routed with no violation. The spares, their
 places and distances are in each step's ``eco_record.txt``; the plan's section Revision A1 lists them.
 
-Both proofs (``make a1-equiv``) ended EQUIVALENT in about a minute each. The XOR found no difference on the 16
+Both proofs (``make a1-equiv``) showed the netlists equal in about a minute each. The XOR found no difference on the 16
 layers below M1 and in the 20 SRAM placements of either step; the changed shapes on M1 and above are counted
 below.
 

@@ -5,12 +5,12 @@ B0 is A0's RTL with A1's patches and B0's own, synthesized with register clock g
 slot (plan, section Revision B0). Both runs went from synthesis to the routed, extracted layout with eight
 threads, and each was judged by the sign-off's power, slack and clock checks (``signoff run
 signoff/mudanjiang_idc_b0.toml --only power,clocks,slack``). The breakdowns are ``make power-breakdown`` on
-those runs against A0's release run.
+those runs, run 10's against A0's release run and run 11's against run 10.
 
 Synthesis
 ---------
 
-The first synthesis with gating turned on gated nothing: synthesis reported that no enable could be taken.
+The first synthesis with gating turned on made no gate at all.
 Trial runs with parts of the functional constraints left out found the cause in the crossing bounds, which are
 written from and to ``[all_registers -clock ...]``. Synthesis keeps a multiplexer on every register that an
 exception names, and those lines name every register of the three clocks. Its copy of the constraints
@@ -70,10 +70,10 @@ u_lookup      4.90       4.92       0 of 1,852
 u_predictor   4.81       0.86       2,305 of 2,744
 g_victim      4.47       0.89       2,091 of 2,475
 g_lane        3.68       3.63       0 of 1,512
-other         2.87       2.55       192 of 2,625
+other         2.87       2.54       192 of 2,625
 ============= ========== ========== ========================================
 
-The gated groups' enables are open in 0.1% to 21.7% of the cycles (plan, section Revision B0). Setup +8.7 ps and
+The gated groups' enables are open in under 0.1% to 21.7% of the cycles (plan, section Revision B0). Setup +8.7 ps and
 hold +6.4 ps (sign-off), port-register skew 15.4 ps and clock skew 29.9 ps. On run 11's layout
 (``make b0-latency``) the gated registers arrive at SS 204.0 to 232.1 ps (mean 222.3), the others 206.9 to
 225.0 ps (mean 216.4); A0's registers arrive 206.4 to 218.5 ps (mean 212.3). The worst gate enable has +13.1 ps of

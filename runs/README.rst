@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8 and 9 and holds the figures of A0 and of both A1 steps. Figures are at the slow corner in the
+command with ``--record`` in runs 8, 9 and 12 and holds the figures of A0, of both A1 steps and of B0. Figures are at the slow corner in the
 functional mode unless the record says otherwise. Hold is the worst over both modes and every corner.
 
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
@@ -19,11 +19,13 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 9   009_a1.rst (change 1)          SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
 9   009_a1.rst (both changes)      SIGNOFF PASS  +10.2    0        +7.6     0        0     58,434 8,714
 10  010_b0_gating.rst (run 10)     partial       +20.2    0        +7.0     n/a      n/a   n/a    n/a
-11  010_b0_gating.rst (run 11)     partial       +8.7     0        +6.4     3        n/a   53,371 n/a
+11  010_b0_gating.rst (run 11)     sign-off      +8.7     0        +6.4     3        0     53,371 8,298
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
 placed standard cells, fill and taps aside, for the others. Area is the cell area of the same cells without the
 SRAMs; runs 2 and 3 did not record it. Run 6's figures are the flow's own on its last layout, which run 8 signs
-off; runs 8 and 9 give sign-off's. Overflow is that of the last global route. The DRC column counts the sign-off deck's markers
-outside the rules that stock blocks break too.
+off; runs 8 and 9 give sign-off's. Run 10's figures are those of a sign-off of its power, slack and clocks alone.
+Run 11's layout passed every check of a whole sign-off but ``record``, which run 12 wrote. Overflow is that of
+the last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
+break too.
