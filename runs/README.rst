@@ -15,11 +15,13 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 5   005_signoff_record.rst         SIGNOFF PASS  +13.1    0        +8.4     0        0     58,616 8,702
 6   006_hold_and_clock_tree.rst    routed trials +10.6    0        +8.5     1        0     58,434 8,714
 7   007_equivalence_findings.rst   equivalence   n/a      n/a      n/a      n/a      n/a   n/a    n/a
-8   008_a0_base.rst                SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
-9   009_a1.rst (change 1)          SIGNOFF PASS  +10.1    0        +7.7     0        0     58,434 8,714
-9   009_a1.rst (both changes)      SIGNOFF PASS  +10.2    0        +7.6     0        0     58,434 8,714
+8   008_a0_base.rst                SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
+9   009_a1.rst (change 1)          SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
+9   009_a1.rst (both changes)      SIGNOFF PASS  +10.2    0        +7.6     1        0     58,434 8,714
 10  010_b0_gating.rst (run 10)     partial       +20.2    0        +7.0     n/a      n/a   n/a    n/a
 11  010_b0_gating.rst (run 11)     sign-off      +8.7     0        +6.4     3        0     53,371 8,298
+12  012_release_1_1.rst (A0)       SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
+12  012_release_1_1.rst (B0)       SIGNOFF PASS  +8.7     0        +6.4     3        0     53,371 8,298
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and

@@ -65,3 +65,25 @@ mudanjiang_idc_a1-change_2,setup_slack_ns,0.010213
 mudanjiang_idc_a1-change_2,synth_cells,50280
 mudanjiang_idc_a1-change_2,timed_endpoints,59163
 mudanjiang_idc_a1-change_2,wire_length_um,484285
+mudanjiang_idc_b0,bench_cycles,17708
+mudanjiang_idc_b0,bench_lanes,28
+mudanjiang_idc_b0,bench_llr_gsps,41.2877
+mudanjiang_idc_b0,bench_llr_latency_cycles,7
+mudanjiang_idc_b0,bench_workload_beats,14643
+mudanjiang_idc_b0,bench_workload_end_ns,12000.6
+mudanjiang_idc_b0,bench_workload_start_ns,2073.3
+mudanjiang_idc_b0,cell_area_um2,8297.76
+mudanjiang_idc_b0,core_area_um2,28637.5
+mudanjiang_idc_b0,die_area_um2,30158.4
+mudanjiang_idc_b0,excepted_endpoints,1600
+mudanjiang_idc_b0,exceptions,21
+mudanjiang_idc_b0,hold_slack_ns,0.006376
+mudanjiang_idc_b0,llr_gsps_per_lane,1.47456
+mudanjiang_idc_b0,llr_latency_spread_cycles,0
+mudanjiang_idc_b0,max_delays_ns,0.678
+mudanjiang_idc_b0,period_ns,0.678168
+mudanjiang_idc_b0,power_mw,61.4614
+mudanjiang_idc_b0,setup_slack_ns,0.008721
+mudanjiang_idc_b0,synth_cells,44585
+mudanjiang_idc_b0,timed_endpoints,59844
+mudanjiang_idc_b0,wire_length_um,466327
