@@ -90,3 +90,10 @@ sample counter, setup            +26.9 ps         +8.8 ps
 The scan shift through all 19 chains (11,160 flops) and the four-state reset run passed on B0's final netlist,
 and B0's proof against its RTL passed. ``signoff/mudanjiang_idc_b0.toml`` kept A0's ports, pins, pin order and
 outline (frozen).
+
+On the same build, with the rows that the run recorded, ``signoff run signoff/mudanjiang_idc_b0.toml --release``
+ended as below.
+
+::
+
+   SIGNOFF PASS mudanjiang_idc_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
