@@ -267,8 +267,8 @@ B0's sources are A0's RTL with A1's two patches and then B0's own (``b0/``), app
 * The duration capture register loads only with ``taken_valid`` and the sum stage only with
   ``capture_valid``. In A0 both load on every edge although nothing reads them outside those cycles.
 * The read data registers of the symbol timers, the mask writers, the gate configuration and the bridge load
-  only on the read strobe, where A0 cleared them on every edge without a read. The bridge takes them in the cycle after
-  the strobe alone (state ``COLLECT``), so their value between reads is never used.
+  only on the read strobe, where A0 cleared them on every edge without a read. The bridge takes them in the
+  cycle after the strobe alone (state ``COLLECT``), so their value between reads is never used.
 
 A0 and A1 stay as released. ``signoff/release_digests.txt`` holds the digests of their synthesized and routed
 netlists and DEFs from a build of commit 40f70bd, and ``make signoff`` fails when a rebuilt file differs. If a
