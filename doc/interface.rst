@@ -8,8 +8,8 @@ windows on the exact sample. For the three OFDM victims the same windows mark ea
 erase code per subband, and the soft-bit lanes apply those codes to the demapper's log-likelihood ratios (LLRs)
 on their way to the decoder.
 
-This document specifies what is seen at the ports and in the registers of revisions A0 and A1, which behave
-alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges of
+This document specifies what is seen at the ports and in the registers of revisions A0, A1, B0, C0 and C1,
+which behave alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges of
 the named clock. A signal "sampled at edge n" is the value present just before edge n, and an output "in cycle
 n" is the value present from edge n to edge n+1.
 
@@ -213,6 +213,38 @@ n+1+12(end-S). With the same entry, a connectivity window's gate falls 12 cycles
 The gates are low while the counter is invalid. Victims are 0 NR, 1 LTE, 2 Wi-Fi and
 3 GNSS.
 
+GNSS tail (C1)
+^^^^^^^^^^^^^^
+
+In C1, ``GATE_CONFIG[3].tail`` (bits 15:12, g = 0 to 15, reset 0) holds ``blank_gate[3]`` high for g more
+sample ticks after the last tick on which the rule above holds it high, while the transmitter's power amplifier
+ramps down. The tail counts advances of the counter, the steps from one tick to the next at the end of a
+12-cycle phase; a sync is not an advance. The exact rule:
+
+- Let cycle L be the last cycle of a run of cycles in which the rule above holds ``blank_gate[3]`` high, and g
+  the field's value in cycle L. The gate stays high after cycle L up to and including the first cycle in which
+  the counter shows the tick reached by the g-th advance at edge L+1 or later. So, after a sync of S at edge n and with no sync after it, a window alone on the GNSS
+  gate holds it high from cycle n+2+12(start-S) until cycle n+1+12(end+g-S) instead of n+1+12(end-S).
+- A later window that begins inside the tail joins it: with windows [s1, e1) and [s2, e2), e1 <= s2, the gate
+  stays high from cycle n+2+12(s1-S) until cycle n+1+12(e2+g-S) with no low cycle when s2 <= e1+g, and is low
+  in cycles n+2+12(e1+g-S) to n+1+12(s2-S) when s2 > e1+g. The second window's end starts a new tail.
+- g = 0 behaves exactly as C0. Victims 0 to 2 have no tail.
+- Core reset, and the counter turning invalid (which happens only in a core reset): the gate and its tail
+  fall at once, as in C0. With edge a the first core edge that samples ``core_reset_n`` low, ``blank_gate`` is
+  low from cycle a+1 while the reset lasts and then while the counter is invalid, and the count is cleared.
+  The reset also clears ``tail``.
+- A sync sampled at edge n while a tail runs with r advances left to count holds the gate until cycle
+  n+1+12r, counting in ticks of the new phase, unless a window active at the new ticks holds it longer. A sync
+  that loads the value and phase that the counter would have had changes nothing, as for the other gates.
+- A write of ``tail`` takes effect from the next window end: the tail's length is taken from the field in
+  cycle L alone, so a running tail is never lengthened or cut by a write, and a write that reaches the field
+  during a window, up to its cycle L, sets the tail of that window's end.
+- The tail follows ``GATE_CONFIG[3].enable`` and ``class_min`` through the gate it extends: a window whose
+  timeline's enable bit is clear, or whose class is below ``class_min``, neither raises the gate nor starts a
+  tail.
+- In scan mode the tail's registers shift in the chains like the others, and leaving scan mode needs the three
+  resets as for every register.
+
 Symbol grids
 ------------
 
@@ -387,7 +419,9 @@ read-only fields are ignored.
      - ``GATE_CONFIG[v]``
      - RW
      - 0
-     - 7:0 enable (timeline i on bit i), 11:8 class_min; v is 0 NR, 1 LTE, 2 Wi-Fi, 3 GNSS
+     - 7:0 enable (timeline i on bit i), 11:8 class_min; v is 0 NR, 1 LTE, 2 Wi-Fi, 3 GNSS; in C1, 15:12
+       tail of ``GATE_CONFIG[3]`` (see GNSS tail), reserved and reading 0 for v 0 to 2 and in the other
+       revisions
    * - V+0x00
      - ``GRID_CONTROL``
      - RW
@@ -500,18 +534,23 @@ Revisions
 ---------
 
 A1 is a metal-only change of A0, and B0 is a full-mask revision that behaves as A1. C0 is B0's RTL in a
-smaller layout and behaves as B0. ``ID`` reads revision 0 in each, so the chip's own revision register, not the
-block's, tells them apart. Every register, port and reset not named below behaves alike in the four, and the
-clock gating of B0 and C0 shows at no port.
+smaller layout and behaves as B0. C1 is a metal-only change of C0 that adds the GNSS tail and behaves as C0
+with ``tail`` at 0. ``ID`` reads revision 0 in each, so the chip's own revision register, not the block's,
+tells them apart. Every register, port and reset not named below behaves alike in the five, and the clock
+gating of B0, C0 and C1 shows at no port.
 
-=================================== ================================= =================================
-Behaviour                           A0                                A1, B0 and C0
-=================================== ================================= =================================
-connectivity window end tick        start + duration + 1              start + duration
-last tick that a connectivity       start + duration                  start + duration - 1, none for
-window gates and marks                                                duration 0
-connectivity window with start +    also marks symbol k+1             leaves symbol k+1 unmarked
-duration = B\ :sub:`k+1`
-``STATUS`` bit 2                    reserved, reads 0                 ``late_schedule``, write 1 to
-                                                                      clear
-=================================== ================================= =================================
+=================================== ====================== ====================== ======================
+Behaviour                           A0                     A1, B0 and C0          C1
+=================================== ====================== ====================== ======================
+connectivity window end tick        start + duration + 1   start + duration       start + duration
+last tick that a connectivity       start + duration       start + duration - 1,  start + duration - 1,
+window gates and marks                                     none for duration 0    none for duration 0
+connectivity window with start +    also marks symbol k+1  leaves symbol k+1      leaves symbol k+1
+duration = B\ :sub:`k+1`                                   unmarked               unmarked
+``STATUS`` bit 2                    reserved, reads 0      ``late_schedule``,     ``late_schedule``,
+                                                           write 1 to clear       write 1 to clear
+``GATE_CONFIG[3]`` bits 15:12       reserved, read 0       reserved, read 0       ``tail``, read-write,
+                                                                                  reset 0
+``blank_gate[3]`` after a window    falls with the window  falls with the window  held g = ``tail``
+                                                                                  more ticks (GNSS tail)
+=================================== ====================== ====================== ======================
