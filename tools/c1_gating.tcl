@@ -1,0 +1,14 @@
+# revision C1: B0's clock gates; the GNSS tail's registers keep a plain clock, as the spare flops that carry
+# them in the metal change have no gate
+set gate_cell ICGx2_ASAP7_75t_L
+unset_dont_use $gate_cell
+
+# The sample counter feeds every tracker's compare on the next edge, port registers must stay near the mean
+# clock arrival for the port budgets, and synchronizer and reset stages keep a plain clock. The look-up and
+# lane stages load with 83% of the workload's cycles, where a gate and its buffers cost what it saves.
+set_clock_gating -cells $gate_cell -min_bits 8 -max_bits 32 -except {
+  u_predictor.counter* u_predictor.tick_end* u_predictor.sync_* u_predictor.blank_gate*
+  u_predictor.gnss_tail* u_predictor.gnss_next_q* u_predictor.tail_count*
+  g_cellular* g_connectivity* u_ring_node* u_lookup* g_lane*
+  *sync* *reset_n_q*
+}
