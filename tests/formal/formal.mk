@@ -31,10 +31,13 @@ FORMAL_JOB_window_pair_b0_cellular := tests/formal/window_pair.sby b0_cellular
 FORMAL_JOB_window_pair_b0_connectivity := tests/formal/window_pair.sby b0_connectivity
 FORMAL_JOB_tracker_b0_cellular := tests/formal/tracker_taken_data.sby b0_cellular
 FORMAL_JOB_tracker_b0_connectivity := tests/formal/tracker_taken_data.sby b0_connectivity
+FORMAL_JOB_gnss_tail_held := tests/formal/gnss_tail_held.sby proof
+FORMAL_JOB_gnss_tail_held_bad := tests/formal/gnss_tail_held.sby bad
 
 FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule late_schedule_b0 window_pair_cellular \
-  window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity
-FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad
+  window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity \
+  gnss_tail_held
+FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad
 
 FORMAL_MUTANTS := $(FORMAL_DIR)/timeline_write_stuck.sv $(FORMAL_DIR)/reset_sync_bypass_stuck.sv
 FORMAL_BAD_INPUTS := $(FORMAL_DIR)/fakeram7_128x64_write_first.sv $(FORMAL_DIR)/window_tracker_unqualified.sv \
@@ -87,6 +90,7 @@ formal-job-late_schedule_bad: $(FORMAL_DIR)/register_bridge_clear_first.sv
 formal-job-window_pair_cellular formal-job-window_pair_connectivity formal-job-window_pair_bad: $(FORMAL_A1_DIR)/.patched
 formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched
 formal-job-tracker_b0_cellular formal-job-tracker_b0_connectivity: build/b0/.patched
+formal-job-gnss_tail_held formal-job-gnss_tail_held_bad: build/c1/.patched
 
 # a clear that wins over a set in the same cycle
 $(FORMAL_DIR)/register_bridge_clear_first.sv: $(FORMAL_A1_DIR)/.patched tests/formal/mutate.py
@@ -124,4 +128,7 @@ include eco/eco.mk
 endif
 ifeq ($(filter flow/b0.mk,$(MAKEFILE_LIST)),)
 include flow/b0.mk
+endif
+ifeq ($(filter flow/c1.mk,$(MAKEFILE_LIST)),)
+include flow/c1.mk
 endif
