@@ -1,16 +1,19 @@
-# A0, A1 and B0 as released: their netlists and routed DEFs against the digests of builds of the release commits
+# A0, A1, B0 and C0 as released: their netlists and routed DEFs against the digests of builds of the release commits
 
 RELEASE_LIST := signoff/release_digests.txt
 RELEASE_FILES := $(SYNTH_NETLIST) $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUILD)/final/$(DESIGN_TOP).def \
   $(foreach step,$(A1_STEPS),$(A1_DIR)/$(step)/synth/$(DESIGN_TOP).v $(A1_DIR)/$(step)/final/$(DESIGN_TOP).v \
   $(A1_DIR)/$(step)/final/$(DESIGN_TOP).def)
 RELEASE_B0_FILES := $(B0_DIR)/synth/$(DESIGN_TOP).v $(B0_DIR)/final/$(DESIGN_TOP).v $(B0_DIR)/final/$(DESIGN_TOP).def
+RELEASE_C0_FILES := $(C0_DIR)/final/$(DESIGN_TOP).v $(C0_DIR)/final/$(DESIGN_TOP).def
 RELEASE_COMMIT := 40f70bd
 RELEASE_B0_COMMIT := cc6612e
+RELEASE_C0_COMMIT := 8c16d70
 
-.PHONY: release-check release-check-bad release-digests release-digests-b0
+.PHONY: release-check release-check-bad release-digests release-digests-b0 release-digests-c0
 
-release-check: $(RELEASE_FILES) b0-final
+# C0 takes B0's synthesized netlist, so its own files are the routed netlist and DEF
+release-check: $(RELEASE_FILES) b0-final c0-final
 	python3 scripts/release_digests.py --list $(RELEASE_LIST)
 
 # every file as built but A0's DEF, one of whose lines is changed, and B0's netlist, which is missing
@@ -34,3 +37,7 @@ release-digests:
 release-digests-b0:
 	python3 scripts/release_digests.py --list $(RELEASE_LIST) --root $(RELEASE_ROOT) --commit $(RELEASE_B0_COMMIT) \
 	  --append --write $(RELEASE_B0_FILES)
+
+release-digests-c0:
+	python3 scripts/release_digests.py --list $(RELEASE_LIST) --root $(RELEASE_ROOT) --commit $(RELEASE_C0_COMMIT) \
+	  --append --write $(RELEASE_C0_FILES)
