@@ -119,3 +119,15 @@ c1-equiv-held: $(C1_DIR)/.patched $(B0_DIR)/.patched $(B0_DIR)/synthesis.sdc
 	  SYNTH_FILES="$(C1_HELD_FILES)" SYNTH_SDC=$(B0_DIR)/synthesis.sdc SYNTH_SETTINGS=tools/c1_gating.tcl
 	$(call c1_held_proof,$(C1_HELD_FILES),$(C1_HELD_DIR)/equiv_held)
 	$(call c1_held_proof,$(B0_RTL_FILES),$(C1_HELD_DIR)/equiv_b0)
+
+# global-route congestion of C0's and C1's routed databases, each routed globally again
+.PHONY: c1-congestion
+c1-congestion: $(C1_FINAL).odb $(C1_BASE)/$(DESIGN_TOP).odb flow/congestion.tcl
+	@mkdir -p $(C1_DIR)/congestion
+	for revision in c0 c1; do \
+	  db=$$([ $$revision = c0 ] && echo $(C1_BASE) || echo $(C1_DIR)/final); \
+	  $(C0_CHECK_ENV) CONGESTION_DB=$$db CONGESTION_REPORT=$(C1_DIR)/congestion/$$revision.rpt $(LAYPNR) -no_init \
+	    -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(C1_DIR)/congestion/$$revision.log 2>&1 \
+	    || { tail -n 20 $(C1_DIR)/congestion/$$revision.log; exit 1; }; \
+	  grep -h 'GRT-9011' $(C1_DIR)/congestion/$$revision.log | sed "s/^/$$revision: /" | grep . || exit 1; \
+	done
