@@ -75,3 +75,11 @@ c1-power:
 	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_DIR)/c1 POWER_NETLIST=$(C1_FINAL).v POWER_LABEL=C1 \
 	  POWER_COMPARE_RUN=$(SIGNOFF_DIR)/c0 POWER_COMPARE_NETLIST=$(C0_FINAL).v \
 	  POWER_COMPARE_LABEL=C0 POWER_OUT=$(C1_DIR)/power
+
+# the change drawn over C0's routed layout: the spares used in white, the wires of their nets in magenta
+.PHONY: c1-picture
+c1-picture: $(C1_FINAL).def
+	@mkdir -p $(PICTURE_DIR)
+	python3 scripts/picture_routed.py --def $(C1_FINAL).def --platform $(PLATFORM_DIR) --macros $(MACROS) \
+	  --change $(C1_DIR)/final/eco_record.txt --width 1000 --output $(PICTURE_DIR)/layout_change_c1.png
+	@test -s $(PICTURE_DIR)/layout_change_c1.png

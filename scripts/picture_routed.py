@@ -33,6 +33,41 @@ def clock_nets(def_file):
     return nets
 
 
+# nets with a logic pin (not a clock or scan pin) on any of the given cells, from the DEF's NETS section
+def nets_of_cells(def_file, cells):
+    nets, name, inside, pins = set(), None, False, ""
+    with open(def_file) as text:
+        for line in text:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+)", line)
+                if match:
+                    name, pins = match[1], ""
+                pins += line
+                if line.rstrip().endswith(";") and name:
+                    if any(cell in cells and pin not in ("CLK", "SE", "SI")
+                           for cell, pin in re.findall(r"\( (\S+) (\S+) \)", pins)):
+                        nets.update({name, name.replace("\\", "")})
+                    name = None
+    return nets
+
+
+# the spare cells that a metal change's record names as used
+def used_spares(record):
+    spares = set()
+    with open(record) as text:
+        for line in text:
+            match = re.match(r"spare (spare_\S+) \(", line)
+            if match:
+                spares.add(match[1])
+    if not spares:
+        raise Failure(f"no spare cells named in {record}")
+    return spares
+
+
 def read_layout(arguments):
     technology = db.Technology()
     technology.load(os.path.join(arguments.platform, "KLayout", "asap7.lyt"))
@@ -61,10 +96,12 @@ KINDS = [
     ("cells", "#3f6d9e", "#3f6d9e", 0),
     ("macros", "#5e7a3a", "#b8d98c", 0),
     ("clock", "#ffb020", "#ffb020", 0),
+    ("change", "#ff40ff", "#ff40ff", 0),
+    ("spares", "#ffffff", "#ffffff", 0),
 ]
 
 
-def picture_layout(layout, top, clocks, macros):
+def picture_layout(layout, top, clocks, macros, spares=frozenset(), changed=frozenset()):
     picture = db.Layout()
     picture.dbu = layout.dbu
     cell = picture.create_cell(top.name)
@@ -87,21 +124,31 @@ def picture_layout(layout, top, clocks, macros):
         kind = "macros" if re.sub(r"\$\d+$", "", name) in macros else "cells"
         cell.shapes(layers[kind]).insert(bounds[instance.cell_index].transformed(instance.trans))
         counts[kind] += 1
+        if spares and instance.property(1) in spares:
+            cell.shapes(layers["spares"]).insert(bounds[instance.cell_index].transformed(instance.trans))
 
     # routing shapes carry their net's name as property 1
-    is_clock = {}
+    kind_of = {}
     for index in layout.layer_indexes():
         if not re.fullmatch(r"M\d+", layout.get_info(index).name):
             continue
         for shape in top.shapes(index).each():
-            if shape.prop_id not in is_clock:
-                is_clock[shape.prop_id] = dict(layout.properties(shape.prop_id)).get(1) in clocks
-            if is_clock[shape.prop_id]:
-                cell.shapes(layers["clock"]).insert(shape)
+            if shape.prop_id not in kind_of:
+                net = dict(layout.properties(shape.prop_id)).get(1)
+                kind_of[shape.prop_id] = "clock" if net in clocks else "change" if net in changed else None
+            if kind_of[shape.prop_id]:
+                cell.shapes(layers[kind_of[shape.prop_id]]).insert(shape)
     counts["clock shapes"] = cell.shapes(layers["clock"]).size()
-    for kind in ("cells", "macros", "clock shapes"):
+    needed = ["cells", "macros", "clock shapes"]
+    if spares:
+        counts["spares"] = cell.shapes(layers["spares"]).size()
+        counts["changed shapes"] = cell.shapes(layers["change"]).size()
+        needed += ["spares", "changed shapes"]
+    for kind in needed:
         if counts[kind] == 0:
             raise Failure(f"no {kind} to draw")
+    if spares and counts["spares"] != len(spares):
+        raise Failure(f"{counts['spares']} of the {len(spares)} used spares found in the layout")
     return picture, counts
 
 
@@ -133,6 +180,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--change", help="a metal change's record: its spares and their nets are drawn on top")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.def_file):
@@ -140,14 +188,18 @@ def main():
         return 1
     try:
         clocks = clock_nets(arguments.def_file)
+        spares = used_spares(arguments.change) if arguments.change else set()
+        changed = nets_of_cells(arguments.def_file, spares) - clocks if spares else set()
         layout, top = read_layout(arguments)
-        picture, counts = picture_layout(layout, top, clocks, set(arguments.macros))
+        picture, counts = picture_layout(layout, top, clocks, set(arguments.macros), spares, changed)
         draw(picture, arguments.output, arguments.width)
     except (Failure, RuntimeError, OSError) as error:
         print(f"FAIL: {error}")
         return 1
+    change = (f", {counts['spares']} used spares and {len(changed)} nets of the change "
+              f"({counts['changed shapes']} wires)" if spares else "")
     print(f"picture: {counts['cells']} cells, {counts['macros']} macros, {len(clocks)} clock nets "
-          f"({counts['clock shapes']} wires), written to {arguments.output}")
+          f"({counts['clock shapes']} wires){change}, written to {arguments.output}")
     return 0
 
 
