@@ -110,11 +110,11 @@ c1-equiv-held: $(C1_DIR)/.patched $(B0_DIR)/.patched $(B0_DIR)/synthesis.sdc
 	rm -rf $(C1_HELD_DIR)
 	mkdir -p $(C1_HELD_DIR)
 	cp -r $(C1_DIR)/rtl $(C1_HELD_DIR)/
-	sed -i -e "s/^\( *gnss_tail <= \)register_write_data\[15:12\];$$/\14'd0;/" \
-	  -e "s/^\( *tail_count <= \)tail_step ? tail_from - 4'd1 : tail_from;$$/\14'd0;/" \
+	sed -i -e "s/^\( *assign tail_from = \)gnss_next_q ? gnss_tail : tail_count;$$/\14'd0;/" \
+	  -e "s/^\( *gate_read_data <= {16'd0, \)(register_address\[3:2\] == 2'd3) ? gnss_tail : 4'd0,$$/\14'd0,/" \
 	  $(C1_HELD_DIR)/rtl/window_predictor.sv
-	@test $$(grep -c "\(gnss_tail\|tail_count\) <= 4'd0;" $(C1_HELD_DIR)/rtl/window_predictor.sv) = 2 \
-	  || { echo "c1: the tail field's load or the count's step was not found"; exit 1; }
+	@test $$(grep -c "assign tail_from = 4'd0;\|gate_read_data <= {16'd0, 4'd0,$$" \
+	  $(C1_HELD_DIR)/rtl/window_predictor.sv) = 2 || { echo "c1: the tail's count or read-back was not found"; exit 1; }
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(C1_HELD_DIR)/synth SYNTH_NETLIST=$(C1_HELD_DIR)/synth/$(DESIGN_TOP).v \
 	  SYNTH_FILES="$(C1_HELD_FILES)" SYNTH_SDC=$(B0_DIR)/synthesis.sdc SYNTH_SETTINGS=tools/c1_gating.tcl
 	$(call c1_held_proof,$(C1_HELD_FILES),$(C1_HELD_DIR)/equiv_held)
