@@ -218,12 +218,13 @@ GNSS tail (C1)
 
 In C1, ``GATE_CONFIG[3].tail`` (bits 15:12, g = 0 to 15, reset 0) holds ``blank_gate[3]`` high for g more
 sample ticks after the last tick on which the rule above holds it high, while the transmitter's power amplifier
-ramps down. The tail counts advances of the counter, the steps from one tick to the next at the end of a
-12-cycle phase; a sync is not an advance. The exact rule:
+ramps down. The tail counts phase ends: the last cycle of each 12-cycle phase of the counter (phase 11), in
+which the counter steps to its next tick at the following edge, or a sync sampled at that edge loads it instead.
+The exact rule:
 
 - Let cycle L be the last cycle of a run of cycles in which the rule above holds ``blank_gate[3]`` high, and g
-  the field's value in cycle L. The gate stays high after cycle L up to and including the first cycle in which
-  the counter shows the tick reached by the g-th advance at edge L+1 or later. So, after a sync of S at edge n and with no sync after it, a window alone on the GNSS
+  the field's value in cycle L. Counting the phase ends in cycle L and later, the gate stays high after cycle L
+  up to and including the cycle after the g-th of them. So, after a sync of S at edge n and with no sync after it, a window alone on the GNSS
   gate holds it high from cycle n+2+12(start-S) until cycle n+1+12(end+g-S) instead of n+1+12(end-S).
 - A later window that begins inside the tail joins it: with windows [s1, e1) and [s2, e2), e1 <= s2, the gate
   stays high from cycle n+2+12(s1-S) until cycle n+1+12(e2+g-S) with no low cycle when s2 <= e1+g, and is low
@@ -233,9 +234,11 @@ ramps down. The tail counts advances of the counter, the steps from one tick to 
   fall at once, as in C0. With edge a the first core edge that samples ``core_reset_n`` low, ``blank_gate`` is
   low from cycle a+1 while the reset lasts and then while the counter is invalid, and the count is cleared.
   The reset also clears ``tail``.
-- A sync sampled at edge n while a tail runs with r advances left to count holds the gate until cycle
-  n+1+12r, counting in ticks of the new phase, unless a window active at the new ticks holds it longer. A sync
-  that loads the value and phase that the counter would have had changes nothing, as for the other gates.
+- A sync restarts the phase, so the rest of the tail is counted in ticks of the new phase: a sync sampled at
+  edge n, with r phase ends of the tail still to count after cycle n, holds the gate until cycle n+1+12r
+  unless a window active at the new ticks holds it longer. Cycle n is itself a phase end, and is counted, when
+  the sync replaces a step of the counter. So a sync that loads the value and phase that the counter would
+  have had changes nothing, as for the other gates.
 - A write of ``tail`` takes effect from the next window end: the tail's length is taken from the field in
   cycle L alone, so a running tail is never lengthened or cut by a write, and a write that reaches the field
   during a window, up to its cycle L, sets the tail of that window's end.

@@ -19,6 +19,23 @@ proc input_net {name pin} {
   return $net
 }
 
+# a new net on a spare gate that was taken ahead of its inputs
+proc new_output {gate name} {
+  set output [$gate findITerm Y]
+  set old [$output getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $output disconnect
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set net [odb::dbNet_create [ord::get_db_block] eco_$name]
+  $output connect $net
+  touch $net
+  return $net
+}
+
 proc clock_gate_of {register} {
   set net [input_net $register CLK]
   for {set level 0} {$level < 8} {incr level} {
@@ -40,7 +57,6 @@ if {![string match INV* [[[[net_driver $gnss_next] getInst] getMaster] getName]]
 }
 set valid_next [input_net {u_predictor.counter_valid$_DFF_P_} D]
 set tick_end_n [register_output {u_predictor.tick_end$_DFF_P_}]
-set sync_valid_n [register_output {u_predictor.sync_valid$_SDFF_PP0_}]
 set config_gate [clock_gate_of {u_predictor.gate_enable\[24\]$_DFFE_PP_}]
 set config_enable [[$config_gate findITerm ENA] getNet]
 eco_note "GATE_CONFIG\[3\] loads through [$config_gate getName], enable [$config_enable getName]"
@@ -129,7 +145,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # tail count: starts from the field in the cycle after the gate's next value was high, else from itself, and
-# steps down at each advance while not zero
+# steps down at each phase end while not zero
 set next_flop [take_spare SDFHx1 $predictor_aim "gnss_next_q"]
 set next_q_n [[$next_flop findITerm QN] getNet]
 touch $next_q_n
@@ -153,9 +169,13 @@ for {set bit 0} {$bit < 4} {incr bit} {
 set low_zero [spare_gate NOR2x1 tail_from_low_zero [list A [lindex $from 0] B [lindex $from 1]] $predictor_aim]
 set high_zero [spare_gate NOR2x1 tail_from_high_zero [list A [lindex $from 2] B [lindex $from 3]] $predictor_aim]
 set running [spare_gate NAND2x1 tail_running [list A $low_zero B $high_zero] $predictor_aim]
-set sync_valid [spare_gate INVx2 tail_sync_valid [list A $sync_valid_n]]
-set advance [spare_gate NOR2x1 tail_advance [list A $tick_end_n B $sync_valid]]
-set keep [spare_gate NAND2x1 tail_step_n [list A $advance B $running] $predictor_aim]
+set zero [spare_gate AND2x2 tail_zero [list A $low_zero B $high_zero] $predictor_aim]
+
+# the phase end's register feeds the sample counter's increment, so its new load sits beside it
+set keep [take_spare OR2x2 [inst_centre [inst_named {u_predictor.tick_end$_DFF_P_}]] tail_step_n]
+join_pin $keep A $tick_end_n
+join_pin $keep B $zero
+set keep [new_output $keep tail_step_n]
 for {set bit 0} {$bit < 4} {incr bit} {
   set flop [lindex $count_flops $bit]
   if {$bit > 0} {
@@ -170,18 +190,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 set tail_term_n [spare_gate NAND2x1 tail_term_n [list A $valid_next B $running] $predictor_aim]
 join_pin $gate_join A $gnss_next_n
 join_pin $gate_join B $tail_term_n
-set gate_next [odb::dbNet_create [ord::get_db_block] eco_gnss_gate_next]
-set output [$gate_join findITerm Y]
-set old [$output getNet]
-if {$old ne "NULL"} {
-  touch $old
-  $output disconnect
-  if {[llength [$old getITerms]] == 0} {
-    odb::dbNet_destroy $old
-  }
-}
-$output connect $gate_next
-touch $gate_next
+set gate_next [new_output $gate_join gnss_gate_next]
 join_pin [inst_named $gate_register] D $gate_next
 
 # each flop's clock and its place in its chain
