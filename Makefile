@@ -64,9 +64,10 @@ b0-ci: b0-test b0-final b0-equiv b0-early b0-own-checks b0-latency
 # early sign-off
 c0-ci: c0-final c0-equiv c0-early c0-own-checks c0-pin-check-bad c0-latency c0-hold-causes-bad
 
-# revision C1 in CI: its bench, its synthesis and proofs, the metal change on the routed C0, its timing, the
-# base-layer XOR against C0, its own checks and early sign-off
-c1-ci: c1-test c1-synth c1-layout c1-equiv c1-equiv-held c1-timing c1-paths c1-gds c1-xor c1-own-checks c1-early
+# revision C1 in CI: its bench, its synthesis, the metal change on the routed C0, then side by side its proofs,
+# timing, the base-layer XOR against C0, its own checks and early sign-off
+c1-ci: c1-test c1-synth c1-layout
+	$(MAKE) -j 7 -O c1-equiv c1-equiv-held c1-timing c1-paths c1-xor c1-own-checks c1-early
 
 signoff-whole: final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
