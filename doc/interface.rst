@@ -218,9 +218,9 @@ GNSS tail (C1)
 
 In C1, ``GATE_CONFIG[3].tail`` (bits 15:12, g = 0 to 15, reset 0) holds ``blank_gate[3]`` high for g more
 sample ticks after the last tick on which the rule above holds it high, while the transmitter's power amplifier
-ramps down. The tail counts phase ends: the last cycle of each 12-cycle phase of the counter (phase 11), in
-which the counter steps to its next tick at the following edge, or a sync sampled at that edge loads it instead.
-The exact rule:
+ramps down. The tail counts phase ends: the last cycle of each 12-cycle phase of the counter (phase 11), at
+whose end the counter steps to its next tick or, when a sync was sampled at the edge that began that cycle, is
+loaded by the sync instead. The exact rule:
 
 - Let cycle L be the last cycle of a run of cycles in which the rule above holds ``blank_gate[3]`` high, and g
   the field's value in cycle L. Counting the phase ends in cycle L and later, the gate stays high after cycle L
