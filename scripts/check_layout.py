@@ -124,24 +124,29 @@ def check_free_spares(design, fail, notes):
             free[name] = value
     worst = 0.0
     worst_kind = None
+    reaches = []
     for kind in kinds:
         spots = [(x + size(master)[0] / 2, y + size(master)[1] / 2) for master, x, y, _ in free.values()
                  if master.startswith(kind + "_")]
         if not spots:
             fail(f"free spares: no free {kind}")
             continue
+        kind_worst = 0.0
         step = 2.0
         y = core[1]
         while y <= core[3]:
             x = core[0]
             while x <= core[2]:
                 nearest = min(math.hypot(x - sx, y - sy) for sx, sy in spots)
-                if nearest > worst:
-                    worst, worst_kind = nearest, kind
+                kind_worst = max(kind_worst, nearest)
                 x += step
             y += step
+        reaches.append(f"{kind} {len(spots)} {kind_worst:.1f}")
+        if kind_worst > worst:
+            worst, worst_kind = kind_worst, kind
     notes.append(f"free spares: {len(free)} of {len(spares)} spare cells free, farthest point {worst:.1f} um from a "
                  f"free spare of some kind ({worst_kind})")
+    notes.append("free spares by kind (count, farthest point in um): " + ", ".join(reaches))
     if worst > reach:
         fail(f"free spares: a point of the core lies {worst:.1f} um from the nearest free {worst_kind}, {reach} allowed")
 
