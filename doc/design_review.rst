@@ -379,3 +379,63 @@ channels and lowers the middle band, to a core of 213.84 x 118.80 um. Runs 13 to
      - Runs 13 and 15: the floorplan check finds the 713 north and south pins where A0's routed DEF has them, the
        north ones moved down with the edge, and the west and east edges in A0's order;
        ``c0-pin-check-bad`` shows a moved north pin and a west pin out of order rejected.
+
+Revision C1 review
+------------------
+
+The C1 section of the plan was reviewed once before the C1 work, against the requirements, the plan and the
+released project (interface specification, RTL, B0's patch, the spare settings, A1's change 2 and C0's run
+records). The four findings below were checked against the synthesis settings, the predictor's RTL and the
+run records, and the plan was corrected for each. Runs 17 and 18 are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-T1
+     - The draft added up to four spare read-data flops for bits 15:12. Synthesis keeps every register, so C0's
+       netlist still holds the gate read-data flops for those bits, with a constant input. C1's RTL drives them
+       from ``tail``, so the equivalence check would pair C0's constant flops with live ones and fail, and a
+       spare flop cannot take a name that another instance holds.
+     - serious
+     - Read-back drives the existing gate read-data flops 15:12 (behind the read-strobe gate), whose inputs were
+       tied low, from the ``GATE_CONFIG[3]`` read decode AND ``tail``; no spare read flop.
+     - Run 17: ``make c1-equiv`` proves C1's final netlist equal to C1's RTL; the bench run ``gnss_tail`` reads
+       back all four gate registers with ``tail`` = 5 written to each (bits 15:12 read 5 for the GNSS
+       register and 0 for the others), and the ring run reads ``GATE_CONFIG[3]`` with its 16 bits.
+   * - DR-T2
+     - With g = 15 and the count at 12, a core reset drops C0's gate value at once, but "C0's value OR
+       count-not-zero" keeps ``blank_gate[3]`` high for two more cycles during reset with the counter invalid,
+       against the interface rule that the gates are low while the counter is invalid.
+     - moderate
+     - The tail term is the counter's next validity AND the count not zero, inside C0's reset term, and the count
+       clears with the counter's next validity and the reset.
+     - Bench run ``gnss_tail``: core resets at several points of a running tail (the counter turns invalid only
+       in a core reset); the gate is low from cycle a+1, as for C0, and the field reads 0 after the release.
+   * - DR-T3
+     - The draft built the counter from spares in the south channels, where C0's global route reads 116% (118%
+       in run 13); seven input nets from the middle band would cross the mask row into the channel, and no cell
+       can move to relieve a DRC there.
+     - moderate
+     - Counter, configuration flops and their logic from the middle-band clusters near the predictor; one gate
+       beside the GNSS gate register joins C0's value and the tail term.
+     - Run 17: every spare comes from the middle band and no new net crosses an SRAM row (the GNSS gate
+       register sits in the middle band, at y = 79.1 um); the router left no violation; global route of the
+       routed C0 and C1 again (``make c1-congestion``): tightest spot 118% in a south pin channel for both,
+       1.8% of the die above 100% for C0 and 1.6% for C1, no overflow; the GNSS gate path +59.3 ps at SS.
+   * - DR-T4
+     - "No cluster gives up its last of a kind" does not hold the reach: the check measures the distance to each
+       free instance, a cluster's instances spread over several microns, and C0 already reads 24.1 um, so taking
+       the wrong instance can push a kind past 25 um.
+     - moderate
+     - Each spare is chosen with the instance-level free-spare check run on the candidate; a pick that takes any
+       kind past 25 um is rejected.
+     - Run 17: at 7 of the 46 picks the script rejected 10 nearer candidates in all (SDFHx1, AOI22x1, AND2x2 and
+       XNOR2x1 instances whose removal left a point of the core over 25 um from the kind's nearest free
+       instance); after C1 the free spares reach every point of the core within 24.1 um for every kind, as in C0
+       (``make c1-own-checks``).

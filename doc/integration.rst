@@ -426,3 +426,36 @@ Scan is B0's: 19 chains of the same lengths, every gate and gate copy open while
 shifted a pattern through each chain of C0's final netlist intact. Power and the static drop rest on the SRAMs'
 typical views and are estimates.
 
+
+Revision C1
+-----------
+
+C1 is a metal-only change of C0 that adds the GNSS tail (interface specification, sections GNSS tail and
+Revisions). Its base layers are C0's, so it drops into C0's slot with C0's outline, pins, supply straps and
+bumps; only the metal above M1 differs. The figures below are those of run 18 and its views (``make views
+VIEWS_REV=c1 VIEWS_DB=build/c1/final``) unless another run is named.
+
+============================= =================================================================================
+Item                          C1
+============================= =================================================================================
+outline, pins, supply pins    C0's, unchanged (base-layer XOR against C0's GDS: no difference)
+free M7 tracks, abstract LEF  1,511 of 3,409 (C0: 1,513), all 1,140 reserved tracks free
+port timing                   C0's within 0.31 ps at every port of the views' check (SS, TT, FF);
+                              ``blank_gate[3]`` leaves the same register through the same output buffer
+hand-off netlist              53,477 instances of 223 masters, as C0 (46 spare cells now in use)
+views run time                132 s with four threads
+============================= =================================================================================
+
+For the firmware, ``GATE_CONFIG[3]`` (offset 0x10C) gains ``tail`` in bits 15:12, read-write, reset 0. With 0
+the block behaves as C0, so C0's software runs unchanged. The field is the guard in sample ticks of
+122.88 MHz (8.14 ns each), 0 to 15, that ``blank_gate[3]`` stays high after each window while the power
+amplifier ramps down: choose the smallest g for which g x 8.14 ns covers the board's ramp-down time plus the GNSS
+front end's settling time, measured at the antenna port. Bits 15:12 of ``GATE_CONFIG[0]`` to ``[2]`` stay
+reserved and read 0. A write takes effect from the next window end, so it may be made at any time, and a core
+reset clears it, so it is written again after every core reset. The tail follows the GNSS gate's own enable
+and class settings: windows that do not raise the GNSS gate start no tail.
+
+For the top nothing changes: the ports, their budgets and the power figures are C0's within the sign-off's
+accuracy (run 18: 61.6 mW on the locked workload, as C0), and the clock tree, scan chains and test ports are
+C0's. The nine spare flops now in use stay in their chains, so every chain keeps its length and order; the test
+patterns are generated again for C1's netlist, whose logic differs.

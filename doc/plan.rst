@@ -462,6 +462,65 @@ free registers (capture)            12          47          9
 A buffer that serves several causes counts with the cause of its worst path, so the split between port inputs
 and SRAM pins moves with the placement: 2,620 of them together in B0, 2,397 in run 13 and 2,147 in run 15.
 
+Revision C1
+-----------
+
+C1 is a metal-only change of C0 for the second chip, which reuses C0's base masks. Its GNSS receive front end
+needs ``blank_gate[3]`` held past the end of each aggressor window while the transmitter's power amplifier
+ramps down, by a guard that depends on the board. ``GATE_CONFIG[3]`` gains the field ``tail`` in bits 15:12,
+and the gate stays high for ``tail`` more sample ticks (interface specification, section GNSS tail). The
+limits are C0's (die area 26,859 to 26,860 um2, at most 64.0 mW on the locked workload). C1's RTL is B0's with
+one more patch (``c1/rtl.patch``), its bench and model changes are patches of their own, and the change is one
+script on C0's routed database (``flow/eco_c1.tcl``). C0, like A0, A1 and B0, stays as released.
+
+Logic
+~~~~~
+
+The field is four flops that load with the other ``GATE_CONFIG[3]`` fields. A four-bit count starts from the
+field after each cycle in which C0's rule holds the gate's next value high, steps down at each advance of the
+sample counter while not zero, and clears while the counter's next state is invalid or the core is in reset. The
+gate register's input is C0's value OR (the counter's next validity AND the count not zero), so the tail term
+sits inside the reset and validity terms that C0's value carries, and the gate falls on C0's edge (DR-T2). The
+gate register stays the port register, with nothing after it.
+
+The gate's next value settles late: it leaves the eight trackers' OR at 766 ps of the 848 ps available at SS
+in C0. Loading the count from it in the same cycle, as first drawn, puts a multiplexer and the count's validity
+term behind it, 30 to 40 um from the trackers' OR at the nearest free spare flops. The count therefore takes
+the gate's next value from a ninth flop (``gnss_next_q``) and starts from the field in the cycle after it, with
+that cycle's advance counted, which gives the same gate at the port. The one difference is which cycle's field
+value a tail takes, which the specification gives as the value in the last cycle that C0's rule holds the gate
+high. That is nine flops and 38 gates.
+
+Read-back drives the gate read-data flops for bits 15:12, which C0's netlist holds behind the read-strobe clock
+gate with a tied-low input, from the ``GATE_CONFIG[3]`` read decode AND the field. No spare read flop is used, so
+each register of C1's netlist keeps the name that its RTL gives it (DR-T1).
+
+Metal change
+~~~~~~~~~~~~
+
+The script uses spare cells only: no cell is added or moved, and the layers below M1 are C0's (base-layer XOR).
+The spare flops used sit on their own ungated ``core_clk`` leaves and in their scan chains. The field's flops
+hold through an AOI22 multiplexer on the existing enable net of ``GATE_CONFIG[3]``'s clock gate, whose data
+takes that enable's own reset term. Every spare comes from the middle band, between the two SRAM rows: the
+count and its logic from the cluster beside the predictor's gate register, the field from the cluster beside the
+enable's driver and the read-data flops. No new net crosses an SRAM row. The GNSS gate register sits in the
+middle band at (145.2, 79.1) um, and one NAND2 7 um from it joins C0's value (the complement that the trackers'
+OR gives) and the tail term; it is taken first, as the nearest to the register.
+
+Each spare is chosen with the free-spare check on the candidate (DR-T4): the nearest free instance of the kind
+is taken only if the free ones left still reach every point of the core within 25 um, measured as the layout
+check measures it (cell centres, 2 um grid), and the next nearest is tried otherwise.
+
+Checks
+~~~~~~
+
+The locked bench with C1's patches runs on C1's RTL, and the sign-off runs it on the synthesized and final
+netlists. C1's final netlist is proved equal to C1's RTL. For C1's RTL with the field never written nonzero,
+``gnss_tail_held`` proves by induction that the field and the count stay 0 after the reset and that the gate
+and the read data then equal C0's, and a copy of C1's RTL with both held at 0 is proved equal to B0's RTL.
+Every target of C0 is measured again at every corner and mode, and C1 is signed off with C1's limits and a
+``[frozen]`` table that holds C0's ports, placement, base layers, clock tree, pins, pin order and outline.
+
 RTL freeze
 ----------
 

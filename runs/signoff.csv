@@ -109,3 +109,25 @@ mudanjiang_idc_c0,setup_slack_ns,0.014718
 mudanjiang_idc_c0,synth_cells,44585
 mudanjiang_idc_c0,timed_endpoints,59943
 mudanjiang_idc_c0,wire_length_um,472281
+mudanjiang_idc_c1,bench_cycles,17708
+mudanjiang_idc_c1,bench_lanes,28
+mudanjiang_idc_c1,bench_llr_gsps,41.2877
+mudanjiang_idc_c1,bench_llr_latency_cycles,7
+mudanjiang_idc_c1,bench_workload_beats,14643
+mudanjiang_idc_c1,bench_workload_end_ns,12000.6
+mudanjiang_idc_c1,bench_workload_start_ns,2073.3
+mudanjiang_idc_c1,cell_area_um2,8295.12
+mudanjiang_idc_c1,core_area_um2,25404.2
+mudanjiang_idc_c1,die_area_um2,26859.9
+mudanjiang_idc_c1,excepted_endpoints,1600
+mudanjiang_idc_c1,exceptions,21
+mudanjiang_idc_c1,hold_slack_ns,0.007777
+mudanjiang_idc_c1,llr_gsps_per_lane,1.47456
+mudanjiang_idc_c1,llr_latency_spread_cycles,0
+mudanjiang_idc_c1,max_delays_ns,0.678
+mudanjiang_idc_c1,period_ns,0.678168
+mudanjiang_idc_c1,power_mw,61.5868
+mudanjiang_idc_c1,setup_slack_ns,0.014735
+mudanjiang_idc_c1,synth_cells,43872
+mudanjiang_idc_c1,timed_endpoints,59969
+mudanjiang_idc_c1,wire_length_um,473283
