@@ -73,10 +73,10 @@ Path (``make c1-paths``)                   SS                         FF
 ========================================== ========================== ==========================
 GNSS gate register, setup                  +59.3 ps (trackers' OR)    +367.2 ps
 GNSS gate register, hold                   +108.2 ps                  +51.6 ps
-tail flops, worst setup                    +46.2 ps (``GATE_CONFIG``  +360 ps or more
+tail flops, worst setup                    +46.2 ps (``GATE_CONFIG``  +347.2 ps
                                            write decode to tail[3])
-tail flops, worst hold                     +100 ps or more            +46.3 ps (a count flop's
-                                                                      own loop)
+tail flops, worst hold                     +102.9 ps (a count flop's  +46.3 ps (the same loop)
+                                           own loop)
 ========================================== ========================== ==========================
 
 Free spares by kind after C1 (``make c1-own-checks``), every kind as far as in C0::
