@@ -43,12 +43,16 @@ c1-timing: $(C1_FINAL).odb $(C1_FINAL).spef flow/timing.tcl $(FLOW_SDC)
 	test $$func = 0 -a $$shift = 0
 
 # worst setup and hold into every register that the new nets reach, at SS and FF
-c1-paths: $(C1_FINAL).odb $(C1_FINAL).spef flow/eco_paths.tcl
+c1-paths: $(C1_FINAL).odb $(C1_FINAL).spef flow/eco_paths.tcl flow/gnss_gate_paths.tcl
 	@mkdir -p $(C1_DIR)/final/timing
 	$(C0_CHECK_ENV) FLOW_BUILD=$(C1_DIR) TIMING_STAGE=final $(LAYPNR) -no_init -no_splash -threads 4 \
 	  -exit flow/eco_paths.tcl > $(C1_DIR)/final/timing/eco_paths.log 2>&1 \
 	  || { tail -n 20 $(C1_DIR)/final/timing/eco_paths.log; exit 1; }
 	@grep -h '^eco paths:' $(C1_DIR)/final/timing/eco_paths.log
+	$(C0_CHECK_ENV) FLOW_BUILD=$(C1_DIR) TIMING_STAGE=final $(LAYPNR) -no_init -no_splash -threads 4 \
+	  -exit flow/gnss_gate_paths.tcl > $(C1_DIR)/final/timing/gnss_gate.log 2>&1 \
+	  || { tail -n 20 $(C1_DIR)/final/timing/gnss_gate.log; exit 1; }
+	@grep -h '^gnss gate:' $(C1_DIR)/final/timing/gnss_gate.log
 
 # the layout against C1's patched RTL; a spare flop that took a register's job goes by that register's name in
 # the proof's copy of the netlist, as the change's record maps it
