@@ -71,8 +71,14 @@ layers and the 20 SRAM placements (``make c1-xor``)::
 ========================================== ========================== ==========================
 Path (``make c1-paths``)                   SS                         FF
 ========================================== ========================== ==========================
-GNSS gate register, setup                  +59.3 ps (trackers' OR)    +367.2 ps
-GNSS gate register, hold                   +108.2 ps                  +51.6 ps
+GNSS gate register through C0's value,     +59.3 ps (trackers' OR)    +367.2 ps
+setup
+GNSS gate register through C0's value,     +151.4 ps                  +64.6 ps
+hold
+GNSS gate register through the tail term,  +192.1 ps (reset into the  +423.0 ps
+setup                                      validity term)
+GNSS gate register through the tail term,  +108.2 ps (a count flop)   +51.6 ps (a count flop)
+hold
 tail flops, worst setup                    +46.2 ps (``GATE_CONFIG``  +347.2 ps
                                            write decode to tail[3])
 tail flops, worst hold                     +102.9 ps (a count flop's  +46.3 ps (the same loop)

@@ -19,9 +19,11 @@ Sign-off's worst paths::
    drop/VDD       1.2984 % (at most 3), 9.09 mV at _070253_ (47.412, 116.37)
    drop/VSS       1.87 % (at most 3), 13.1 mV at clkbuf_leaf_109_core_clk (6.372, 49.68)
 
-These are C0's paths and figures: no path of the change is among the worst. The GNSS gate path, from the
-trackers' OR through the join gate into the gate register, reads +59.3 ps at SS and +367.2 ps at FF for setup,
-and +108.2 ps at SS and +51.6 ps at FF for hold (``make c1-paths``, run 17).
+These are C0's paths and figures: no path of the change is among the worst. Into the GNSS gate register
+(``make c1-paths``, run 17's layout), the tail term reads +192.1 ps at SS and +423.0 ps at FF for setup, and
++108.2 ps at SS and +51.6 ps at FF for hold; C0's value, through the other input of the join gate, reads +59.3
+and +367.2 ps for setup and +151.4 and +64.6 ps for hold. The worst hold into the nine new flops is +46.3 ps
+at FF and +102.9 ps at SS.
 
 ============================ ============================== ==============================
 Figure                       C0 (run 16)                    C1
