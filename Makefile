@@ -30,7 +30,7 @@ include flow/hold.mk
 include tools/checks.mk
 include tests/formal/formal.mk
 
-.PHONY: help ci signoff signoff-function signoff-whole a1-ci b0-ci c0-ci handoff
+.PHONY: help ci signoff signoff-function signoff-whole formal-ci a0-ci a1-ci b0-ci c0-ci c1-ci handoff
 
 help:
 	@echo "make ci          the checks of every landing: model, bench, coverage, mutants, flow to the routed"
@@ -50,19 +50,30 @@ help:
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
-ci: model-test cases-check formal formal-bad signoff-function flow-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad \
+ci: model-test cases-check formal-ci signoff-function a0-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad \
   a1-ci b0-ci release-check release-check-bad c0-ci c1-ci
+
+# The proofs, and each revision's checks once its layout is built, run side by side: each writes its own folder.
+# CI's time on a machine of its own is most of all the early sign-offs and equivalence runs.
+formal-ci:
+	$(MAKE) -j 8 -O formal formal-bad
+
+# A0 in CI: the flow to the routed layout, then its own checks, equivalence and early sign-off
+a0-ci: synth route eco final
+	$(MAKE) -j 3 -O own-checks equiv early
 
 # revision A1 in CI: both steps' sources, bench and function checks, the metal changes on the routed A0, their
 # proofs, timing and the base-layer XOR
 a1-ci: a1-test a1-layout a1-timing a1-equiv a1-gds a1-xor xor-bad
 
 # revision B0 in CI: its bench, its flow to the routed and checked layout, its equivalence and early sign-off
-b0-ci: b0-test b0-final b0-equiv b0-early b0-own-checks b0-latency
+b0-ci: b0-test b0-final
+	$(MAKE) -j 4 -O b0-equiv b0-early b0-own-checks b0-latency
 
 # revision C0 in CI: B0's netlist through its own layout to the routed and checked database, equivalence and
 # early sign-off
-c0-ci: c0-final c0-equiv c0-early c0-own-checks c0-pin-check-bad c0-latency c0-hold-causes-bad
+c0-ci: c0-final
+	$(MAKE) -j 6 -O c0-equiv c0-early c0-own-checks c0-pin-check-bad c0-latency c0-hold-causes-bad
 
 # revision C1 in CI: its bench, its synthesis, the metal change on the routed C0, then side by side its proofs,
 # timing, the base-layer XOR against C0, its own checks and early sign-off

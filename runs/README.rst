@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12 and 16 and holds the figures of A0, of both A1 steps, of B0 and of
-C0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
+command with ``--record`` in runs 8, 9, 12, 16, 18 and 19 and holds the figures of A0, of both A1 steps, of B0,
+of C0 and of C1. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
@@ -29,6 +29,12 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 16  016_release_1_2.rst (A0)       SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
 16  016_release_1_2.rst (B0)       SIGNOFF PASS  +8.7     0        +6.4     3        0     53,371 8,298
 16  016_release_1_2.rst (C0)       SIGNOFF PASS  +14.7    0        +7.8     1        0     53,457 8,295
+17  017_c1.rst                     routed trials +8.0     0        +9.0     n/a      n/a   53,457 8,295
+18  018_c1_signoff.rst             SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
+19  019_release_1_3.rst (A0)       SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
+19  019_release_1_3.rst (B0)       SIGNOFF PASS  +8.7     0        +6.4     3        0     53,371 8,298
+19  019_release_1_3.rst (C0)       SIGNOFF PASS  +14.7    0        +7.8     1        0     53,457 8,295
+19  019_release_1_3.rst (C1)       SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -37,6 +43,7 @@ SRAMs; runs 2 and 3 did not record it. Run 6's figures are the flow's own on its
 off; runs 8 and 9 give sign-off's. Run 10's figures are those of a sign-off of its power, slack and clocks alone.
 Run 11's layout passed every check of a whole sign-off but ``record``, which run 12 wrote. Runs 13 and 15 passed
 every check of C0's sign-off but ``record``. Run 14's figures are the flow's own; its layout broke the clock slew
-limit and was not signed off. Overflow is that of
-the last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
+limit and was not signed off. Run 17's figures are the flow's own timing of its last trial, whose layout run 18
+signs off. C1's layout is C0's with a metal change, whose router pass is incremental, so no overflow figure is
+given for it. Overflow is that of the last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
