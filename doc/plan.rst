@@ -477,8 +477,9 @@ Logic
 ~~~~~
 
 The field is four flops that load with the other ``GATE_CONFIG[3]`` fields. A four-bit count starts from the
-field after each cycle in which C0's rule holds the gate's next value high, steps down at each advance of the
-sample counter while not zero, and clears while the counter's next state is invalid or the core is in reset. The
+field after each cycle in which C0's rule holds the gate's next value high, steps down at each phase end of the
+sample counter (``tick_end``, the same signal as the trackers' advance, a sync in that cycle included) while not
+zero, and clears while the counter's next state is invalid or the core is in reset. The
 gate register's input is C0's value OR (the counter's next validity AND the count not zero), so the tail term
 sits inside the reset and validity terms that C0's value carries, and the gate falls on C0's edge (DR-T2). The
 gate register stays the port register, with nothing after it.
@@ -487,9 +488,9 @@ The gate's next value settles late: it leaves the eight trackers' OR at 766 ps o
 in C0. Loading the count from it in the same cycle, as first drawn, puts a multiplexer and the count's validity
 term behind it, 30 to 40 um from the trackers' OR at the nearest free spare flops. The count therefore takes
 the gate's next value from a ninth flop (``gnss_next_q``) and starts from the field in the cycle after it, with
-that cycle's advance counted, which gives the same gate at the port. The one difference is which cycle's field
+that cycle's phase end counted, which gives the same gate at the port. The one difference is which cycle's field
 value a tail takes, which the specification gives as the value in the last cycle that C0's rule holds the gate
-high. That is nine flops and 38 gates.
+high. That is nine flops and 37 gates (record of run 17).
 
 Read-back drives the gate read-data flops for bits 15:12, which C0's netlist holds behind the read-strobe clock
 gate with a tied-low input, from the ``GATE_CONFIG[3]`` read decode AND the field. No spare read flop is used, so
@@ -505,7 +506,8 @@ takes that enable's own reset term. Every spare comes from the middle band, betw
 count and its logic from the cluster beside the predictor's gate register, the field from the cluster beside the
 enable's driver and the read-data flops. No new net crosses an SRAM row. The GNSS gate register sits in the
 middle band at (145.2, 79.1) um, and one NAND2 7 um from it joins C0's value (the complement that the trackers'
-OR gives) and the tail term; it is taken first, as the nearest to the register.
+OR gives) and the tail term; it is taken first, as the nearest to the register. The phase end's register also
+feeds the counter's increment, so its one new load, an OR2, comes from the cluster beside it.
 
 Each spare is chosen with the free-spare check on the candidate (DR-T4): the nearest free instance of the kind
 is taken only if the free ones left still reach every point of the core within 25 um, measured as the layout

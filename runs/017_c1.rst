@@ -39,7 +39,7 @@ Trial 3: the gate's next value from a register
 ----------------------------------------------
 
 The third script, and C1's RTL with it, takes the gate's next value into a ninth spare flop and starts the count
-from the field in the next cycle, counting that cycle's advance (plan, section Revision C1). Every new path then
+from the field in the next cycle, counting that cycle's phase end (plan, section Revision C1). Every new path then
 starts at a register. Two fixes followed from the reports of its first layout:
 
 - The join gate, a NAND2 of the trackers' OR and the tail term, had been taken last and landed 28 um from the
