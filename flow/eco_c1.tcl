@@ -69,9 +69,14 @@ if {![string match AO21* [[$enable_driver getMaster] getName]]} {
 set reset_n [[$enable_driver findITerm B] getNet]
 
 # GATE_CONFIG[3] read decode: reset released, address in the gate range, bits 3:2 both set
+# The net is found by its synthesis name. The base is C0's released routed database, whose netlist and DEF
+# make signoff compares with the release digests, so the name cannot change under this script.
 set read_decode [[ord::get_db_block] findNet _016212_]
 if {$read_decode eq "NULL"} {
   error "eco: no read decode net"
+}
+if {![string match AND3* [[[[net_driver $read_decode] getInst] getMaster] getName]]} {
+  error "eco: the read decode net is not driven by an AND3"
 }
 
 # spares from the middle band only, between the two SRAM rows

@@ -1,4 +1,4 @@
-# A0, A1, B0 and C0 as released: their netlists and routed DEFs against the digests of builds of the release commits
+# A0, A1, B0, C0 and C1 as released: their netlists and routed DEFs against the digests of builds of the release commits
 
 RELEASE_LIST := signoff/release_digests.txt
 RELEASE_FILES := $(SYNTH_NETLIST) $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUILD)/final/$(DESIGN_TOP).def \
@@ -6,14 +6,16 @@ RELEASE_FILES := $(SYNTH_NETLIST) $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUI
   $(A1_DIR)/$(step)/final/$(DESIGN_TOP).def)
 RELEASE_B0_FILES := $(B0_DIR)/synth/$(DESIGN_TOP).v $(B0_DIR)/final/$(DESIGN_TOP).v $(B0_DIR)/final/$(DESIGN_TOP).def
 RELEASE_C0_FILES := $(C0_DIR)/final/$(DESIGN_TOP).v $(C0_DIR)/final/$(DESIGN_TOP).def
+RELEASE_C1_FILES := $(C1_FINAL).v $(C1_FINAL).def
 RELEASE_COMMIT := 40f70bd
 RELEASE_B0_COMMIT := cc6612e
 RELEASE_C0_COMMIT := 8c16d70
+RELEASE_C1_COMMIT := 0b6c42a
 
-.PHONY: release-check release-check-bad release-digests release-digests-b0 release-digests-c0
+.PHONY: release-check release-check-bad release-digests release-digests-b0 release-digests-c0 release-digests-c1
 
-# C0 takes B0's synthesized netlist, so its own files are the routed netlist and DEF
-release-check: $(RELEASE_FILES) b0-final c0-final
+# C0 takes B0's synthesized netlist, so its own files are the routed netlist and DEF, and C1's the same
+release-check: $(RELEASE_FILES) b0-final c0-final $(RELEASE_C1_FILES)
 	python3 scripts/release_digests.py --list $(RELEASE_LIST)
 
 # every file as built but A0's DEF, one of whose lines is changed, and B0's netlist, which is missing
@@ -41,3 +43,7 @@ release-digests-b0:
 release-digests-c0:
 	python3 scripts/release_digests.py --list $(RELEASE_LIST) --root $(RELEASE_ROOT) --commit $(RELEASE_C0_COMMIT) \
 	  --append --write $(RELEASE_C0_FILES)
+
+release-digests-c1:
+	python3 scripts/release_digests.py --list $(RELEASE_LIST) --root $(RELEASE_ROOT) --commit $(RELEASE_C1_COMMIT) \
+	  --append --write $(RELEASE_C1_FILES)
