@@ -20,9 +20,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the SRAM views are typical only, so their delays get twice the derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+# the SRAM and register-file views are typical only, so their delays get twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]
 
 # test mode is held on for the whole shift, which also hands the resets to their ports
 set_case_analysis 1 [get_ports scan_mode]

@@ -46,7 +46,7 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_cl
   set name [get_full_name $pin]
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL" || [string match fakeram* [[$inst getMaster] getName]]} continue
+  if {$inst eq "NULL" || [string match fake* [[$inst getMaster] getName]]} continue
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} {

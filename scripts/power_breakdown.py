@@ -273,7 +273,7 @@ def kind_of(master):
         return "flop"
     if master.startswith("ICG"):
         return "gate"
-    if master.startswith("fakeram"):
+    if master.startswith("fake"):
         return "macro"
     if master.startswith(BUFFERS):
         return "buffer"

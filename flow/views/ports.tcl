@@ -38,7 +38,7 @@ proc time_ports {label corner} {
   global views_ports views_ocv views_period
   set_timing_derate -early [expr {1 - $views_ocv}]
   set_timing_derate -late [expr {1 + $views_ocv}]
-  set srams [get_lib_cells -quiet */fakeram*]
+  set srams [get_lib_cells -quiet */fake*]
   if {[llength $srams]} {
     set_timing_derate -early -cell_delay [expr {1 - 2 * $views_ocv}] $srams
     set_timing_derate -late -cell_delay [expr {1 + 2 * $views_ocv}] $srams
