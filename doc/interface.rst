@@ -8,8 +8,8 @@ windows on the exact sample. For the three OFDM victims the same windows mark ea
 erase code per subband, and the soft-bit lanes apply those codes to the demapper's log-likelihood ratios (LLRs)
 on their way to the decoder.
 
-This document specifies what is seen at the ports and in the registers of revisions A0, A1, B0, C0 and C1,
-which behave alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges of
+This document specifies what is seen at the ports and in the registers of revisions A0, A1, B0, C0, C1 and
+D0, which behave alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges of
 the named clock. A signal "sampled at edge n" is the value present just before edge n, and an output "in cycle
 n" is the value present from edge n to edge n+1.
 
@@ -164,6 +164,19 @@ at most 132 entries ahead of the tracker's two windows (128 in the timeline, two
 cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. The entries of one
 timeline must arrive in start order, must not overlap, and each window must end less than 2\ :sup:`31` ticks
 after the sample counter's value at its arrival.
+
+A timeline is written from the port's side and read by its tracker. In A0 to C1 both use the one port of the
+timeline's SRAM, so an entry also waits in a cycle in which the tracker takes from the same timeline. In D0 the
+timeline is a two-port register file, and it refuses an entry only in reset and while it holds 128 entries.
+A write and a take in one cycle then both proceed, at different words, and leave the level unchanged. Each
+port's ready otherwise follows the same rules in every revision: it stays low after a core reset until the mask
+stores are cleared, a connectivity port stays ready through a core reset until its FIFO holds four entries, and
+a cellular port's register slice still takes two entries ahead of a full timeline.
+
+The tracker's take is registered and follows the level. An entry written into an empty timeline in cycle n is
+therefore read at the end of cycle n+2 at the earliest, so in D0 no word is read at the edge after its write.
+A take from a full timeline frees a place from the next cycle, and an entry waiting for it is written one
+cycle after the take.
 
 A window's end tick is the first tick that it does not cover. It is taken modulo 2\ :sup:`32` and depends on
 the timeline and the revision:
@@ -505,6 +518,9 @@ Mask writer and LLR look-up on one bank    The look-up wins. The writer waits fo
                                            word meanwhile.
 Schedule entry for a full timeline         Ready is low and the entry waits at the port. In A1 the waiting
                                            entry sets ``STATUS.late_schedule``.
+Schedule entry and a take on one timeline  In A0 to C1 the take wins and the entry waits one cycle. In D0
+in one cycle                               both proceed and the level is unchanged. At 128 entries the
+                                           entry waits, in D0 too, and is written in the next cycle.
 Ring write to a register that the core     In A0 no register is written by both. In A1 the core sets
 updates                                    ``STATUS.late_schedule`` and a ring write clears it, as the next
                                            three rows give. Other writes to ``STATUS``, ``LEVEL`` and
@@ -533,17 +549,46 @@ Connectivity entry during a core reset     Accepted while the FIFO has room, wri
                                            the release.
 ========================================== ===================================================================
 
+Memory views
+------------
+
+The timelines of A0 to C1 use the one-port SRAM ``fakeram7_128x64``, and those of D0 the two-port register
+file ``fakeregfile_128x64``. The mask and scale SRAMs are the same in every revision. The register file's pins
+are as follows.
+
+=============== ===== ===== ==========================================================
+Pin             Dir   Width Use in D0
+=============== ===== ===== ==========================================================
+``rclk``        in    1     ``core_clk`` behind the read clock gate, enabled by a take
+``ren_in``      in    1     read enable, active high, the take
+``raddr_in``    in    7     read pointer
+``rdata_out``   out   64    entry read, held until the next read
+``wclk``        in    1     ``core_clk`` behind the write clock gate, enabled by a write
+``wen_in``      in    1     write enable, active high, the write
+``waddr_in``    in    7     write pointer
+``wdata_in``    in    64    entry written
+``wmask_in``    in    64    tied high
+=============== ===== ===== ==========================================================
+
+Both clock gates take ``scan_enable`` as their test enable. The Liberty view has no timing arc between the two
+clocks, which is why no word may be read at the edge after its write (see Schedule ports and timelines).
+Nothing in the Liberty or LEF view fixes the polarity of the write mask. The project's model of the register
+file, used by the testbench and by the sign-off's gate-level simulation, assumes that a mask bit of 1 writes
+its data bit. This is an assumption of the views that the memory's supplier must confirm. The kit's Verilog
+model of the register file has one port and does not match its LEF and Liberty, so it is not used.
+
 Revisions
 ---------
 
 A1 is a metal-only change of A0, and B0 is a full-mask revision that behaves as A1. C0 is B0's RTL in a
 smaller layout and behaves as B0. C1 is a metal-only change of C0 that adds the GNSS tail and behaves as C0
-with ``tail`` at 0. ``ID`` reads revision 0 in each, so the chip's own revision register, not the block's,
-tells them apart. Every register, port and reset not named below behaves alike in the five, and the clock
-gating of B0, C0 and C1 shows at no port.
+with ``tail`` at 0. D0 is a full-mask revision in C0's slot with C1's function and the timelines in
+register files. ``ID`` reads revision 0 in each, so the chip's own revision register, not the block's,
+tells them apart. Every register, port and reset not named below behaves alike in the six, and the clock
+gating of B0, C0, C1 and D0 shows at no port.
 
 =================================== ====================== ====================== ======================
-Behaviour                           A0                     A1, B0 and C0          C1
+Behaviour                           A0                     A1, B0 and C0          C1 and D0
 =================================== ====================== ====================== ======================
 connectivity window end tick        start + duration + 1   start + duration       start + duration
 last tick that a connectivity       start + duration       start + duration - 1,  start + duration - 1,
@@ -557,3 +602,13 @@ duration = B\ :sub:`k+1`                                   unmarked             
 ``blank_gate[3]`` after a window    falls with the window  falls with the window  held g = ``tail``
                                                                                   more ticks (GNSS tail)
 =================================== ====================== ====================== ======================
+
+D0 differs from C1 only at the timelines' write side:
+
+=================================== ========================================= ============================
+Behaviour                           A0 to C1                                  D0
+=================================== ========================================= ============================
+entry for a timeline in a cycle     waits one cycle                           written, level unchanged
+with a take from it
+timeline memory                     ``fakeram7_128x64``, one port             ``fakeregfile_128x64``
+=================================== ========================================= ============================
