@@ -37,6 +37,7 @@ set timeline_master fakeram7_128x64
 set mask_master fakeram_256x64
 set scale_master fakeram7_256x32
 set timeline_channel 10.0
+set timeline_pair_centres {}
 set mask_channel 10.0
 set mouth_depth 5.0
 set least_gap 5.0

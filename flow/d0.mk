@@ -6,6 +6,8 @@ D0_CONFIG := signoff/mudanjiang_idc_d0.toml
 D0_PATCHES := $(C1_PATCHES) $(wildcard $(patsubst %,d0/%.patch,$(A1_KINDS)))
 D0_MACRO_MODELS := $(wildcard d0/macros/*.sv)
 D0_MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+D0_PIN_SOURCE ?= $(C0_DIR)/final/$(DESIGN_TOP).def
+D0_CHECK_ENV = FLOW_SETTINGS=flow/d0.tcl D0_PIN_SOURCE=$(D0_PIN_SOURCE)
 D0_FINAL = $(D0_DIR)/final/$(DESIGN_TOP)
 
 # B0's sources, C1's patches, then D0's; the register file's model joins the bench's macros

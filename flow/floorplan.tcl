@@ -69,20 +69,38 @@ if {[llength $timelines] != 8} {
 }
 lassign [master_size $timeline_master] timeline_width timeline_height
 set pair_width [expr {2 * $timeline_width + $timeline_channel}]
-set pair_gap [expr {($core_width - 4 * $pair_width) / 3}]
-if {$pair_gap < 0} {
-  error "floorplan: four timeline pairs of $pair_width um do not fit the north edge"
-}
 set y [expr {$core_top - $timeline_height}]
-for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {$core_left + $pair * ($pair_width + $pair_gap)}]
-  set west [snap $x]
-  set east [snap [expr {$x + $timeline_width + $timeline_channel}]]
-  if {$pair == 3} {
-    set east [expr {$core_right - $timeline_width}]
+if {[llength $timeline_pair_centres]} {
+  # pairs centred where the settings say, each channel kept whole
+  if {[llength $timeline_pair_centres] != 4} {
+    error "floorplan: [llength $timeline_pair_centres] timeline pair centres, 4 expected"
   }
-  place_macro -macro_name [[lindex $timelines [expr {2 * $pair}]] getName] -location [list $west $y] -orientation MY -exact
-  place_macro -macro_name [[lindex $timelines [expr {2 * $pair + 1}]] getName] -location [list $east $y] -orientation R0 -exact
+  set previous_east $core_left
+  foreach centre $timeline_pair_centres pair {0 1 2 3} {
+    set west [snap [expr {$centre - $pair_width / 2}]]
+    set east [snap [expr {$west + $timeline_width + $timeline_channel}]]
+    if {$west < $previous_east || $east + $timeline_width > $core_right + 1e-6} {
+      error "floorplan: the timeline pair centred at $centre um overlaps its neighbour or leaves the core"
+    }
+    set previous_east [expr {$east + $timeline_width}]
+    place_macro -macro_name [[lindex $timelines [expr {2 * $pair}]] getName] -location [list $west $y] -orientation MY -exact
+    place_macro -macro_name [[lindex $timelines [expr {2 * $pair + 1}]] getName] -location [list $east $y] -orientation R0 -exact
+  }
+} else {
+  set pair_gap [expr {($core_width - 4 * $pair_width) / 3}]
+  if {$pair_gap < 0} {
+    error "floorplan: four timeline pairs of $pair_width um do not fit the north edge"
+  }
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$core_left + $pair * ($pair_width + $pair_gap)}]
+    set west [snap $x]
+    set east [snap [expr {$x + $timeline_width + $timeline_channel}]]
+    if {$pair == 3} {
+      set east [expr {$core_right - $timeline_width}]
+    }
+    place_macro -macro_name [[lindex $timelines [expr {2 * $pair}]] getName] -location [list $west $y] -orientation MY -exact
+    place_macro -macro_name [[lindex $timelines [expr {2 * $pair + 1}]] getName] -location [list $east $y] -orientation R0 -exact
+  }
 }
 set north_edge $y
 
