@@ -240,6 +240,21 @@ class Design:
                 raise Failure(f"missing {path}")
         self.sizes, self.cell_pins, lef_vias = read_lef(lefs)
         self.layout = Layout(def_file, lef_vias)
+
+        # a macro of the kit that the settings do not name is taken from the DEF, so that its place is checked
+        self.unnamed_masters = set()
+        for master in sorted({value[0] for value in self.layout.components.values()} - set(self.sizes)):
+            path = os.path.join(lef_dir, f"{master}.lef")
+            if not os.path.exists(path):
+                continue
+            with open(path) as handle:
+                if not re.search(rf"^MACRO {re.escape(master)}\s.*?^\s*CLASS BLOCK", handle.read(), re.S | re.M):
+                    continue
+            sizes, cell_pins, _ = read_lef([path])
+            self.sizes.update(sizes)
+            self.cell_pins.update(cell_pins)
+            self.sram_masters.add(master)
+            self.unnamed_masters.add(master)
         die_x1, die_y1, die_x2, die_y2 = self.layout.die
         margin = float(self.settings["core_margin"])
         self.core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
@@ -374,6 +389,9 @@ def check_macros(design, fail, notes):
             if other_west == west:
                 fail(f"macros: the pin edge of {name} faces the back of {neighbour}")
     notes.append(f"macros: {len(north)} north, {len(south)} south, {len(channels)} pin channels")
+    if design.unnamed_masters:
+        notes.append(f"macros: {', '.join(sorted(design.unnamed_masters))} read from the DEF, not named in "
+                     f"sram_masters")
     if len(channels) != 10:
         fail(f"macros: {len(channels)} pin channels, 10 expected (4 north, 6 south)")
 
@@ -404,8 +422,14 @@ def check_macros(design, fail, notes):
             fail(f"keep-outs: the channel at x {channel[0]:.1f} to {channel[2]:.1f} um has no blockage")
 
     # pin sides
-    south_top = max((boxes[name][3] for name in south), default=core[1])
-    north_bottom = min((boxes[name][1] for name in north), default=core[3])
+    # A macro whose halo leaves less than least_gap of rows to the west or east edge of the core has no rows
+    # beside it, so the registers of a pin that it faces cannot be placed at the edge.
+    least_gap = float(settings["least_gap"])
+    edge_macros = {"left": {name: box[0] - core[0] for name, box in boxes.items()
+                            if box[0] - halo_x - core[0] < least_gap - 1e-6},
+                   "right": {name: core[2] - box[2] for name, box in boxes.items()
+                             if core[2] - box[2] - halo_x < least_gap - 1e-6}}
+    faced = 0
     sides = tcl_list(settings["pin_sides"])
     if len(sides) % 4:
         raise Failure("pin_sides is not a list of side, start, end and patterns")
@@ -429,11 +453,21 @@ def check_macros(design, fail, notes):
             elif side in ("top", "bottom") and not \
                     float(low) * (die_x2 - die_x1) - 0.5 <= x <= float(high) * (die_x2 - die_x1) + 0.5:
                 fail(f"pins: {port} at x {x:.2f} um is outside its stretch of the {side} edge")
-            elif side in ("left", "right") and not south_top <= y <= north_bottom:
-                fail(f"pins: {port} at y {y:.2f} um is beside a macro row")
+            elif side in ("left", "right") and not core[1] <= y <= core[3]:
+                fail(f"pins: {port} at y {y:.2f} um is outside the rows of the core")
+            elif side in ("left", "right"):
+                beside = sorted(name for name in edge_macros[side]
+                                if boxes[name][1] - halo_y + 1e-6 < y < boxes[name][3] + halo_y - 1e-6)
+                if beside:
+                    faced += 1
+                    fail(f"pins: {port} at y {y:.2f} um faces " + " and ".join(
+                        f"{name} ({macros[name][0]}, {edge_macros[side][name]:.2f} um from the {side} edge of the "
+                        f"core)" for name in beside))
             placed += 1
     unassigned = [name for name, pin in layout.pins.items() if not pin[2]]
     notes.append(f"pins: {placed} of {len(unassigned)} signal ports checked by side")
+    notes.append(f"pins: {len(edge_macros['left'])} macros within {halo_x + least_gap:.1f} um of the left edge and "
+                 f"{len(edge_macros['right'])} of the right edge, {faced} left and right pins beside them")
     if placed != len(unassigned):
         fail(f"pins: {len(unassigned) - placed} ports have no side in the settings")
 

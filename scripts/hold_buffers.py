@@ -8,10 +8,11 @@ import subprocess
 import sys
 import time
 
-CLASSES = ("port input", "port output", "SRAM pin", "scan", "crossing", "gated register", "free register",
-           "gate enable")
+CLASSES = ("port input", "port output", "SRAM pin", "register file pin", "scan", "crossing", "gated register",
+           "free register", "gate enable")
 REGISTER_CLASSES = ("free register", "gated register", "gate enable")
-LAUNCHES = ("free", "gated", "SRAM", "several")
+LAUNCHES = ("free", "gated", "SRAM", "register file", "several")
+MACRO_KINDS = ("macro", "register file")
 HOLD_NAME = re.compile(r"hold\d+$")
 BIT = re.compile(r"\[\d+\]$")
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|([()\[\]{}.,;:])|(\S)")
@@ -30,9 +31,11 @@ def read_lef(path, masters):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"pins": {}, "clocks": set(), "area": None}
+                masters[name] = {"pins": {}, "clocks": set(), "area": None, "block": False, "related": {}}
             elif name is None:
                 continue
+            elif words[0] == "CLASS" and not pin:
+                masters[name]["block"] = words[1] == "BLOCK"
             elif words[0] == "SIZE":
                 masters[name]["area"] = float(words[1]) * float(words[3])
             elif words[0] == "PIN":
@@ -48,6 +51,25 @@ def read_lef(path, masters):
                 if not masters[name]["clocks"] and "clk" in masters[name]["pins"]:
                     masters[name]["clocks"].add("clk")
                 name = None
+
+
+# clock pins of a macro, and the clock that times each of its other pins, from its Liberty
+def read_liberty(path, name, masters):
+    with open(path) as liberty:
+        text = liberty.read()
+    groups = list(re.finditer(r"^\s*(?:pin|bus)\s*\(\s*(\w+)\s*\)\s*\{", text, re.M))
+    clocks, related = set(), {}
+    for group, following in zip(groups, groups[1:] + [None]):
+        body = text[group.end():following.start() if following else len(text)]
+        if re.search(r"\bclock\s*:\s*true\b", body):
+            clocks.add(group.group(1))
+        pin = re.search(r"\brelated_pin\s*:\s*\"?(\w+)", body)
+        if pin:
+            related[group.group(1)] = pin.group(1)
+    if name not in masters or not clocks:
+        raise Failure(f"{path} has no clock pin of {name}, or its LEF was not read")
+    masters[name]["clocks"] = clocks
+    masters[name]["related"] = related
 
 
 def tokens(text):
@@ -235,8 +257,9 @@ class Design:
         master = self.master(name)
         if master.startswith(("DFF", "SDF")):
             return "flop"
-        if master.startswith("fakeram"):
-            return "macro"
+        if self.masters[master]["block"]:
+            # a macro with a read and a write clock is a register file
+            return "register file" if len(self.masters[master]["clocks"]) > 1 else "macro"
         if master.startswith("ICG"):
             return "gate"
         return "logic"
@@ -257,9 +280,22 @@ class Design:
         pins = self.masters[master]["pins"]
         return [(pin, net) for pin, net in connections.items() if pins[pin] == "OUTPUT" and net is not None]
 
+    def clock_pins(self, name):
+        if self.kind(name) == "register file":
+            return sorted(self.masters[self.master(name)]["clocks"])
+        return [self.clock_pin(name)]
+
+    # the clock pin of a register file that times one of its data pins
+    def related_clock(self, name, pin):
+        master = self.masters[self.master(name)]
+        clock = master["related"].get(BIT.sub("", pin))
+        if clock not in master["clocks"]:
+            raise Failure(f"no clock pin times {name}/{pin}")
+        return clock
+
     # clock port behind a clock pin, through tree buffers, inverters and clock gates, and the gates passed
-    def clock_trace(self, name):
-        net = self.net(name, self.clock_pin(name))
+    def clock_trace(self, name, clock_pin=None):
+        net = self.net(name, clock_pin or self.clock_pin(name))
         gates = []
         for _ in range(64):
             driver = self.drivers.get(net)
@@ -296,7 +332,7 @@ class Design:
                 found.add(("port", pin))
                 continue
             kind = self.kind(cell)
-            if kind in ("flop", "macro"):
+            if kind in ("flop",) + MACRO_KINDS:
                 found.add((kind, cell, pin))
                 continue
             if kind == "gate":
@@ -339,6 +375,8 @@ def pair_class(start, end, clocks, gated):
         return "crossing"
     if end[0] == "macro":
         return "SRAM pin"
+    if end[0] == "register file":
+        return "register file pin"
     if end[0] == "gate":
         return "gate enable"
     return "gated register" if gated[end[1]] else "free register"
@@ -349,6 +387,8 @@ def launch_kind(start, gated):
         return None
     if start[0] == "macro":
         return "SRAM"
+    if start[0] == "register file":
+        return "register file"
     return "gated" if gated[start[1]] else "free"
 
 
@@ -367,7 +407,15 @@ def analyse(design):
 
     clocks, leaves, gated = {}, {}, {}
     for name in instances:
-        if design.kind(name) in ("flop", "macro", "gate"):
+        if design.kind(name) == "register file":
+            traces = {pin: design.clock_trace(name, pin) for pin in design.clock_pins(name)}
+            sources = {source for source, _ in traces.values()}
+            if len(sources) != 1:
+                raise Failure(f"the clock pins of {name} trace to {len(sources)} clock ports")
+            clocks[name] = sources.pop()
+            gated[name] = any(gates for _, gates in traces.values())
+            leaves[name] = {pin: design.net(name, pin) for pin in traces}
+        elif design.kind(name) in ("flop", "macro", "gate"):
             clocks[name], gates = design.clock_trace(name)
             gated[name] = bool(gates)
             leaves[name] = design.net(name, design.clock_pin(name))
@@ -487,7 +535,8 @@ def point(design, name, direction):
     return (design.kind(cell), cell, pin)
 
 
-ORDER = ("scan", "port output", "port input", "SRAM pin", "gated register", "free register", "gate enable", "crossing")
+ORDER = ("scan", "port output", "port input", "SRAM pin", "register file pin", "gated register", "free register",
+         "gate enable", "crossing")
 
 
 def resolve(design, holds, buffers, groups, paths_found, clocks, gated):
@@ -530,15 +579,21 @@ def resolve(design, holds, buffers, groups, paths_found, clocks, gated):
             buffer["launch"] = kinds.pop() if len(kinds) == 1 else "several"
 
 
-def leaf_counts(buffers, leaves):
+# the clock net of the register behind a path's start or end; a register file has one for each port
+def leaf(design, leaves, item):
+    found = leaves[item[1]]
+    return found[design.related_clock(item[1], item[2])] if isinstance(found, dict) else found
+
+
+def leaf_counts(design, buffers, leaves):
     launch, capture, either = collections.Counter(), collections.Counter(), collections.Counter()
     for buffer in buffers.values():
         if buffer["path"]:
             starts, ends = [buffer["path"][0]], [buffer["path"][1]]
         else:
             starts, ends = buffer["starts"], buffer["ends"]
-        launched = {leaves[item[1]] for item in starts if item[0] != "port"}
-        captured = {leaves[item[1]] for item in ends if item[0] != "port"}
+        launched = {leaf(design, leaves, item) for item in starts if item[0] != "port"}
+        captured = {leaf(design, leaves, item) for item in ends if item[0] != "port"}
         launch.update(launched)
         capture.update(captured)
         either.update(launched | captured)
@@ -605,7 +660,12 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
     masters = design.masters
     area = {name: masters[buffers[name]["master"]]["area"] for name in holds}
     cell_area = sum(masters[master]["area"] for master, _ in design.netlist.instances.values()
-                    if not master.startswith(("FILLER", "DECAP", "TAPCELL", "fakeram")))
+                    if not master.startswith(("FILLER", "DECAP", "TAPCELL")) and not masters[master]["block"])
+    register_files = any(design.kind(name) == "register file" for name in design.netlist.instances)
+    classes = [name for name in CLASSES if register_files or name != "register file pin"]
+    launches = [name for name in LAUNCHES if register_files or name != "register file"]
+    order = [name for name in ORDER if register_files or name != "register file pin"]
+    class_width = max(14, max(len(name) for name in classes))
     design_total = totals["design"][3]
     cell_total = design_total - totals["macro"][3]
     lines = [f"Hold buffers of {design.netlist.top}, label {arguments.label}",
@@ -630,10 +690,10 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
     by_class = collections.defaultdict(list)
     for name in holds:
         by_class[buffers[name]["class"]].append(name)
-    header = (f"{'class':<14} {'buffers':>7} {'area um2':>9} {'power uW':>9} {'share %':>8} {'endpoints':>9} "
-              f"{'worst FF hold ps':>16} {'spare':>6}")
+    header = (f"{'class':<{class_width}} {'buffers':>7} {'area um2':>9} {'power uW':>9} {'share %':>8} "
+              f"{'endpoints':>9} {'worst FF hold ps':>16} {'spare':>6}")
     lines += [header, "-" * len(header)]
-    for name in CLASSES + ("",):
+    for name in classes + [""]:
         members = by_class.get(name, []) if name else holds
         ends = {endpoint_name(end) for member in members for end in buffers[member]["ends"]}
         slacks = [endpoint_slacks[end.replace("port:", "")] for end in ends if end.replace("port:", "") in endpoint_slacks]
@@ -641,7 +701,7 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
         part = sum(power[member] for member in members)
         spare = sum(1 for member in members if buffers[member]["path"] and
                     buffers[member]["path"][2] - buffers[member]["path"][6] >= arguments.margin)
-        lines.append(f"{name or 'all':<14} {len(members):>7} {sum(area[member] for member in members):>9.2f} "
+        lines.append(f"{name or 'all':<{class_width}} {len(members):>7} {sum(area[member] for member in members):>9.2f} "
                      f"{part * 1e6:>9.1f} {share(part, design_total):>8.3f} {len(ends):>9} {worst:>16} {spare:>6}")
     lines.append(f"Spare buffers are those whose worst path at FF keeps {arguments.margin:g} ps of hold slack with every "
                  "hold buffer on it taken out.")
@@ -650,16 +710,19 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
     table = collections.Counter((buffers[name]["launch"], buffers[name]["class"]) for name in holds
                                 if buffers[name]["class"] in REGISTER_CLASSES)
     lines.append("Buffers on register-to-register paths of one clock, by launch and capture. A register is gated when "
-                 "its clock passes a clock gate. SRAM launches are read data.")
-    header = f"{'launch':<16}" + "".join(f"{name:>16}" for name in REGISTER_CLASSES) + f"{'all':>8}"
+                 "its clock passes a clock gate. "
+                 + ("SRAM and register file launches are read data." if register_files else "SRAM launches are read data."))
+    launch_width = max(16, max(len(name + " launch") for name in launches))
+    header = f"{'launch':<{launch_width}}" + "".join(f"{name:>16}" for name in REGISTER_CLASSES) + f"{'all':>8}"
     lines += [header, "-" * len(header)]
-    for launch in LAUNCHES:
+    for launch in launches:
         row = [table[(launch, name)] for name in REGISTER_CLASSES]
         if launch == "several" and not sum(row):
             continue
-        lines.append(f"{launch + ' launch':<16}" + "".join(f"{count:>16}" for count in row) + f"{sum(row):>8}")
-    columns = [sum(table[(launch, name)] for launch in LAUNCHES) for name in REGISTER_CLASSES]
-    lines.append(f"{'all':<16}" + "".join(f"{count:>16}" for count in columns) + f"{sum(columns):>8}")
+        lines.append(f"{launch + ' launch':<{launch_width}}" + "".join(f"{count:>16}" for count in row)
+                     + f"{sum(row):>8}")
+    columns = [sum(table[(launch, name)] for launch in launches) for name in REGISTER_CLASSES]
+    lines.append(f"{'all':<{launch_width}}" + "".join(f"{count:>16}" for count in columns) + f"{sum(columns):>8}")
     lines.append("")
 
     lines.append("Medians over the worst FF hold path of each buffer, in ps. The launch is the early clock arrival at "
@@ -667,14 +730,16 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
                  "capturing pin, and the skew their difference before common path pessimism removal. The need is the "
                  "required time less the launch, so it holds the library hold time (check), the uncertainty and the "
                  "skew after pessimism removal. The path is the data delay from the launch without the hold buffers.")
-    header = (f"{'class':<16} {'launch':<8} {'paths':>6} {'launch clk':>10} {'capture clk':>11} {'skew':>6} "
-              f"{'check':>6} {'need':>6} {'path':>6} {'hold bufs':>9} {'slack':>6}")
+    name_width = max(16, class_width)
+    kind_width = max(8, max(len(name) for name in launches))
+    header = (f"{'class':<{name_width}} {'launch':<{kind_width}} {'paths':>6} {'launch clk':>10} {'capture clk':>11} "
+              f"{'skew':>6} {'check':>6} {'need':>6} {'path':>6} {'hold bufs':>9} {'slack':>6}")
     lines += [header, "-" * len(header)]
-    for name in CLASSES:
+    for name in classes:
         groups = [(None, [member for member in by_class.get(name, []) if buffers[member]["path"]])]
         if name in REGISTER_CLASSES:
             groups = [(launch, [member for member in groups[0][1] if buffers[member]["launch"] == launch])
-                      for launch in LAUNCHES]
+                      for launch in launches]
         for launch, members in groups:
             if not members:
                 continue
@@ -685,7 +750,8 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
             bare = [end - start - delay for end, start, delay in zip(arrival, launched, held)]
             values = [median(launched), median(captured), median(skew), median(check), median(need), median(bare),
                       median(held), median(slack)]
-            lines.append(f"{name:<16} {launch or '':<8} {len(members):>6} {values[0]:>10.1f} {values[1]:>11.1f} "
+            lines.append(f"{name:<{name_width}} {launch or '':<{kind_width}} {len(members):>6} {values[0]:>10.1f} "
+                         f"{values[1]:>11.1f} "
                          + " ".join(f"{value:>6.1f}" for value in values[2:6]) + f" {values[6]:>9.1f} {values[7]:>6.1f}")
     lines.append("")
 
@@ -693,7 +759,7 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
                                    for name in holds if buffers[name]["by"] != "single")
     lines.append("A buffer whose cones join pairs of several classes takes the class of the worst functional hold path "
                  "through it at FF in this mode; without such a path, the first class that it serves in the order "
-                 + ", ".join(ORDER) + ".")
+                 + ", ".join(order) + ".")
     for (pairs, by, chosen), count in sorted(resolved.items(), key=lambda item: (-item[1], item[0])):
         how = "worst path" if by == "path" else "order"
         lines.append(f"  {count:>5} serve {' and '.join(pairs)}, classed {chosen} by {how}")
@@ -703,11 +769,13 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
                  + (f", serving {', '.join(served[:4])}{' and more' if len(served) > 4 else ''}." if served else "."))
     lines.append("")
 
-    launch, capture, either = leaf_counts(buffers, leaves)
-    registers = collections.Counter(leaf for name, leaf in leaves.items() if design.kind(name) in ("flop", "macro"))
+    launch, capture, either = leaf_counts(design, buffers, leaves)
+    nets = {name: list(found.values()) if isinstance(found, dict) else [found] for name, found in leaves.items()}
+    registers = collections.Counter(net for name, found in nets.items() if design.kind(name) != "gate" for net in found)
     owners = {}
-    for name, leaf in leaves.items():
-        owners.setdefault(leaf, clocks[name])
+    for name, found in nets.items():
+        for net in found:
+            owners.setdefault(net, clocks[name])
     tree_leaves = [leaf for leaf in registers if leaf.startswith("clknet_leaf_")]
     lines.append("Clock leaf nets by hold buffers whose worst path is launched or captured there (buffers without "
                  "a functional path count with every register of their cones):")
@@ -736,6 +804,14 @@ def report(arguments, paths, design, holds, buffers, clocks, leaves, totals, pow
         pins.update({f"{design.master(item[1])}/{BIT.sub('', item[2])}" for item in ends
                      if item[0] == "macro"})
     lines.append("SRAM pin buffers by pin: " + ", ".join(f"{pin} {count}" for pin, count in pins.most_common()) + ".")
+    if register_files:
+        pins = collections.Counter()
+        for name in by_class.get("register file pin", []):
+            ends = [buffers[name]["path"][1]] if buffers[name]["path"] else buffers[name]["ends"]
+            pins.update({f"{design.master(item[1])}/{BIT.sub('', item[2])}" for item in ends
+                         if item[0] == "register file"})
+        lines.append("Register file pin buffers by pin: "
+                     + ", ".join(f"{pin} {count}" for pin, count in pins.most_common()) + ".")
     lines.append("")
 
     chains = scan_paths(design, leaves)
@@ -791,6 +867,11 @@ def main():
             if not os.path.isfile(lef):
                 raise Failure(f"cannot read {lef}")
             read_lef(lef, masters)
+        for macro in arguments.macros:
+            liberty = os.path.join(arguments.platform, "lib", "NLDM", f"{macro}.lib")
+            if not os.path.isfile(liberty):
+                raise Failure(f"cannot read {liberty}")
+            read_liberty(liberty, macro, masters)
         design = Design(Netlist(paths["v"], masters))
         holds, buffers, clocks, leaves, gated = analyse(design)
         if not holds:

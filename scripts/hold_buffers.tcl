@@ -115,6 +115,9 @@ foreach batch $batches {
         set launch [dict get $clock_arrivals ${instance}CLK]
       } elseif {[dict exists $clock_arrivals ${instance}clk]} {
         set launch [dict get $clock_arrivals ${instance}clk]
+      } elseif {[dict exists $clock_arrivals ${instance}rclk]} {
+        # a register file launches its read data on its read clock
+        set launch [dict get $clock_arrivals ${instance}rclk]
       } else {
         stop "no clock arrival at the register of $start"
       }
