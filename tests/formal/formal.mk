@@ -33,11 +33,14 @@ FORMAL_JOB_tracker_b0_cellular := tests/formal/tracker_taken_data.sby b0_cellula
 FORMAL_JOB_tracker_b0_connectivity := tests/formal/tracker_taken_data.sby b0_connectivity
 FORMAL_JOB_gnss_tail_held := tests/formal/gnss_tail_held.sby proof
 FORMAL_JOB_gnss_tail_held_bad := tests/formal/gnss_tail_held.sby bad
+FORMAL_JOB_timeline_d0 := tests/formal/timeline_d0.sby d0
+FORMAL_JOB_timeline_d0_c1 := tests/formal/timeline_d0.sby c1
+FORMAL_JOB_timeline_d0_bad := tests/formal/timeline_d0.sby bad
 
 FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule late_schedule_b0 window_pair_cellular \
   window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity \
-  gnss_tail_held
-FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad
+  gnss_tail_held timeline_d0 timeline_d0_c1
+FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad timeline_d0_bad
 
 FORMAL_MUTANTS := $(FORMAL_DIR)/timeline_write_stuck.sv $(FORMAL_DIR)/reset_sync_bypass_stuck.sv
 FORMAL_BAD_INPUTS := $(FORMAL_DIR)/fakeram7_128x64_write_first.sv $(FORMAL_DIR)/window_tracker_unqualified.sv \
@@ -92,6 +95,16 @@ formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build
 formal-job-tracker_b0_cellular formal-job-tracker_b0_connectivity: build/b0/.patched
 formal-job-gnss_tail_held formal-job-gnss_tail_held_bad: build/c1/.patched
 
+# D0's timeline proof reads D0's patched copy, and C1's for the same reference
+formal-job-timeline_d0 formal-job-timeline_d0_bad: build/d0/.patched
+formal-job-timeline_d0_c1: build/c1/.patched
+formal-job-timeline_d0_bad: $(FORMAL_DIR)/timeline_d0_level_write_first.sv
+
+# a write and a take together raise the level, because the update gives the write priority as C1's does
+$(FORMAL_DIR)/timeline_d0_level_write_first.sv: build/d0/.patched tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) build/d0/rtl/timeline.sv $@ 'if (write && !take)' 'if (write)'
+
 # a clear that wins over a set in the same cycle
 $(FORMAL_DIR)/register_bridge_clear_first.sv: $(FORMAL_A1_DIR)/.patched tests/formal/mutate.py
 	@mkdir -p $(dir $@)
@@ -131,4 +144,7 @@ include flow/b0.mk
 endif
 ifeq ($(filter flow/c1.mk,$(MAKEFILE_LIST)),)
 include flow/c1.mk
+endif
+ifeq ($(filter flow/d0.mk,$(MAKEFILE_LIST)),)
+include flow/d0.mk
 endif
