@@ -203,7 +203,8 @@ already ended when it reaches the tracker is dropped without effect. While the c
 dropped. The tracker takes the following entry from its timeline within 10 core cycles of a free slot, so
 gates and marks are exact for every window that starts at least one tick after the end of the window two
 places ahead of it in its timeline. A window whose start has passed when it reaches the tracker is active
-from then on.
+from then on. Such a window, transferred at a cellular port at edge m while its timeline is empty and its tracker
+has a free slot, raises its gate from cycle m+8.
 
 Sample counter and time sync
 ----------------------------

@@ -41,13 +41,22 @@ d0-signoff-function: $(D0_DIR)/.patched
 	signoff run $(D0_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_DIR)/d0_function
 
+# C0's abstract for the sign-off's frozen check: its die area and pins. C0's full DEF names the one-port SRAM,
+# whose views D0's sign-off does not load.
+D0_FROZEN_START := $(D0_DIR)/c0_abstract.def
+$(D0_FROZEN_START): $(C0_FINAL).def
+	@mkdir -p $(dir $@)
+	awk 'NR <= 6 || /^PINS / { keep = 1 } /^END DESIGN/ { keep = 1 } keep { print } \
+	  /^END PINS/ || NR == 6 { keep = 0 }' $< > $@
+	@grep -q '^DIEAREA' $@ && grep -q '^END PINS' $@ || { echo "d0: no die area or pins in $@"; exit 1; }
+
 # early sign-off on the placed layout, and the sign-off of the routed one
 .PHONY: d0-early signoff-d0 d0-power d0-picture views-slot-d0
 
 d0-early: $(D0_DIR)/.patched d0-place
 	signoff run $(D0_CONFIG) --early $(D0_DIR)/place/$(DESIGN_TOP).def --out $(SIGNOFF_DIR)/d0_early
 
-signoff-d0: $(D0_DIR)/.patched d0-final
+signoff-d0: $(D0_DIR)/.patched d0-final $(D0_FROZEN_START)
 	signoff run $(D0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/d0
 
 # D0's power by cell class, unit and gate against C1's, from both sign-off runs
@@ -66,3 +75,24 @@ d0-picture: $(D0_FINAL).def
 views-slot-d0:
 	$(VIEWS_CHECK) slot --tech-lef $(VIEWS_TECH_LEF) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	  --config flow/config.tcl --against build/views/c0/$(DESIGN_TOP).lef --lef build/views/d0/$(DESIGN_TOP).lef
+
+# the register file's model rejects a timeline that writes the word being read, and one that reads a word on
+# the edge after its write
+REGFILE_BAD = $(D0_DIR)/regfile_bad
+
+.PHONY: regfile-model-bad
+regfile-model-bad: $(D0_DIR)/.patched
+	@rm -rf $(REGFILE_BAD) && mkdir -p $(REGFILE_BAD)/meet $(REGFILE_BAD)/next
+	@for copy in meet next; do cp -r $(D0_DIR)/rtl $(D0_DIR)/tb $(D0_DIR)/tests $(REGFILE_BAD)/$$copy/; done
+	sed -i 's/assign entry_ready = reset_n_q & ~full;/assign entry_ready = reset_n_q \& (~full | take);/' \
+	  $(REGFILE_BAD)/meet/rtl/timeline.sv
+	sed -i "s/assign head_valid = reset_n_q & (level != 8'd0);/assign head_valid = reset_n_q \& ((level != 8'd0) | write);/" \
+	  $(REGFILE_BAD)/next/rtl/timeline.sv
+	@for copy in meet next; do ! cmp -s $(D0_DIR)/rtl/timeline.sv $(REGFILE_BAD)/$$copy/rtl/timeline.sv \
+	  || { echo "regfile-model-bad: the $$copy copy's timeline was not changed"; exit 1; }; done
+	@for copy in meet next; do ! $(MAKE) -s -C $(REGFILE_BAD)/$$copy -f tb/bench.mk bench-late_schedule BENCH_DIR=bench \
+	  > $(REGFILE_BAD)/$$copy.log 2>&1 || { echo "regfile-model-bad: the $$copy copy passed"; exit 1; }; done
+	@grep -h 'Assertion failed' $(REGFILE_BAD)/*/bench/late_schedule.log
+	@grep -q 'word [0-9]* read and written on one edge' $(REGFILE_BAD)/meet/bench/late_schedule.log
+	@grep -q 'word [0-9]* read on the edge after its write' $(REGFILE_BAD)/next/bench/late_schedule.log
+	@echo "regfile-model-bad: the model rejects both timelines"
