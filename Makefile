@@ -87,7 +87,7 @@ c1-ci: c1-test c1-synth c1-layout
 # revision D0 in CI: its bench, synthesis and flow to the routed and checked layout, then side by side its
 # proof, early sign-off, own checks and their bad inputs
 d0-ci: d0-test d0-final
-	$(MAKE) -j 5 -O d0-equiv d0-early d0-own-checks d0-pin-check-bad d0-hold-causes-bad
+	$(MAKE) -j 6 -O d0-equiv d0-early d0-own-checks d0-pin-check-bad d0-hold-causes-bad regfile-model-bad
 
 # C1 and D0 both start from C0's routed layout, and run side by side
 c1-d0-ci: c0-final

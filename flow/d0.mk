@@ -41,13 +41,15 @@ d0-signoff-function: $(D0_DIR)/.patched
 	signoff run $(D0_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_DIR)/d0_function
 
-# C0's abstract for the sign-off's frozen check: its die area and pins. C0's full DEF names the one-port SRAM,
-# whose views D0's sign-off does not load.
-D0_FROZEN_START := $(D0_DIR)/c0_abstract.def
+# C0's layout for the sign-off's frozen check, without its eight one-port timeline SRAMs, whose views D0's
+# sign-off does not load, and without the nets that reach them: die area, rows, cells and pins as C0's
+D0_FROZEN_START := $(D0_DIR)/c0_frozen_start.def
 $(D0_FROZEN_START): $(C0_FINAL).def
 	@mkdir -p $(dir $@)
-	awk 'NR <= 6 || /^PINS / { keep = 1 } /^END DESIGN/ { keep = 1 } keep { print } \
-	  /^END PINS/ || NR == 6 { keep = 0 }' $< > $@
+	awk '/^(SPECIALNETS|NETS) / { skip = 1 } !skip && / fakeram7_128x64 / { dropped++; next } \
+	  /^COMPONENTS / { $$2 -= 8 } !skip { print } /^END (SPECIALNETS|NETS)/ { skip = 0 } \
+	  END { if (dropped != 8) { print "d0: " dropped " timeline SRAMs in C0'"'"'s DEF, 8 expected" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@
 	@grep -q '^DIEAREA' $@ && grep -q '^END PINS' $@ || { echo "d0: no die area or pins in $@"; exit 1; }
 
 # early sign-off on the placed layout, and the sign-off of the routed one

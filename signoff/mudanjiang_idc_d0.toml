@@ -63,9 +63,9 @@ modes = ["shift"]
 reason = "in shift mode scan_mode bypasses the reset synchronizers and the resets are held static while the chains shift"
 
 # D0 keeps C0's abstract: its ports, the place of every pin and their order along each edge, and the outline.
-# The start is C0's routed DEF cut to its die area and pins (make build/d0/c0_abstract.def), because the full DEF
-# names C0's one-port timeline SRAM, which D0 does not use.
+# The start is C0's routed DEF without its eight one-port timeline SRAMs and its nets
+# (make build/d0/c0_frozen_start.def), because D0's sign-off loads no view of that SRAM.
 [frozen]
-start = "build/d0/c0_abstract.def"
+start = "build/d0/c0_frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision D0 is a new layout in C0's slot, whose abstract must stay C0's"
