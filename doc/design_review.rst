@@ -2,8 +2,8 @@ Design review
 =============
 
 The implementation plan was reviewed before design work by reviewers who had only the requirements and the
-plan, once more later by reading the plan and the requirements, and its revision A1, B0 and C0 sections by
-reviewers who had no part in them. Each finding below was worked through
+plan, once more later by reading the plan and the requirements, and its revision A1, B0, C0, C1 and D0 sections
+by reviewers who had no part in them. Each finding below was worked through
 against the plan. The last column names the bench run (``+test=NAME`` of the sign-off bench) or the layout run
 that covers it, and says where that is still open.
 
@@ -439,3 +439,95 @@ run records, and the plan was corrected for each. Runs 17 and 18 are in the run 
        XNOR2x1 instances whose removal left a point of the core over 25 um from the kind's nearest free
        instance); after C1 the free spares reach every point of the core within 24.1 um for every kind, as in C0
        (``make c1-own-checks``).
+
+Revision D0 review
+------------------
+
+The D0 section of the plan was reviewed once before the D0 work, against the requirements, the plan, the
+released project (interface specification, C0's routed layout and pins, the timeline RTL, the run records) and
+the register file's LEF and Liberty. The eight findings below were checked against C0's DEF, the port rules of
+the specification and the register file's views, and the plan was corrected for each. Runs 20 and 21 are in
+the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-D1
+     - C0 spreads its 377 ``llr_in_*`` and 376 ``llr_out_*`` pins over y = 45.2 to 98.3 um. A north row 12 um
+       deeper, with its pairs flush with the core edges as C0 places them, would reach down to 87.4 um, so about
+       78 west and 77 east pins would face the back of a corner register file, their port registers could not sit
+       at the edge, and spacing the pins again would break the frozen pins.
+     - serious
+     - Each pair is centred under C0's pair, leaving 8.36 um of rows at both ends of the north row; the pins come
+       from C0's routed DEF without re-spacing; the floorplan check compares each west and east pin with the
+       macros beside it.
+     - Run 20: the floorplan check passes on D0's placed and routed DEF (0 pins beside a macro; the nearest
+       register file is 10.53 um from the west edge and 8.33 um from the east), and ``make d0-pin-check-bad``
+       moves one register file to the west end, where the check fails exactly the 85 west pins beside it. Run
+       21: the sign-off's frozen check holds D0's ports, pins, pin order and outline to C0's routed DEF.
+   * - DR-D2
+     - "Ready falls only in reset and while the timeline is full" contradicts C1's port rules: cellular ready
+       stays low after a core reset until the mask stores are cleared (up to 264 cycles, checked by the locked
+       bench), a connectivity port stays ready through a core reset until its FIFO holds four entries, and a
+       full cellular timeline still takes two entries into its register slice (132 in all).
+     - serious
+     - The change is stated at the timeline's write side: a take no longer holds off a write, the timeline
+       refuses an entry only in reset and at 128 entries, and each port's ready otherwise follows C1's rules.
+       The table of requests that meet gains a write and a take on one timeline in one cycle.
+     - Bench: the locked ``core_reset``, ``timelines`` and ``ring`` runs pass unchanged on D0's RTL, and
+       ``regfile_timeline`` checks a write and a take in one cycle at the ports (interface specification,
+       sections Schedule ports and timelines and Where requests meet).
+   * - DR-D3
+     - The fallback "the pairs move or their channels narrow" cannot help: the band under a pair is set by the
+       register file's 33.6 um height, and a channel under 7 um leaves less than 5 um between its halos, so its
+       rows are dropped while 160 timed inputs and 128 tied mask pins need hold buffers and ties there.
+     - serious
+     - The pairs may move, keeping the west and east pins clear, and the north channels stay 10 um wide.
+     - Run 20: the first floorplan closed, so no pair moved; 743 hold buffers serve the register-file pins
+       (``make d0-hold-causes``) and 512 tie cells the mask pins, all in the 10 um channels; the router left no
+       violation, and the sign-off's DRC in run 21 found none.
+   * - DR-D4
+     - "An entry written in one cycle can be taken in the next" is not what the design does, and the Liberty has
+       no arc between the two clocks, so a read on the edge after a write would go untimed.
+     - lesser
+     - An entry written into an empty timeline in cycle n is read at the end of cycle n+2, and nothing reads a
+       word on the edge after its write.
+     - Bench: ``regfile_timeline`` writes into an empty timeline and checks the earliest take; the register
+       file's model reports a read and a write of one word at one edge, and a read at the edge after its write.
+       Proof ``timeline_d0``: no read and write of one word in one cycle, and with the tracker's take timing no
+       read at the edge after a write.
+   * - DR-D5
+     - The address argument needs the level to treat a write and a take in one cycle as no change; C0's timeline
+       gives the write priority, which is right only while the two exclude each other.
+     - lesser
+     - A write and a take in one cycle leave the level unchanged.
+     - Bench ``regfile_timeline``: a write and a take in one cycle at levels 1, 127 and 128, and a take from a
+       full timeline with an entry waiting. Proof ``timeline_d0`` (``level_kept_port``), whose bad input, a
+       timeline whose write wins over the take, fails.
+   * - DR-D6
+     - Nothing in the Liberty or LEF fixes the polarity of the write mask.
+     - lesser
+     - The model takes a mask bit of 1 as a write, and the specification lists it as an assumption of the views.
+     - Document: interface specification, section Memory views; integration notes, section Revision D0.
+   * - DR-D7
+     - CI already takes 38.5 to 42 minutes; D0 adds a synthesis and a full flow, and the plan did not say what CI
+       runs for it.
+     - lesser
+     - CI adds D0's bench, synthesis, flow, proof, own checks and early sign-off, and stays under 50 minutes
+       alone.
+     - Run: CI on a clean clone, with where the time goes (README, section Status).
+   * - DR-D8
+     - "A proof against C1 is not possible" was too strong: the timeline unit can be proved against C1's on the
+       entries that it hands out.
+     - lesser
+     - A proof in the manner of the existing timeline miter: D0's timeline hands out the accepted entries in
+       order, with C1's level and full flag for the same accepted sequence.
+     - Proof ``timeline_d0`` and ``timeline_d0_c1``: D0's and C1's timelines each against one reference queue of
+       the accepted writes and takes (``make formal``, about 2 s each); bad input ``timeline_d0_bad`` fails.
+

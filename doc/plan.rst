@@ -523,6 +523,66 @@ and the read data then equal C0's, and a copy of C1's RTL with both held at 0 is
 Every target of C0 is measured again at every corner and mode, and C1 is signed off with C1's limits and a
 ``[frozen]`` table that holds C0's ports, placement, base layers, clock tree, pins, pin order and outline.
 
+Revision D0
+-----------
+
+D0 is the second chip's next full-mask revision. It replaces C1 in C0's slot and moves the eight timelines from
+the one-port SRAM ``fakeram7_128x64`` (16.72 x 21.6 um) to the two-port register file ``fakeregfile_128x64``
+(8.36 x 33.6 um, one read port on ``rclk``, one write port with a 64-bit mask on ``wclk``, all pins on one long
+edge). The mask and scale SRAMs keep their macros. D0 carries C1's function: its RTL is B0's with C1's patch and
+``d0/rtl.patch``, which changes the timeline unit and its memory wrapper only, and its bench and model changes
+are patches of their own (``d0/``). The limits are C0's, with each register file at 1.2 mW for IR analysis. D0
+is built in ``build/d0`` with ``flow/d0.tcl``, ``flow/d0.mk`` and ``tools/d0.mk``, and signed off by
+``signoff/mudanjiang_idc_d0.toml``, whose ``[frozen]`` table holds C0's ports, pins, pin order and outline.
+A0, A1, B0, C0 and C1 stay as released.
+
+Timeline
+~~~~~~~~
+
+Each register file's clocks come from ``core_clk`` through a clock gate of their own, the read clock enabled by
+a take and the write clock by a write, both with ``scan_enable`` as test enable. A take no longer holds off a
+write, so the timeline refuses an entry only in reset and at 128 entries, and a write and a take in one cycle
+leave the level unchanged (DR-D5). The two addresses never meet: a take needs an entry and a write leaves room
+for one, so the pointers differ whenever both ports run. The tracker's take is registered, so an entry written
+into an empty timeline in cycle n is read at the end of cycle n+2 and no word is read on the edge after its
+write, which the views could not time because they hold no arc between the two clocks (DR-D4). The write-mask
+pins are tied high. The ports' ready rules are otherwise C1's (DR-D2), as the interface specification states in
+the section on schedule ports and timelines.
+
+The kit's Verilog model of the register file has one port. The bench and the sign-off's gate-level simulation
+use the project's own model (``d0/macros/fakeregfile_128x64.sv``), written from the Liberty's pins, which takes
+a mask bit of 1 as a write (DR-D6) and reports a read and a write of one word at one edge. The Liberty is
+typical only, like the SRAMs', and gets the same doubled derate in the constraints.
+
+Floorplan
+~~~~~~~~~
+
+The core (213.84 x 118.80 um), the die, the south row, the pin channels and every pin are C0's, the pins taken
+from C0's routed DEF as they stand (DR-D1). The north row is four mirrored pairs of register files whose pin
+edges face a shared 10 um channel, 26.72 um a pair against C0's 43.44 um. Each pair is centred under C0's
+pair, so each channel lies where C0's did and each pair stays under its ports, cellular west and connectivity
+east. The row is 12 um deeper and reaches down to y = 87.36 um, below the top of the west and east pins
+(98.3 um), and centring leaves 8.36 um of rows at each end, so no register file lies beside a west or east pin
+and the port registers of the 78 upper ``llr_in_*`` and 78 upper ``llr_out_*`` pins still sit at their edge.
+Between the pairs the rows reach the north edge.
+
+The channels stay 10 um wide (DR-D3). Each serves 160 timed inputs, which need hold buffers at the fast corner,
+and 128 tied mask pins, and a narrower channel would lose its rows as C0's south channels do. The macros give up
+642 um2, but the open rows gain little of it: a pair with its halos and channel takes 28.72 x 34.68 um against
+C0's 45.44 x 22.68 um, almost the same area, and the 12 um of extra channel depth are kept free of logic. The
+open rows therefore grow by 78 um2 only, and the routed density stays near C0's.
+
+=========================================== ===================== =====================
+Figure                                      C0 (run 15)           D0 (run 20)
+=========================================== ===================== =====================
+north row depth                             21.6 um               33.6 um
+rows at the ends of the north row           none                  8.37 um west, 8.33 um
+                                                                  east
+open rows                                   11,699 um2            11,777 um2
+cells over the open rows, placed            69.5%                 69.4%
+cells over the open rows, routed            72.0%                 72.5%
+=========================================== ===================== =====================
+
 RTL freeze
 ----------
 

@@ -131,3 +131,25 @@ mudanjiang_idc_c1,setup_slack_ns,0.014735
 mudanjiang_idc_c1,synth_cells,43872
 mudanjiang_idc_c1,timed_endpoints,59969
 mudanjiang_idc_c1,wire_length_um,473283
+mudanjiang_idc_d0,bench_cycles,17708
+mudanjiang_idc_d0,bench_lanes,28
+mudanjiang_idc_d0,bench_llr_gsps,41.2877
+mudanjiang_idc_d0,bench_llr_latency_cycles,7
+mudanjiang_idc_d0,bench_workload_beats,14643
+mudanjiang_idc_d0,bench_workload_end_ns,12000.6
+mudanjiang_idc_d0,bench_workload_start_ns,2073.3
+mudanjiang_idc_d0,cell_area_um2,8384.8
+mudanjiang_idc_d0,core_area_um2,25404.2
+mudanjiang_idc_d0,die_area_um2,26859.9
+mudanjiang_idc_d0,excepted_endpoints,1604
+mudanjiang_idc_d0,exceptions,21
+mudanjiang_idc_d0,hold_slack_ns,0.006549
+mudanjiang_idc_d0,llr_gsps_per_lane,1.47456
+mudanjiang_idc_d0,llr_latency_spread_cycles,0
+mudanjiang_idc_d0,max_delays_ns,0.678
+mudanjiang_idc_d0,period_ns,0.678168
+mudanjiang_idc_d0,power_mw,62.1702
+mudanjiang_idc_d0,setup_slack_ns,0.015322
+mudanjiang_idc_d0,synth_cells,44635
+mudanjiang_idc_d0,timed_endpoints,60147
+mudanjiang_idc_d0,wire_length_um,475677
