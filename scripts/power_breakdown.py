@@ -304,17 +304,19 @@ class ClockTree:
         for name, (master, _) in netlist.instances.items():
             kind = kind_of(master)
             if kind in ("flop", "gate"):
-                pin = "CLK"
+                pins = ["CLK"]
             elif kind == "macro":
-                pin = "clk"
+                # a register file has a read and a write clock, each behind a gate of its own
+                pins = ["rclk", "wclk"] if master.startswith("fakeregfile") else ["clk"]
             else:
                 continue
-            net = netlist.net(name, pin)
-            if net is None:
-                raise Failure(f"{name} ({master}) has no clock on {pin}")
-            source = self.source(net)
-            self.sinks[name] = source
-            self.behind[source].append(name)
+            for pin in pins:
+                net = netlist.net(name, pin)
+                if net is None:
+                    raise Failure(f"{name} ({master}) has no clock on {pin}")
+                source = self.source(net)
+                self.sinks.setdefault(name, source)
+                self.behind[source].append(name)
         self.gates = {}
         for name, (master, _) in netlist.instances.items():
             if kind_of(master) != "gate":
