@@ -39,3 +39,22 @@ d0-latency: d0-final
 	    || { tail -n 5 $(D0_FLOW)/final/latency_$$corner.log; exit 1; }; \
 	  sed -n "s|^latency: |$(D0_FLOW) |p" $(D0_FLOW)/final/latency_$$corner.log | tee -a $(D0_FLOW)/final/latency.txt; \
 	done
+
+# worst setup and hold through the register files at SS and FF
+.PHONY: d0-paths d0-congestion
+d0-paths: $(D0_FINAL).odb flow/regfile_paths.tcl
+	@mkdir -p $(D0_DIR)/final/timing
+	$(D0_CHECK_ENV) FLOW_BUILD=$(D0_DIR) $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/regfile_paths.tcl \
+	  > $(D0_DIR)/final/timing/regfile_paths.log 2>&1 || { tail -n 20 $(D0_DIR)/final/timing/regfile_paths.log; exit 1; }
+	@grep -h '^register-file paths:' $(D0_DIR)/final/timing/regfile_paths.log | tee $(D0_DIR)/final/regfile_paths.txt
+
+# global route of the routed C0 and D0 again with their wires cleared, for their congestion maps
+d0-congestion: $(D0_FINAL).odb flow/congestion.tcl
+	@mkdir -p $(D0_DIR)/congestion
+	for revision in c0 d0; do \
+	  if [ $$revision = c0 ]; then db=$(C0_DIR)/final; env="$(C0_CHECK_ENV)"; else db=$(D0_DIR)/final; env="$(D0_CHECK_ENV)"; fi; \
+	  env $$env CONGESTION_DB=$$db CONGESTION_REPORT=$(D0_DIR)/congestion/$$revision.rpt $(LAYPNR) -no_init \
+	    -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(D0_DIR)/congestion/$$revision.log 2>&1 \
+	    || { tail -n 20 $(D0_DIR)/congestion/$$revision.log; exit 1; }; \
+	  grep -h 'GRT-9011' $(D0_DIR)/congestion/$$revision.log | sed "s/^/$$revision: /" | grep . || exit 1; \
+	done
