@@ -114,6 +114,6 @@ handoff: final a1-layout b0-final c0-final c1-layout d0-final
 	$(MAKE) views VIEWS_REV=b0 VIEWS_DB=$(B0_DIR)/final
 	$(MAKE) views VIEWS_REV=c0 VIEWS_DB=$(C0_DIR)/final
 	$(MAKE) views VIEWS_REV=c1 VIEWS_DB=$(C1_DIR)/final
-	$(MAKE) views VIEWS_REV=d0 VIEWS_DB=$(D0_DIR)/final
+	$(D0_CHECK_ENV) $(MAKE) views VIEWS_REV=d0 VIEWS_DB=$(D0_DIR)/final MACROS="$(D0_MACROS)"
 	$(MAKE) views-slot
 	$(MAKE) views-slot-d0

@@ -459,3 +459,73 @@ For the top nothing changes: the ports, their budgets and the power figures are 
 accuracy (run 18: 61.6 mW on the locked workload, as C0), and the clock tree, scan chains and test ports are
 C0's. The nine spare flops now in use stay in their chains, so every chain keeps its length and order; the test
 patterns are generated again for C1's netlist, whose logic differs.
+
+Revision D0
+-----------
+
+D0 is a full-mask revision for the second chip that carries C1's function into a new layout of C0's slot, with
+the eight timelines in two-port register files (interface specification, sections Schedule ports and timelines,
+Memory views and Revisions). The figures below are those of runs 20 and 21 and of D0's views (``make views
+VIEWS_REV=d0 VIEWS_DB=build/d0/final``) unless another run is named.
+
+============================= =================================================================================
+Item                          D0
+============================= =================================================================================
+outline, pins, supply pins    C0's: die 218.16 x 123.12 um, every pin at C0's place and in C0's order, C0's
+                              supply straps (``make views-slot-d0`` against C0's abstract, and the sign-off's
+                              frozen check against C0's routed DEF)
+free M7 tracks, abstract LEF  1,318 of 3,409 (C0: 1,513), all 1,140 reserved tracks free
+timeline memories             ``fakeregfile_128x64``, 8.36 x 33.6 um, in four pairs along the north edge, each
+                              1.2 mW for the drop analysis; write-mask pins tied high
+static IR drop                VDD 1.45%, VSS 2.28% (C1: 1.30% and 1.87%), so the chip may use at most 1.55% on
+                              ``VDD`` and 0.72% on ``VSS`` above the block's pads
+power on the workload         62.2 mW (C1: 61.6 mW), 34.6 mW of it in cells (estimate)
+hand-off netlist              54,519 instances of 219 masters
+views run time                155 s with four threads
+============================= =================================================================================
+
+For the top, the abstract is C0's, so D0 drops into C0's slot with C0's pins, straps and bumps. The port timing
+follows D0's own placement and clock tree, and differs from C1's by up to 34 ps at the core and connectivity
+ports and by 82 ps at the ring input, whose clock has 10 ns. The models are within 0.51 ps of the block at every
+port and corner.
+
+============================================= ============= ========== ========== ==========
+Port (SS)                                     Figure        C1 (ps)    D0 (ps)    D0 model
+============================================= ============= ========== ========== ==========
+``llr_in_tvalid``                             setup         108.39     141.89     141.96
+``llr_out_tvalid``                            clock to out  438.02     452.37     452.58
+``cellular_schedule_valid[0]``                setup         -1.95      15.60      15.60
+``connectivity_schedule_valid[0]``            setup         309.17     336.95     336.95
+``blank_gate[0]``                             clock to out  437.09     424.70     425.21
+``ring_in_valid``                             setup         809.04     726.79     726.82
+``ring_out_valid``                            clock to out  314.21     310.01     310.22
+============================================= ============= ========== ========== ==========
+
+For the schedule sources, a timeline no longer refuses an entry in a cycle in which its tracker takes from it,
+so a cellular port's ready falls only as the specification's other rules give: in reset, after a core reset
+until the mask stores are cleared, and while its timeline holds 128 entries and its register slice two more. A
+source that paces its entries by ready needs no change. For firmware nothing changes: every register, field and
+reset value is C1's, ``GATE_CONFIG[3].tail`` included.
+
+The register file's write mask is tied high. Nothing in its Liberty or LEF view fixes the mask's polarity, and
+the project's model takes a 1 as a write of that bit, so the memory's supplier must confirm the polarity before
+the chip's views are frozen. The kit's Verilog model of the register file has one port and is not used; the
+chip's simulations need the project's model or the supplier's.
+
+Power on the same schedules at three LLR beat rates, by the project's own estimate (``make power-beats``: the
+locked workload with its beats taken out or put in every cycle, simulated on the final netlist and measured by
+the timer at the typical corner with the stated macro powers). The estimate reads C1's locked workload 0.4%
+above the sign-off's figure.
+
+================================ ============ ============ ==========================
+LLR beats                        C1 (mW)      D0 (mW)      D0, sign-off (run 21)
+================================ ============ ============ ==========================
+none                             46.8         47.3
+locked workload, 82.7% of cycles 61.8         62.4         62.2 mW
+every cycle, 98.4%               63.9         64.5
+================================ ============ ============ ==========================
+
+Each 10% of beat share adds about 1.75 mW. The power goal of at most 64.0 mW is set on the locked workload,
+which D0 meets; a top that streams LLRs in every cycle should budget about 64.5 mW for the block. Scan is D0's
+own: 19 chains, shifted intact on D0's final netlist (``make d0-own-checks``); the test patterns are generated
+for D0's netlist.

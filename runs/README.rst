@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18 and 19 and holds the figures of A0, of both A1 steps, of B0,
-of C0 and of C1. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19 and 21 and holds the figures of A0, of both A1 steps, of B0,
+of C0, of C1 and of D0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
@@ -35,6 +35,8 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 19  019_release_1_3.rst (B0)       SIGNOFF PASS  +8.7     0        +6.4     3        0     53,371 8,298
 19  019_release_1_3.rst (C0)       SIGNOFF PASS  +14.7    0        +7.8     1        0     53,457 8,295
 19  019_release_1_3.rst (C1)       SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
+20  020_d0.rst                     routed        +4.6     0        +4.3     2        n/a   54,499 8,385
+21  021_d0_signoff.rst             SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -45,5 +47,6 @@ Run 11's layout passed every check of a whole sign-off but ``record``, which run
 every check of C0's sign-off but ``record``. Run 14's figures are the flow's own; its layout broke the clock slew
 limit and was not signed off. Run 17's figures are the flow's own timing of its last trial, whose layout run 18
 signs off. C1's layout is C0's with a metal change, whose router pass is incremental, so no overflow figure is
-given for it. Overflow is that of the last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
+given for it. Run 20's figures are the flow's own on the layout that run 21 signs off. Overflow is that of the
+last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
