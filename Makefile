@@ -33,7 +33,8 @@ include flow/hold.mk
 include tools/checks.mk
 include tests/formal/formal.mk
 
-.PHONY: help ci signoff signoff-function signoff-whole formal-ci a0-ci a1-ci b0-ci c0-ci c1-ci d0-ci handoff
+.PHONY: help ci signoff signoff-function signoff-whole formal-ci a0-ci a1-ci b0-ci c0-ci c1-ci d0-ci handoff \
+  d0-sources-ci d0-layout-ci b0-c0-ci b0-c0-row c1-d0-ci
 
 help:
 	@echo "make ci          the checks of every landing: model, bench, coverage, mutants, flow to the routed"
@@ -55,7 +56,7 @@ signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
 ci: model-test cases-check formal-ci signoff-function a0-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad \
-  a1-ci b0-ci release-check-bad c0-ci c1-d0-ci release-check
+  a1-ci b0-c0-ci c1-d0-ci release-check
 
 # The proofs, and each revision's checks once its layout is built, run side by side: each writes its own folder.
 # CI's time on a machine of its own is most of all the early sign-offs and equivalence runs.
@@ -84,14 +85,28 @@ c0-ci: c0-final
 c1-ci: c1-test c1-synth c1-layout
 	$(MAKE) -j 7 -O c1-equiv c1-equiv-held c1-timing c1-paths c1-xor c1-own-checks c1-early
 
-# revision D0 in CI: its bench, synthesis and flow to the routed and checked layout, then side by side its
-# proof, early sign-off, own checks and their bad inputs
-d0-ci: d0-test d0-final
-	$(MAKE) -j 6 -O d0-equiv d0-early d0-own-checks d0-pin-check-bad d0-hold-causes-bad regfile-model-bad
+# revision D0 in CI: its bench, the register-file model's bad inputs and its synthesis, which need no layout;
+# then its flow from C0's pins to the routed and checked layout and, side by side, its proof, early sign-off,
+# own checks and their bad inputs
+d0-ci: d0-sources-ci d0-layout-ci
+
+d0-sources-ci: d0-test regfile-model-bad d0-synth
+
+# the early sign-off reads the placed layout while the later stages run
+d0-layout-ci: d0-place
+	$(MAKE) -j 2 -O d0-final d0-early
+	$(MAKE) -j 4 -O d0-equiv d0-own-checks d0-pin-check-bad d0-hold-causes-bad
+
+# B0 and C0 in a row, with D0's bench and synthesis beside them; B0's copy of the constraints, which both
+# synthesis runs read, is written first
+b0-c0-ci: $(B0_DIR)/synthesis.sdc
+	$(MAKE) -j 2 -O b0-c0-row d0-sources-ci
+
+b0-c0-row: b0-ci release-check-bad c0-ci
 
 # C1 and D0 both start from C0's routed layout, and run side by side
 c1-d0-ci: c0-final
-	$(MAKE) -j 2 -O c1-ci d0-ci
+	$(MAKE) -j 2 -O c1-ci d0-layout-ci
 
 signoff-whole: final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
