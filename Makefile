@@ -29,6 +29,8 @@ include flow/d0_checks.mk
 include tools/d0.mk
 include flow/release.mk
 include flow/power.mk
+include flow/power_beats.mk
+include tools/power_beats.mk
 include flow/hold.mk
 include tools/checks.mk
 include tests/formal/formal.mk
