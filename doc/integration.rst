@@ -512,10 +512,13 @@ the project's model takes a 1 as a write of that bit, so the memory's supplier m
 the chip's views are frozen. The kit's Verilog model of the register file has one port and is not used; the
 chip's simulations need the project's model or the supplier's.
 
-Power on the same schedules at three LLR beat rates, by the project's own estimate (``make power-beats``: the
-locked workload with its beats taken out or put in every cycle, simulated on the final netlist and measured by
-the timer at the typical corner with the stated macro powers). The estimate reads C1's locked workload 0.4%
-above the sign-off's figure.
+Power on the same schedules at three LLR beat rates, by the project's own estimate (``make power-beats
+POWER_BEATS_REV=d0``, run 22 on run 20's layout). The locked workload's bench streams a beat in every cycle once the
+first symbol's marks are final, 82.7% of its cycles in all. The estimate runs the same schedules with no beats
+at all, and with beats from the start without that wait (98.4%, as the cycles of reset and mask clearing take
+none), on the final netlist with the kit's cell models, and measures each at the typical corner with the stated
+macro powers. It reads the locked workload 0.4% above the sign-off's figure for C1 and for D0. The beats before
+the first symbol belong to no victim and read no SRAM, so the last row is a little below a stream of real beats.
 
 ================================ ============ ============ ==========================
 LLR beats                        C1 (mW)      D0 (mW)      D0, sign-off (run 21)
@@ -525,7 +528,7 @@ locked workload, 82.7% of cycles 61.8         62.4         62.2 mW
 every cycle, 98.4%               63.9         64.5
 ================================ ============ ============ ==========================
 
-Each 10% of beat share adds about 1.75 mW. The power goal of at most 64.0 mW is set on the locked workload,
+Over the run, each 10% of beat share adds about 1.75 mW. The power goal of at most 64.0 mW is set on the locked workload,
 which D0 meets; a top that streams LLRs in every cycle should budget about 64.5 mW for the block. Scan is D0's
 own: 19 chains, shifted intact on D0's final netlist (``make d0-own-checks``); the test patterns are generated
 for D0's netlist.
