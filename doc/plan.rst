@@ -583,6 +583,19 @@ cells over the open rows, placed            69.5%                 69.4%
 cells over the open rows, routed            72.0%                 72.5%
 =========================================== ===================== =====================
 
+Checks
+~~~~~~
+
+The locked bench with C1's patches and D0's runs on D0's RTL, and the sign-off runs it on the synthesized and
+final netlists; D0's cases run at the end of the ``timelines`` run, since the sign-off takes at most twelve
+runs. The register file's model reports a read and a write of one word at one edge and a read at the edge
+after its write. D0's final netlist is proved equal to its RTL, and ``timeline_d0`` proves D0's timeline and
+C1's against one reference queue of the accepted writes and takes (DR-D8). Every target of C0 is measured again
+at every corner and mode, the hold buffers are reported by cause with the register-file pins as a class of
+their own, and D0 is signed off with its own limits and a ``[frozen]`` table that holds C0's abstract. The
+release digests hold C1's netlist and routed DEF from release 1.3, so ``make signoff`` compares A0 to C1 with
+their releases before it builds D0.
+
 RTL freeze
 ----------
 
