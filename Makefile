@@ -122,7 +122,7 @@ signoff: final own-checks reset-x scan-shift signoff-whole a1 a1-gds a1-own-chec
   b0-final b0-equiv b0-own-checks b0-latency signoff-b0 b0-power \
   c0-final c0-equiv c0-own-checks c0-latency signoff-c0 c0-power c0-hold-causes \
   c1-synth c1-layout c1-equiv c1-equiv-held c1-timing c1-paths c1-gds c1-xor c1-own-checks signoff-c1 c1-power \
-  release-check d0-final d0-equiv d0-own-checks d0-latency d0-hold-causes signoff-d0 d0-power handoff
+  release-check d0-final d0-equiv d0-own-checks d0-latency d0-paths d0-hold-causes signoff-d0 d0-power handoff
 
 # the hand-off views of the five revisions, and B0's abstract against A0's
 handoff: final a1-layout b0-final c0-final c1-layout d0-final
