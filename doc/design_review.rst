@@ -521,7 +521,9 @@ the run records.
      - lesser
      - CI adds D0's bench, synthesis, flow, proof, own checks and early sign-off, and stays under 50 minutes
        alone.
-     - Run: CI on a clean clone, with where the time goes (README, section Status).
+     - CI (``.ci/run``) on a clean clone of febbe08 with an empty ``HOME``, alone on the machine, passed in
+       46.5 minutes; D0's bench, model bad inputs and synthesis run beside B0 and C0, and D0's layout and checks
+       beside C1's (README, section Status, says where the time goes).
    * - DR-D8
      - "A proof against C1 is not possible" was too strong: the timeline unit can be proved against C1's on the
        entries that it hands out.
