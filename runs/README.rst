@@ -38,6 +38,7 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 20  020_d0.rst                     routed        +4.6     0        +4.3     2        n/a   54,499 8,385
 21  021_d0_signoff.rst             SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
 22  022_power_beats.rst            power         n/a      n/a      n/a      n/a      n/a   n/a    n/a
+23  023_d0_clean_checkout.rst      SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
