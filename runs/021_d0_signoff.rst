@@ -64,7 +64,8 @@ router DRC, sign-off DRC     0, 0                           0, 0
 Power by class against C1 (``make d0-power``, ``build/d0/power/power_breakdown.rst``) puts the 0.58 mW in the
 clock-tree buffers above the gates (+0.43 mW, 16 more buffers for the register files' two clocks and a later
 tree) and the hold buffers (+0.14 mW). The worst VSS drop lies in the look-up at (8.7, 91.3) um, beside the
-west end of the north row, under the 3% limit; why it rose from C1's 1.87% was not analysed.
+west end of the north row, under the 3% limit; why it rose from C1's 1.87% was not analysed in this run (the
+record of run 24 gives the cause).
 
 The mutant draw's two survivors are C0's and C1's, each proved invisible (``make formal``): the reset bypass
 cell of ``u_core_reset_ring_sync`` with pin B1 stuck in functional mode, and bit 6 of victim 1's scale minimum

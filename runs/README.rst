@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19 and 21 and holds the figures of A0, of both A1 steps, of B0,
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21 and 24 and holds the figures of A0, of both A1 steps, of B0,
 of C0, of C1 and of D0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
@@ -39,6 +39,11 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 21  021_d0_signoff.rst             SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
 22  022_power_beats.rst            power         n/a      n/a      n/a      n/a      n/a   n/a    n/a
 23  023_d0_clean_checkout.rst      SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
+24  024_release_1_4.rst (A0)       SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
+24  024_release_1_4.rst (B0)       SIGNOFF PASS  +8.7     0        +6.4     3        0     53,371 8,298
+24  024_release_1_4.rst (C0)       SIGNOFF PASS  +14.7    0        +7.8     1        0     53,457 8,295
+24  024_release_1_4.rst (C1)       SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
+24  024_release_1_4.rst (D0)       SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
