@@ -2,8 +2,8 @@ Design review
 =============
 
 The implementation plan was reviewed before design work by reviewers who had only the requirements and the
-plan, once more later by reading the plan and the requirements, and its revision A1, B0, C0, C1 and D0 sections
-by reviewers who had no part in them. Each finding below was worked through
+plan, once more later by reading the plan and the requirements, and its revision A1, B0, C0, C1, D0 and E0
+sections by reviewers who had no part in them. Each finding below was worked through
 against the plan. The last column names the bench run (``+test=NAME`` of the sign-off bench) or the layout run
 that covers it, and says where that is still open.
 
@@ -533,3 +533,73 @@ the run records.
      - Proof ``timeline_d0`` and ``timeline_d0_c1``: D0's and C1's timelines each against one reference queue of
        the accepted writes and takes (``make formal``, about 2 s each); bad input ``timeline_d0_bad`` fails.
 
+
+Revision E0 review
+------------------
+
+The E0 section of the plan was reviewed once before the E0 work, against the requirements, the plan and the
+released project (README, interface specification, plan, D0's run records and worst paths, the predictor,
+look-up, lane and timeline RTL, the settings and constraints, and D0's limits). The five findings below were
+checked against D0's sign-off paths, B0's power breakdown and the sign-off's power rules, and the plan was
+corrected for each. None is covered yet: E0's first layout is to be run 25 of the run records, and the last
+column says what closes each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-E1
+     - A sync of S sampled at edge n must put S on the counter from cycle n+1 and on the gates from cycle n+2,
+       so the sync register feeds every tracker's compare in one cycle. That path, ``sync_tick`` to
+       ``start_reached``, was D0's worst, 642.8 ps against E0's 563.8 ps. The draft took the compare's operands
+       from registers loaded a cycle earlier, which hold the running count and not S, so the gate would rise a
+       cycle late after every sync, and the locked bench's sync cases would fail at a tick of 12 as well.
+     - serious
+     - A sync is not known ahead, so its path into the trackers stays one cycle and is re-timed inside the
+       compare. Each tracker registers the results of the selected count against each slot's start and end in
+       two halves of 16 bits at the first edge, and merges them ahead of the gate register, so the gate changes
+       in the same cycle.
+     - Open. ``make e0-tick12-test``: the locked sync cases on E0's RTL built with a tick of 12.
+       ``make e0-test``: E0's cases of a sync in phases 12 and 13 at a tick of 14. The sync-to-gate paths in
+       E0's placed timing (run 25) and in E0's sign-off.
+   * - DR-E2
+     - The sign-off's power figure adds the stated macro powers (27.6 mW), which the draft kept fixed, so its
+       goal of 74.6 mW was not B0's energy per core cycle: with fixed macro powers that energy gives 70.1 mW at
+       1720.32 MHz, and D0 would start at 67.9 mW, not 72.5 mW.
+     - lesser
+     - A macro's power follows its clock, so E0's limits take the stated powers 14/12 higher: 1.4 mW for each
+       128x64 register file and 256x32 SRAM, 2.1 mW for each 256x64 SRAM, 32.2 mW in all. Cells and macros
+       then scale alike, 74.6 mW is B0's energy per cycle, and D0 starts at about 72.5 mW. The static IR drop
+       is analysed with the same powers, and the plan expects about 2.7% on VSS at the west end of the north
+       row.
+     - Open. E0's sign-off power and static IR drop with the locked macro powers; the IR map at the first
+       placement that carries power (run 25).
+   * - DR-E3
+     - The draft said the memories leave room, citing the register file's 521 ps minimum period, which is the
+       check's slack (the Liberty's minimum period is 157 ps), and the register-file reads, which keep about
+       200 ps at E0's clock. It left out the mask and scale SRAM reads into the look-up, D0's worst group at
+       placement (-28.3 ps at 678 ps), whose stage keeps 323.8 ps after the SRAMs' derated clock to output of
+       240 ps, so its logic must become 20 to 27% faster than D0's (routed and placed), not 12%.
+     - lesser
+     - The plan gives that stage's budget, drops the register-file reads from the tightest structures, and
+       names the fallback: each store group's selected word registered beside its group and the victim select
+       moved into the next stage, with no cycle added.
+     - Open. ``make e0-structure``: E0's placed timing by structure (sync and count compares, SRAM reads into
+       the look-up, lanes, gate enables), in the record of run 25.
+   * - DR-E4
+     - E0's layout would wait for B0's routed DEF for its pins, about 30 minutes into CI, and then share the
+       last stretch with C0, C1 and D0, which puts CI's 50 minutes at risk.
+     - lesser
+     - E0 takes its pins from A0's routed DEF (B0's pins are A0's), so its layout can start beside A1.
+     - Open. CI on a clean clone alone, with where the time goes; the sign-off's frozen pins of E0 against B0.
+   * - DR-E5
+     - The throughput goal of 1.7203 G LLR/s a lane fails if the bench's period is written as 581.3 ps, which
+       gives 1.72028 G LLR/s.
+     - lesser
+     - The plan gives the period as 581.287 ps for the constraints and the bench.
+     - Open. E0's sign-off throughput figure.

@@ -8,19 +8,23 @@ windows on the exact sample. For the three OFDM victims the same windows mark ea
 erase code per subband, and the soft-bit lanes apply those codes to the demapper's log-likelihood ratios (LLRs)
 on their way to the decoder.
 
-This document specifies what is seen at the ports and in the registers of revisions A0, A1, B0, C0, C1 and
-D0, which behave alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges of
-the named clock. A signal "sampled at edge n" is the value present just before edge n, and an output "in cycle
-n" is the value present from edge n to edge n+1.
+This document specifies what is seen at the ports and in the registers of revisions A0, A1, B0, C0, C1, D0
+and E0, which behave alike wherever no revision is named (see Revisions). Cycle numbers refer to rising edges
+of the named clock. A signal "sampled at edge n" is the value present just before edge n, and an output "in
+cycle n" is the value present from edge n to edge n+1.
 
 Parameters
 ----------
 
-============ ======= ===================================================================
-Name         Value   Meaning
-============ ======= ===================================================================
-``LANES``    28      soft-bit lanes, 4 to 28; every port width below follows it
-============ ======= ===================================================================
+=============== ======== ===================================================================
+Name            Value    Meaning
+=============== ======== ===================================================================
+``LANES``       28       soft-bit lanes, 4 to 28; every port width below follows it
+``TICK_CYCLES`` 12 or 14 core cycles a sample tick (T below): 12 in A0 to D0, 14 in E0
+=============== ======== ===================================================================
+
+Both are parameters of the package ``idc_pkg``. T is the ratio of the core clock to the 122.88 MHz sample
+rate: 12 for a core clock of 1474.56 MHz, 14 for 1720.32 MHz (a period of 581.287 ps).
 
 The ring window of the block is fixed at addresses 0x3000 to 0x3FFF.
 
@@ -30,7 +34,7 @@ Ports
 =============================== ===== ============== ============ =========================================
 Port                            Dir   Width          Clock        Function
 =============================== ===== ============== ============ =========================================
-``core_clk``                    in    1                           core clock, 1474.56 MHz
+``core_clk``                    in    1                           core clock, 1474.56 MHz, E0 1720.32 MHz
 ``core_reset_n``                in    1              async        core domain reset, active low
 ``connectivity_clk``            in    1                           connectivity clock, 480 MHz
 ``connectivity_reset_n``        in    1              async        connectivity reset, active low
@@ -78,9 +82,9 @@ The three clocks are asynchronous to each other. Each reset port is asserted asy
 synchronously inside the block, in every domain that it reaches, by a two-stage synchronizer. Test mode
 bypasses the synchronizers, as described below.
 
-A reset must be held low for at least four cycles of its own clock (core 2.8 ns, connectivity 8.4 ns, ring
-40 ns). Every clock that a reset reaches must run for at least four of its own cycles after the release before
-the logic behind it is used. Resets may be asserted alone or together, at any time.
+A reset must be held low for at least four cycles of its own clock (core 2.8 ns, or 2.4 ns in E0, connectivity
+8.4 ns, ring 40 ns). Every clock that a reset reaches must run for at least four of its own cycles after the
+release before the logic behind it is used. Resets may be asserted alone or together, at any time.
 
 ======================== ============================================================================
 Reset                    Effect
@@ -101,8 +105,10 @@ Reset                    Effect
                          the assertion is answered with an error response.
 ``connectivity_reset_n`` The four connectivity FIFOs are emptied on both sides, their entries are lost,
                          and ``connectivity_schedule_ready`` falls within two connectivity cycles of the assertion and
-                         stays low until the release. The timelines
-                         keep what they hold.
+                         stays low until the release, and rises again four connectivity cycles
+                         after it. An entry written within four connectivity cycles and six core
+                         cycles before the assertion may reach its timeline or be lost, and those
+                         that reach it keep their order. The timelines keep what they hold.
 ``ring_reset_n``         The ring node, both ring FIFOs and the register bridge's request handling are
                          cleared, and ``ring_out_valid`` is low until the release. A request accepted
                          before the assertion may be executed or lost, and its response is lost. Every
@@ -144,7 +150,9 @@ Schedule ports and timelines
 
 Timelines 0 to 3 are fed by cellular ports 0 to 3 and timelines 4 to 7 by connectivity ports 0 to 3. A
 connectivity entry crosses into the core domain through a four-entry FIFO, and reaches its timeline within
-four connectivity cycles plus six core cycles.
+four connectivity cycles plus six core cycles. The crossing counts in cycles of each clock, so its figures hold
+at either clock ratio. A connectivity cycle is 3.072 core cycles in A0 to D0 and 3.584 in E0, three or four
+core edges fall in each, and the bound above is 12.4 ns in A0 to D0 and 11.8 ns in E0.
 
 Schedule entry
 ^^^^^^^^^^^^^^
@@ -166,15 +174,16 @@ timeline must arrive in start order, must not overlap, and each window must end 
 after the sample counter's value at its arrival.
 
 A timeline is written from the port's side and read by its tracker. In A0 to C1 both use the one port of the
-timeline's SRAM, so an entry also waits in a cycle in which the tracker takes from the same timeline. In D0 the
-timeline is a two-port register file, and it refuses an entry only in reset and while it holds 128 entries.
-A write and a take in one cycle then both proceed, at different words, and leave the level unchanged. Each
-port's ready otherwise follows the same rules in every revision: it stays low after a core reset until the mask
-stores are cleared, a connectivity port stays ready through a core reset until its FIFO holds four entries, and
-a cellular port's register slice still takes two entries ahead of a full timeline.
+timeline's SRAM, so an entry also waits in a cycle in which the tracker takes from the same timeline. In D0 and
+E0 the timeline is a two-port register file, and it refuses an entry only in reset and while it holds 128
+entries. A write and a take in one cycle then both proceed, at different words, and leave the level unchanged.
+Each port's ready otherwise follows the same rules in every revision: it stays low after a core reset until the
+mask stores are cleared, a connectivity port stays ready through a core reset until its FIFO holds four entries,
+and a cellular port's register slice still takes two entries ahead of a full timeline.
 
 The tracker's take is registered and follows the level. An entry written into an empty timeline in cycle n is
-therefore read at the end of cycle n+2 at the earliest, so in D0 no word is read at the edge after its write.
+therefore read at the end of cycle n+2 at the earliest, so in D0 and E0 no word is read at the edge after its
+write.
 A take from a full timeline frees a place from the next cycle, and an entry waiting for it is written one
 cycle after the take.
 
@@ -209,12 +218,19 @@ has a free slot, raises its gate from cycle m+8.
 Sample counter and time sync
 ----------------------------
 
-The 32-bit sample counter counts 122.88 MHz sample ticks, one every 12 core cycles. When ``time_sync_valid`` is
-sampled high at edge n, the counter holds ``time_sync_tick`` (S) in cycles n+1 to n+12, S+1 in cycles n+13 to
-n+24, and so on. The counter is invalid after a core reset until the first sync. A sync may arrive at any
-time, and a later sync restarts the 12-cycle phase. A sync sampled during a core reset, or in the four
-cycles after its release, may be lost. A sync that loads the value and phase that the counter
-would have had changes nothing.
+The 32-bit sample counter counts 122.88 MHz sample ticks, one every T core cycles. The T cycles of each tick
+are its phases 0 to T-1. When ``time_sync_valid`` is sampled high at edge n, the
+counter holds ``time_sync_tick`` (S) in cycles n+1 to n+T, S+1 in cycles n+T+1 to n+2T, and so on, with cycle
+n+1 in phase 0. The counter is invalid after a core reset until the first sync. A sync may arrive at any time,
+and a later sync ends the tick in progress with cycle n and restarts the phases. A sync sampled during a core
+reset, or at one of the first four edges that sample the release, may be lost. A sync that loads the value and phase that the
+counter would have had changes nothing.
+
+In E0 a tick has 14 phases, and the predictor does a tick's work in the same phases as in D0: the symbol grids
+settle on the tick by phase 3 and the windows are marked one tracker per cycle in phases 4 to 11. Phases 12 and
+13 are idle. A sync is taken alike in every phase, 12 and 13 included: when cycle n is in phase 12 or 13 of the
+old tick, S is on the counter from cycle n+1 and on the gates from cycle n+2, as after a sync in any other
+phase.
 
 Blanking gates
 --------------
@@ -222,34 +238,34 @@ Blanking gates
 ``blank_gate[v]`` in cycle m+1 reflects the counter's value t in cycle m: it is high when some held window w
 is active at t, its timeline's bit in ``GATE_CONFIG[v].enable`` is set, and its power class is at least
 ``GATE_CONFIG[v].class_min``. So, after a sync of S at edge n, tick S+k is shown on the gates in cycles
-n+2+12k to n+13+12k, and a window alone on its gate holds it high from cycle n+2+12(start-S) until cycle
-n+1+12(end-S). With the same entry, a connectivity window's gate falls 12 cycles earlier in A1 than in A0.
-The gates are low while the counter is invalid. Victims are 0 NR, 1 LTE, 2 Wi-Fi and
-3 GNSS.
+n+2+Tk to n+1+T(k+1), and a window alone on its gate holds it high from cycle n+2+T(start-S) until cycle
+n+1+T(end-S), so each edge of its gate is the first core edge of a tick on the gates. With the same entry, a
+connectivity window's gate falls 12 cycles earlier in A1 than in A0. The gates are low while the counter is
+invalid. Victims are 0 NR, 1 LTE, 2 Wi-Fi and 3 GNSS.
 
 GNSS tail (C1)
 ^^^^^^^^^^^^^^
 
-In C1, ``GATE_CONFIG[3].tail`` (bits 15:12, g = 0 to 15, reset 0) holds ``blank_gate[3]`` high for g more
-sample ticks after the last tick on which the rule above holds it high, while the transmitter's power amplifier
-ramps down. The tail counts phase ends: the last cycle of each 12-cycle phase of the counter (phase 11), at
-whose end the counter steps to its next tick or, when a sync was sampled at the edge that began that cycle, is
+In C1, D0 and E0, ``GATE_CONFIG[3].tail`` (bits 15:12, g = 0 to 15, reset 0) holds ``blank_gate[3]`` high
+for g more sample ticks after the last tick on which the rule above holds it high, while the transmitter's
+power amplifier ramps down. The tail counts phase ends: the last cycle of each tick of the counter (phase T-1), at whose
+end the counter steps to its next tick or, when a sync was sampled at the edge that began that cycle, is
 loaded by the sync instead. The exact rule:
 
 - Let cycle L be the last cycle of a run of cycles in which the rule above holds ``blank_gate[3]`` high, and g
   the field's value in cycle L. Counting the phase ends in cycle L and later, the gate stays high after cycle L
   up to and including the cycle after the g-th of them. So, after a sync of S at edge n and with no sync after it, a window alone on the GNSS
-  gate holds it high from cycle n+2+12(start-S) until cycle n+1+12(end+g-S) instead of n+1+12(end-S).
+  gate holds it high from cycle n+2+T(start-S) until cycle n+1+T(end+g-S) instead of n+1+T(end-S).
 - A later window that begins inside the tail joins it: with windows [s1, e1) and [s2, e2), e1 <= s2, the gate
-  stays high from cycle n+2+12(s1-S) until cycle n+1+12(e2+g-S) with no low cycle when s2 <= e1+g, and is low
-  in cycles n+2+12(e1+g-S) to n+1+12(s2-S) when s2 > e1+g. The second window's end starts a new tail.
+  stays high from cycle n+2+T(s1-S) until cycle n+1+T(e2+g-S) with no low cycle when s2 <= e1+g, and is low
+  in cycles n+2+T(e1+g-S) to n+1+T(s2-S) when s2 > e1+g. The second window's end starts a new tail.
 - g = 0 behaves exactly as C0. Victims 0 to 2 have no tail.
 - Core reset, and the counter turning invalid (which happens only in a core reset): the gate and its tail
   fall at once, as in C0. With edge a the first core edge that samples ``core_reset_n`` low, ``blank_gate`` is
   low from cycle a+1 while the reset lasts and then while the counter is invalid, and the count is cleared.
   The reset also clears ``tail``.
 - A sync restarts the phase, so the rest of the tail is counted in ticks of the new phase: a sync sampled at
-  edge n, with r phase ends of the tail still to count after cycle n, holds the gate until cycle n+1+12r
+  edge n, with r phase ends of the tail still to count after cycle n, holds the gate until cycle n+1+Tr
   unless a window active at the new ticks holds it longer. Cycle n is itself a phase end, and is counted, when
   the sync replaces a step of the counter. So a sync that loads the value and phase that the counter would
   have had changes nothing, as for the other gates.
@@ -436,9 +452,9 @@ read-only fields are ignored.
      - ``GATE_CONFIG[v]``
      - RW
      - 0
-     - 7:0 enable (timeline i on bit i), 11:8 class_min; v is 0 NR, 1 LTE, 2 Wi-Fi, 3 GNSS; in C1, 15:12
-       tail of ``GATE_CONFIG[3]`` (see GNSS tail), reserved and reading 0 for v 0 to 2 and in the other
-       revisions
+     - 7:0 enable (timeline i on bit i), 11:8 class_min; v is 0 NR, 1 LTE, 2 Wi-Fi, 3 GNSS; in C1, D0 and
+       E0, 15:12 tail of ``GATE_CONFIG[3]`` (see GNSS tail), reserved and reading 0 for v 0 to 2 and in A0 to
+       C0
    * - V+0x00
      - ``GRID_CONTROL``
      - RW
@@ -520,8 +536,9 @@ Mask writer and LLR look-up on one bank    The look-up wins. The writer waits fo
 Schedule entry for a full timeline         Ready is low and the entry waits at the port. In A1 the waiting
                                            entry sets ``STATUS.late_schedule``.
 Schedule entry and a take on one timeline  In A0 to C1 the take wins and the entry waits one cycle. In D0
-in one cycle                               both proceed and the level is unchanged. At 128 entries the
-                                           entry waits, in D0 too, and is written in the next cycle.
+in one cycle                               and E0 both proceed and the level is unchanged. At 128 entries
+                                           the entry waits, in D0 and E0 too, and is written in the next
+                                           cycle.
 Ring write to a register that the core     In A0 no register is written by both. In A1 the core sets
 updates                                    ``STATUS.late_schedule`` and a ring write clears it, as the next
                                            three rows give. Other writes to ``STATUS``, ``LEVEL`` and
@@ -553,12 +570,12 @@ Connectivity entry during a core reset     Accepted while the FIFO has room, wri
 Memory views
 ------------
 
-The timelines of A0 to C1 use the one-port SRAM ``fakeram7_128x64``, and those of D0 the two-port register
-file ``fakeregfile_128x64``. The mask and scale SRAMs are the same in every revision. The register file's pins
-are as follows.
+The timelines of A0 to C1 use the one-port SRAM ``fakeram7_128x64``, and those of D0 and E0 the two-port
+register file ``fakeregfile_128x64``. The mask and scale SRAMs are the same in every revision. The register
+file's pins are as follows.
 
 =============== ===== ===== ==========================================================
-Pin             Dir   Width Use in D0
+Pin             Dir   Width Use in D0 and E0
 =============== ===== ===== ==========================================================
 ``rclk``        in    1     ``core_clk`` behind the read clock gate, enabled by a take
 ``ren_in``      in    1     read enable, active high, the take
@@ -584,12 +601,13 @@ Revisions
 A1 is a metal-only change of A0, and B0 is a full-mask revision that behaves as A1. C0 is B0's RTL in a
 smaller layout and behaves as B0. C1 is a metal-only change of C0 that adds the GNSS tail and behaves as C0
 with ``tail`` at 0. D0 is a full-mask revision in C0's slot with C1's function and the timelines in
-register files. ``ID`` reads revision 0 in each, so the chip's own revision register, not the block's,
-tells them apart. Every register, port and reset not named below behaves alike in the six, and the clock
-gating of B0, C0, C1 and D0 shows at no port.
+register files. E0 is a full-mask revision in A0's slot, for a faster speed grade of the first chip, with D0's
+function and memories and a core clock of 1720.32 MHz. ``ID`` reads revision 0 in each, so the chip's own
+revision register, not the block's, tells them apart. Every register, port and reset not named below behaves
+alike in the seven, and neither the clock gating of B0 to E0 nor the re-timing inside E0 shows at a port.
 
 =================================== ====================== ====================== ======================
-Behaviour                           A0                     A1, B0 and C0          C1 and D0
+Behaviour                           A0                     A1, B0 and C0          C1, D0 and E0
 =================================== ====================== ====================== ======================
 connectivity window end tick        start + duration + 1   start + duration       start + duration
 last tick that a connectivity       start + duration       start + duration - 1,  start + duration - 1,
@@ -604,12 +622,20 @@ duration = B\ :sub:`k+1`                                   unmarked             
                                                                                   more ticks (GNSS tail)
 =================================== ====================== ====================== ======================
 
-D0 differs from C1 only at the timelines' write side:
+D0 differs from C1 only at the timelines' write side, and E0 from D0 only in the core clock and the tick
+length. In E0 every behaviour counted in ticks, symbols, entries or beats is D0's, and every figure given in
+core cycles keeps its value, the LLR latency of seven cycles with a spread of 0 included. Only the figures
+that the sections above give in terms of T change.
 
-=================================== ========================================= ============================
-Behaviour                           A0 to C1                                  D0
-=================================== ========================================= ============================
-entry for a timeline in a cycle     waits one cycle                           written, level unchanged
-with a take from it
-timeline memory                     ``fakeram7_128x64``, one port             ``fakeregfile_128x64``
-=================================== ========================================= ============================
+=================================== ======================= ======================= =======================
+Behaviour                           A0 to C1                D0                      E0
+=================================== ======================= ======================= =======================
+entry for a timeline in a cycle     waits one cycle         written, level          written, level
+with a take from it                                         unchanged               unchanged
+timeline memory                     ``fakeram7_128x64``,    ``fakeregfile_128x64``  ``fakeregfile_128x64``
+                                    one port
+core clock                          1474.56 MHz             1474.56 MHz             1720.32 MHz
+core cycles a tick (T)              12                      12                      14
+tick S+k on the gates after a sync  cycles n+2+12k to       cycles n+2+12k to       cycles n+2+14k to
+of S at edge n                      n+13+12k                n+13+12k                n+15+14k
+=================================== ======================= ======================= =======================

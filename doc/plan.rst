@@ -596,6 +596,149 @@ their own, and D0 is signed off with its own limits and a ``[frozen]`` table tha
 release digests hold C1's netlist and routed DEF from release 1.3, so ``make signoff`` compares A0 to C1 with
 their releases before it builds D0.
 
+Revision E0
+-----------
+
+E0 is the first chip's faster speed grade. The premium version of that chip demaps more layers, so its modem
+clock, and with it ``core_clk``, runs at 14 times the NR sample rate, 1720.32 MHz, and the block must still take
+one LLR per lane per clock: 1.72032 G LLR/s a lane, 48.17 G LLR/s at 28 lanes. E0 is a full-mask revision that
+replaces B0 in A0's slot. It keeps B0's abstract (A0's outline, ports, pins and their order, M7 reservation,
+straps and bumps) and carries D0's function and memories. Its RTL is D0's with one more patch
+(``e0/rtl.patch``), which sets the tick length ``idc_pkg::TICK_CYCLES`` to 14 and re-times what the faster clock
+needs. At the ports only the tick length changes (interface specification, section Revisions). A0, A1, B0, C0,
+C1 and D0 stay as released.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core period is 581.287 ps, and the constraints and the bench use that figure: at 581.3 ps a lane gives
+1.72028 G LLR/s, below the throughput goal of 1.7203 G LLR/s. The setup uncertainty is 3% of the period, 17.44
+ps, taken as 17.5 ps, and the hold uncertainty stays 8 ps. The connectivity and ring clocks, the shift mode and
+every corner are A0's. Each crossing is bounded by one core period, 581 ps, and a connectivity cycle is now
+3.584 core cycles instead of 3.072.
+
+The port budgets keep the values that the requirements give, because the neighbours' clock to output and the
+wires to the block do not scale with the speed grade. At the slow corner the period less the setup uncertainty
+leaves 563.8 ps, 94.4 ps less than in A0, and every core-clock port loses those 94.4 ps inside the block:
+
+================== ============ =========================== ===========================
+Interface          Budget       Left inside, A0 to D0       Left inside, E0
+================== ============ =========================== ===========================
+LLR in             270 ps       388 ps                      294 ps
+LLR out            300 ps       358 ps                      264 ps
+cellular schedules 370 ps       288 ps                      194 ps
+time sync          370 ps       288 ps                      194 ps
+blanking gates     340 ps       318 ps                      224 ps
+connectivity       1.0 ns       1.02 ns of 2.02 ns          the same
+ring               4 ns         5.7 ns of 9.7 ns            the same
+================== ============ =========================== ===========================
+
+Every port register therefore sits at its pin. Port-register skew is held within 5% of the period (29.1 ps), and
+clock-pin slew within 60 ps at every pin of the tree.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A register-to-register path has 563.8 ps, from which the capturing flop's setup and the clock skew still come
+off. D0's worst path used 642.8 ps (678.2 ps less 20 ps of uncertainty and its +15.3 ps of slack), so the
+worst paths must become about 12% faster. None of them may gain a cycle at the ports.
+
+============================================ ======================================= =======================
+Structure                                    D0                                      E0 budget
+============================================ ======================================= =======================
+time sync into the trackers' compares        642.8 ps, the sign-off's worst path     563.8 ps
+mask and scale SRAM reads into the look-up,  446 ps at placement (-28.3 ps), at      323.8 ps
+after the SRAM's clock to output             most 403 ps routed
+LLR lanes, worst path                        641.5 ps routed (+16.7 ps, run 20)      563.8 ps
+register-file reads into the trackers        +297.4 ps of slack                      about +203 ps of slack
+============================================ ======================================= =======================
+
+The time sync keeps its one cycle into the trackers. The tick length gives the running count a whole tick of
+notice, but a sync is not known ahead, and the interface shows the synced count on the gates in the second cycle
+after the sync is sampled. The path from the sync register through the count select and the 32-bit compares
+(``sync_tick`` to ``start_reached`` in D0) is therefore re-timed inside the compare. Each tracker compares the
+selected count with each slot's start and end in two halves of 16 bits, registers the high half's greater (or
+less) and equal results and the low half's result at the first edge, where D0 registers the whole compare, and
+merges the halves in the next cycle with one AND-OR, ahead of the enable terms, the OR per victim and the gate
+register. The gate changes in the same cycle as in D0.
+
+The SRAMs' clock to output is about 240 ps with the 10% derate of the typical-only views, and it does not shrink
+with the period, so the bank, victim and bypass selects and their wire keep 323.8 ps and must become 20 to 27%
+faster than D0's. If the first placement misses there, each store group's selected word is registered beside its
+group and the victim select moves into the next stage, without a cycle more. The lanes' seven stages are
+balanced anew, the 8-bit scale product, the rounding and the saturation included, so the latency stays seven
+cycles. A clock gate's clock pin is one gate delay ahead of its registers, so its enable has that much less of
+the cycle, and an enable that settles late is computed a cycle ahead and taken from a register. The
+register-file reads lose 94.4 ps of their slack and keep about 203 ps, and the register file's minimum period in
+the Liberty is 157 ps, so they are not among the tightest structures. SLVT is 8.1% of D0's cells against the
+limit of 35%, so synthesis and repair may use it on the critical cones, and the power goal bounds the leakage
+that it adds.
+
+Power
+~~~~~
+
+B0's goal of 64.0 mW at 1474.56 MHz is 43.40 pJ a core cycle, which is 74.67 mW at 1720.32 MHz. E0's goal is at
+most 74.6 mW on the locked workload run at 1720.32 MHz. The stated macro powers are given at 1474.56 MHz and a
+macro's power follows its clock, so E0 takes them 14/12 higher, for the sign-off's power figure and for the IR
+drop:
+
+=========================================== ===== =========== ===========
+Macro                                       Count A0 to D0    E0
+=========================================== ===== =========== ===========
+128x64 timeline memory                      8     1.2 mW      1.4 mW
+256x32 scale SRAM                           6     1.2 mW      1.4 mW
+256x64 mask SRAM                            6     1.8 mW      2.1 mW
+**all macros**                              20    **27.6 mW** **32.2 mW**
+=========================================== ===== =========== ===========
+
+D0's cells took 34.57 mW of its 62.17 mW on the workload (run 21), and at 14/12 they take 40.33 mW, so E0 starts
+at about 72.5 mW before any SLVT, upsizing or added flops. That leaves about 2 mW for the speed grade's own
+cost, and any more must be won back by gating.
+
+D0's worst VSS drop, 2.28%, lies in the rows at the west end of the north row, about 30 um west of the westmost
+VSS bump column (x = 37.6 um, the same in B0's bump plan). E0 has the same north row and B0's bumps, and every
+power there rises by 14/12, so the drop there is expected near 2.7% against the limit of 3%. The floorplan
+therefore caps the cell density at that end, and the IR map is read at the first placement that carries power.
+
+Floorplan
+~~~~~~~~~
+
+The core (213.84 x 133.92 um), the die (218.16 x 138.24 um, 30,158 um2), the south row and its channels are
+A0's, and every pin stays where A0's routed DEF has it, without re-spacing (B0's pins are A0's). The north row
+is D0's: four mirrored pairs of register files whose pin edges face 10 um channels, each pair centred at D0's
+centres (x = 23.885, 80.693, 137.501 and 194.292 um), so under A0's pairs and under their schedule ports. About
+8.4 um of rows remain at both ends of the row. The row's foot lies at y = 102.48 um, above A0's highest west and
+east pins (100.04 um), and the floorplan check still fails if a register file lies beside a west or east pin.
+Between the pairs the rows reach the north edge, and the schedule ingress, the connectivity FIFOs and the
+timeline pointers sit there under their pins. The predictor lies in the middle band below the pairs, with the
+blanking-gate registers at their south pins.
+
+A0's slot is 15.12 um taller than D0's, so the middle band under the pairs is about 56 um (A0's 68.2 um less the
+row's extra 12 um) instead of 41 um. The open rows are about 15,000 um2 (B0's 14,933 um2 and the 78 um2 that the
+pairs give back), and D0's routed cells (72.5% of 11,777 um2, about 8,540 um2) would fill about 57% of them,
+which leaves room for upsizing, buffering and added flops. The cell density in the rows at the west end of the
+north row is held no higher than the open rows' mean.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+E0's sources are B0's with C1's, D0's and E0's patches, applied by make in ``build/e0`` (``flow/e0.mk``). E0 is
+synthesized with B0's clock-gating settings and timing settings of its own, and laid out in its own folder with
+its own settings: gates placed by their registers, spares at 2% of the cell area with every kind within 25 um,
+hold buffers reported by cause, a third of the M7 tracks free, SLVT at most 35%. Its pins come from A0's routed
+DEF, so its layout can start as soon as A0 is routed, beside A1, without waiting for B0.
+
+E0 is signed off by ``signoff/mudanjiang_idc_e0.toml`` with its own limits (D0's with the faster core clock and
+its crossing bound, the throughput goal of 1.7203 G LLR/s a lane, the higher macro powers, the power goal and
+A0's die area) and a ``[frozen]`` table that holds B0's ports, pins, pin order and outline, so E0's abstract is
+B0's. The bench and model take the tick length and the period from E0's patches. The locked bench with C1's and
+D0's patches must pass on E0's RTL built with a tick of 12 (``make e0-tick12-test``), and E0's own cases, syncs in
+phases 12 and 13 among them, run at a tick of 14 (``make e0-test``). E0's final netlist is proved equal to its
+RTL. The release digests gain D0's netlist and routed DEF from release 1.4, and ``make signoff`` builds and
+signs off all seven revisions, independent ones side by side at fixed thread counts, in at most 240 minutes
+alone on the machine (release 1.4's six took 275 minutes one after another). CI stays under 50 minutes on a
+clean clone alone.
+
 RTL freeze
 ----------
 
