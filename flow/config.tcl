@@ -129,6 +129,9 @@ set trunk_width {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 # below the block alone, so repair aims 5 ps over the constraints' own 8 ps uncertainty and no further.
 set hold_margin 5
 
+# the routed layout is repaired only where the router's own timing misses
+set eco_hold_margin 0
+
 # routing and fill
 set extraction_rules $platform/rcx_patterns.rules
 # decaps and fillers of every threshold voltage, since each filler must match the implant beside it

@@ -11,8 +11,8 @@ set limits [limit_violations]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
 # repair only what the routed design still misses; a clean database passes unchanged
-if {$setup < 0 || $hold < 0 || $limits > 0} {
-  repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $extraction_rules] \
+if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
+  repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
     -route_args [list -output_drc $build/eco/route_drc.rpt]
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   lassign [report_scenes eco [scene_names]] setup hold

@@ -42,7 +42,7 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 scan_swap
-read_sdc constraints/func.sdc
+read_sdc [dict get $modes func]
 
 # macro rows
 set core_left $core_margin

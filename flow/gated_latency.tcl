@@ -7,7 +7,7 @@ set_thread_count $threads
 read_libraries $corner
 read_db $build/final/$top.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $modes func]
 set_propagated_clock [all_clocks]
 read_spef $build/final/$top.spef
 

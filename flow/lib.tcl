@@ -65,14 +65,14 @@ proc read_physical {} {
 }
 
 proc open_stage {stage corners {all_modes 0}} {
-  global build top dont_use threads
+  global build top dont_use threads modes
   set_thread_count $threads
   read_libraries $corners
   read_db $build/$stage/$top.odb
   if {$all_modes} {
     read_modes
   } else {
-    read_sdc constraints/func.sdc
+    read_sdc [dict get $modes func]
   }
   read_rc
   set_dont_use $dont_use

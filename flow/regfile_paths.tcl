@@ -6,7 +6,7 @@ set_thread_count $threads
 read_libraries {SS FF}
 read_db $build/final/$top.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $modes func]
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final/$top.spef

@@ -1,0 +1,80 @@
+# revision E0: D0's sources with E0's own patches, the faster speed grade in B0's slot
+
+E0_DIR := build/e0
+E0_CONFIG := signoff/mudanjiang_idc_e0.toml
+E0_PATCHES := $(D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
+E0_MACROS := $(D0_MACROS)
+E0_FINAL = $(E0_DIR)/final/$(DESIGN_TOP)
+
+# B0's sources, C1's and D0's patches, then E0's
+$(E0_DIR)/.patched: $(A1_INPUTS) $(E0_PATCHES) $(D0_MACRO_MODELS)
+	@rm -f $@
+	@mkdir -p $(E0_DIR)
+	@cd $(E0_DIR) && rm -rf $(A1_SOURCES)
+	@cp -r $(A1_SOURCES) $(E0_DIR)/
+	@find $(E0_DIR) -name __pycache__ -prune -exec rm -rf {} +
+	@cp $(D0_MACRO_MODELS) $(E0_DIR)/tb/macros/
+	@for patch in $(E0_PATCHES); do \
+	  echo "e0: $$patch"; \
+	  patch -d $(E0_DIR) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(E0_DIR) && $(PYTHON) tests/generate_cases.py > /dev/null
+	@touch $@
+
+.PHONY: e0-sources
+
+e0-sources: $(E0_DIR)/.patched
+
+# A0's routed layout gives every pin
+E0_PIN_SOURCE ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).def
+E0_CHECK_ENV = FLOW_SETTINGS=flow/e0.tcl E0_PIN_SOURCE=$(E0_PIN_SOURCE)
+
+# the synthesis copy of E0's constraints names the crossing bounds' clocks, as B0's does
+$(E0_DIR)/synthesis.sdc: constraints/func_e0.sdc
+	@mkdir -p $(E0_DIR)
+	sed -e '/^set_\(max_delay\|false_path\) /s/\[all_registers -clock \([a-z_]*\)\]/[get_clocks \1]/g' $< > $@
+	@test $$(diff $< $@ | grep -c '^>') = 8 || { echo "e0: 8 crossing bounds expected in $<"; exit 1; }
+
+# B0's layout for the sign-off's frozen check, without its eight one-port timeline SRAMs, whose views E0's
+# sign-off does not load, and without the nets that reach them: die area, rows, cells and pins as B0's
+E0_FROZEN_START := $(E0_DIR)/b0_frozen_start.def
+$(E0_FROZEN_START): $(B0_FINAL).def
+	@mkdir -p $(dir $@)
+	awk '/^(SPECIALNETS|NETS) / { skip = 1 } !skip && / fakeram7_128x64 / { dropped++; next } \
+	  /^COMPONENTS / { $$2 -= 8 } !skip { print } /^END (SPECIALNETS|NETS)/ { skip = 0 } \
+	  END { if (dropped != 8) { print "e0: " dropped " timeline SRAMs in B0'"'"'s DEF, 8 expected" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@
+	@grep -q '^DIEAREA' $@ && grep -q '^END PINS' $@ || { echo "e0: no die area or pins in $@"; exit 1; }
+
+# early sign-off on the placed layout, and the sign-off of the routed one
+.PHONY: e0-early signoff-e0
+
+e0-early: $(E0_DIR)/.patched e0-place
+	signoff run $(E0_CONFIG) --early $(E0_DIR)/place/$(DESIGN_TOP).def --out $(SIGNOFF_DIR)/e0_early
+
+signoff-e0: $(E0_DIR)/.patched e0-final $(E0_FROZEN_START)
+	signoff run $(E0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/e0
+
+# E0's power by cell class, unit and gate against D0's, from both sign-off runs; D0's figures are at its own clock
+.PHONY: e0-power e0-beats e0-picture views-slot-e0
+
+e0-power:
+	$(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_DIR)/e0 POWER_NETLIST=$(E0_FINAL).v POWER_LABEL=E0 \
+	  POWER_COMPARE_RUN=$(SIGNOFF_DIR)/d0 POWER_COMPARE_NETLIST=$(D0_FINAL).v \
+	  POWER_COMPARE_LABEL=D0 POWER_OUT=$(E0_DIR)/power
+
+# power at no LLR beats, the locked workload's and a beat every cycle, at E0's clock
+e0-beats:
+	$(MAKE) power-beats POWER_BEATS_REV=e0 POWER_BEATS_SETTINGS=flow/e0.tcl POWER_BEATS_PERIOD_NS=0.581287
+
+e0-picture: $(E0_FINAL).def
+	@mkdir -p $(PICTURE_DIR)
+	python3 scripts/picture_routed.py --def $(E0_FINAL).def --platform $(PLATFORM_DIR) --macros $(E0_MACROS) \
+	  --width 1000 --output $(PICTURE_DIR)/layout_routed_e0.png
+	@test -s $(PICTURE_DIR)/layout_routed_e0.png
+
+# E0's abstract in B0's slot, both abstracts as written by make views
+views-slot-e0:
+	$(VIEWS_CHECK) slot --tech-lef $(VIEWS_TECH_LEF) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  --config flow/config.tcl --against build/views/b0/$(DESIGN_TOP).lef --lef build/views/e0/$(DESIGN_TOP).lef
