@@ -541,8 +541,8 @@ The E0 section of the plan was reviewed once before the E0 work, against the req
 released project (README, interface specification, plan, D0's run records and worst paths, the predictor,
 look-up, lane and timeline RTL, the settings and constraints, and D0's limits). The five findings below were
 checked against D0's sign-off paths, B0's power breakdown and the sign-off's power rules, and the plan was
-corrected for each. None is covered yet: E0's first layout is to be run 25 of the run records, and the last
-column says what closes each finding.
+corrected for each. E0's layout trials are run 25 of the run records and its sign-off in release 1.5 is run
+26; the last column gives what covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -564,9 +564,11 @@ column says what closes each finding.
        compare. Each tracker registers the results of the selected count against each slot's start and end in
        two halves of 16 bits at the first edge, and merges them ahead of the gate register, so the gate changes
        in the same cycle.
-     - Open. ``make e0-tick12-test``: the locked sync cases on E0's RTL built with a tick of 12.
-       ``make e0-test``: E0's cases of a sync in phases 12 and 13 at a tick of 14. The sync-to-gate paths in
-       E0's placed timing (run 25) and in E0's sign-off.
+     - ``make e0-tick12-test``: the locked bench's sync cases, and every other run of D0's bench, pass on E0's
+       RTL built with a tick of 12. ``make e0-test``: E0's ``tick`` run, a sync in each of phases 0 to 13 with
+       the gates checked cycle by cycle, passes. Run 25: the sync into the trackers' compares went from -89.8 ps
+       (D0's layout at E0's clock) to +20.6 ps routed, and the compare halves into the gates keep +44.7 ps. Run
+       26: E0 signed off.
    * - DR-E2
      - The sign-off's power figure adds the stated macro powers (27.6 mW), which the draft kept fixed, so its
        goal of 74.6 mW was not B0's energy per core cycle: with fixed macro powers that energy gives 70.1 mW at
@@ -577,8 +579,10 @@ column says what closes each finding.
        then scale alike, 74.6 mW is B0's energy per cycle, and D0 starts at about 72.5 mW. The static IR drop
        is analysed with the same powers, and the plan expects about 2.7% on VSS at the west end of the north
        row.
-     - Open. E0's sign-off power and static IR drop with the locked macro powers; the IR map at the first
-       placement that carries power (run 25).
+     - Run 26: 72.0 mW on the locked workload, VDD 1.67% and VSS 2.15% with the locked macro powers, the
+       worst VSS drop at the west end of the north row as expected, below the expected 2.7% because that end
+       holds fewer cells (run 25). The IR map was read at the first routed sign-off (run 25), not at placement,
+       because the sign-off's drop analysis needs the final netlist's power.
    * - DR-E3
      - The draft said the memories leave room, citing the register file's 521 ps minimum period, which is the
        check's slack (the Liberty's minimum period is 157 ps), and the register-file reads, which keep about
@@ -589,17 +593,19 @@ column says what closes each finding.
      - The plan gives that stage's budget, drops the register-file reads from the tightest structures, and
        names the fallback: each store group's selected word registered beside its group and the victim select
        moved into the next stage, with no cycle added.
-     - Open. ``make e0-structure``: E0's placed timing by structure (sync and count compares, SRAM reads into
-       the look-up, lanes, gate enables), in the record of run 25.
+     - Run 25, ``make e0-structure`` at placement, global route and on the routed layout: the SRAM reads into
+       the look-up kept +43.3 ps at global route and +47.1 ps routed with D0's logic synthesized for E0's clock,
+       so the fallback was not needed; the lanes, re-timed in two carry-save rows, went from -77.7 to +13.6 ps.
    * - DR-E4
      - E0's layout would wait for B0's routed DEF for its pins, about 30 minutes into CI, and then share the
        last stretch with C0, C1 and D0, which puts CI's 50 minutes at risk.
      - lesser
      - E0 takes its pins from A0's routed DEF (B0's pins are A0's), so its layout can start beside A1.
-     - Open. CI on a clean clone alone, with where the time goes; the sign-off's frozen pins of E0 against B0.
+     - CI runs E0's chain from A0's routed DEF beside A1 and the later revisions; its time is given in the README.
+       Run 26: the sign-off's frozen check found E0's ports, pins, pin order and outline equal to B0's.
    * - DR-E5
      - The throughput goal of 1.7203 G LLR/s a lane fails if the bench's period is written as 581.3 ps, which
        gives 1.72028 G LLR/s.
      - lesser
      - The plan gives the period as 581.287 ps for the constraints and the bench.
-     - Open. E0's sign-off throughput figure.
+     - Run 26: 1.72032 G LLR/s a lane (48.169 G LLR/s at 28 lanes) with the bench's period of 581.287 ps.

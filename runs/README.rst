@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21 and 24 and holds the figures of A0, of both A1 steps, of B0,
-of C0, of C1 and of D0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24 and 26 and holds the figures of A0, of both A1
+steps, of B0, of C0, of C1, of D0 and of E0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
@@ -44,6 +44,15 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 24  024_release_1_4.rst (C0)       SIGNOFF PASS  +14.7    0        +7.8     1        0     53,457 8,295
 24  024_release_1_4.rst (C1)       SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
 24  024_release_1_4.rst (D0)       SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
+25  025_e0.rst (trial 0)           global route  -13.2    -128.4   +0.8     0        n/a   n/a    n/a
+25  025_e0.rst (trial 1)           sign-off      +6.9     0        -0.5     0        0     56,049 8,603
+25  025_e0.rst (trial 2)           routed        +5.3     0        +3.2     0        n/a   n/a    n/a
+26  026_release_1_5.rst (A0)       SIGNOFF PASS  +10.1    0        +7.7     1        0     58,434 8,714
+26  026_release_1_5.rst (B0)       SIGNOFF PASS  +8.7     0        +6.4     3        0     53,371 8,298
+26  026_release_1_5.rst (C0)       SIGNOFF PASS  +14.7    0        +7.8     1        0     53,457 8,295
+26  026_release_1_5.rst (C1)       SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
+26  026_release_1_5.rst (D0)       SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
+26  026_release_1_5.rst (E0)       SIGNOFF PASS  +7.4     0        +2.7     0        0     56,151 8,611
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -54,6 +63,7 @@ Run 11's layout passed every check of a whole sign-off but ``record``, which run
 every check of C0's sign-off but ``record``. Run 14's figures are the flow's own; its layout broke the clock slew
 limit and was not signed off. Run 17's figures are the flow's own timing of its last trial, whose layout run 18
 signs off. C1's layout is C0's with a metal change, whose router pass is incremental, so no overflow figure is
-given for it. Run 20's figures are the flow's own on the layout that run 21 signs off. Overflow is that of the
+given for it. Run 20's figures are the flow's own on the layout that run 21 signs off. Run 25's trial 0 and
+trial 2 figures are the flow's own; trial 1's are those of its sign-off, which failed on 0.46 ps of hold. Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
