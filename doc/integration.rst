@@ -532,3 +532,80 @@ Over the run, each 10% of beat share adds about 1.75 mW. The power goal of at mo
 which D0 meets; a top that streams LLRs in every cycle should budget about 64.5 mW for the block. Scan is D0's
 own: 19 chains, shifted intact on D0's final netlist (``make d0-own-checks``); the test patterns are generated
 for D0's netlist.
+
+Revision E0
+-----------
+
+E0 is the first chip's faster speed grade, a full-mask revision that replaces B0 in the same top. Its core clock
+runs at 1720.32 MHz (581.287 ps), 14 core cycles a 122.88 MHz sample, with D0's function and memories in a new
+layout of A0's slot (interface specification, sections Parameters, Sample counter and time sync and Revisions).
+The figures below are those of run 26 and of E0's views (``make views VIEWS_REV=e0 VIEWS_DB=build/e0/final``)
+unless another run is named.
+
+============================= =================================================================================
+Item                          E0
+============================= =================================================================================
+outline, pins, supply pins    B0's and so A0's: die 218.16 x 138.24 um, every pin at A0's place and in A0's
+                              order, B0's supply straps and bumps (``make views-slot-e0`` against B0's abstract,
+                              and the sign-off's frozen check against B0's routed DEF)
+free M7 tracks, abstract LEF  1,567 of 3,409 (B0: 1,547), all 1,140 reserved tracks free
+core clock                    1720.32 MHz, 581.287 ps, setup uncertainty 17.5 ps, hold 8 ps
+port budgets                  the same absolute budgets as B0 (LLR in 270 ps, LLR out 300 ps, cellular schedules
+                              370 ps, connectivity schedules 1.0 ns, gates 340 ps, ring 4 ns), so the block keeps
+                              294, 264, 194 and 224 ps of the core period at the LLR, cellular and gate ports
+crossings                     bounded by one core period (581 ps)
+core reset                    at least 2.4 ns (four core cycles)
+static IR drop                VDD 1.67%, VSS 2.15% with each memory at 14/12 of its stated power, so the chip
+                              may use at most 1.33% on ``VDD`` and 0.85% on ``VSS`` above the block's pads
+power on the workload         72.0 mW at 1720.32 MHz (D0 62.2 mW at 1474.56 MHz, 72.5 mW scaled by 14/12)
+hand-off netlist              56,171 instances of 222 masters
+views run time                83 s with four threads
+============================= =================================================================================
+
+For the top, the abstract is B0's, so E0 drops into B0's slot with B0's pins, straps and bumps; only the core
+clock and the timing at its ports change. The port timing follows E0's own placement and clock tree at 581.287 ps,
+and the models are within 0.36 ps of the block at every port and corner.
+
+============================================= ============= ========== ========== ==========
+Port (SS)                                     Figure        D0 (ps)    E0 (ps)    E0 model
+============================================= ============= ========== ========== ==========
+``llr_in_tvalid``                             setup         141.89     40.81      40.81
+``llr_out_tvalid``                            clock to out  452.37     437.26     437.48
+``cellular_schedule_valid[0]``                setup         15.60      -64.65     -64.65
+``connectivity_schedule_valid[0]``            setup         336.95     318.26     318.26
+``blank_gate[0]``                             clock to out  424.70     390.25     390.61
+``ring_in_valid``                             setup         726.79     813.24     813.26
+``ring_out_valid``                            clock to out  310.01     377.52     377.71
+============================================= ============= ========== ========== ==========
+
+For the demapper and the decoder, E0 takes and gives one LLR per lane in every core cycle, 48.17 G LLR/s at 28
+lanes, with the latency of seven core cycles (4.07 ns) and no spread. The AXI4-Stream handshake and the tags are
+D0's.
+
+For the schedule sources and the modem's time sync, every figure in sample ticks is D0's, and a tick is 14 core
+cycles. A sync may arrive in any of the 14 phases, 12 and 13 included, and the synced count reaches the gates
+in the second core cycle after the sync is sampled, as in D0. A connectivity entry still reaches its timeline
+within four connectivity cycles and six core cycles, 11.8 ns at E0's clocks.
+
+For firmware nothing changes: every register, field and reset value is D0's, and the ID register reads as D0's,
+so software that must tell E0 from D0 takes the speed grade from the chip's own revision.
+
+Power on the same schedules at three LLR beat rates, by the project's own estimate (``make e0-beats`` on run 26's
+layout), at 1720.32 MHz:
+
+================================ ============ ============ ==========================
+LLR beats                        D0 (mW)      E0 (mW)      E0, sign-off (run 26)
+================================ ============ ============ ==========================
+none                             47.3         52.2
+locked workload, 82.9% of cycles 62.4         69.8         72.0 mW
+every cycle, 98.7%               64.5         72.2
+================================ ============ ============ ==========================
+
+D0's figures are at 1474.56 MHz. The estimate reads E0's locked workload 3.0% below the sign-off's figure,
+outside the 2% within which its own calibration check accepts it (``make e0-beats`` stops on that; for D0 it
+read 0.4% above), and the cause was not found, so E0's rows are uncalibrated. Taken in the sign-off's proportion,
+a beat in every cycle comes to about 74.4 mW, just under the goal of 74.6 mW that is set on the locked workload,
+and each 10% of beat share adds about 2.0 mW.
+
+Scan is E0's own: 19 chains, shifted intact on E0's final netlist (``make e0-own-checks``); the test patterns
+are generated for E0's netlist.
