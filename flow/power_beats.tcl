@@ -17,7 +17,7 @@ set_thread_count $threads
 read_libraries TT
 read_db $layout
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $modes func]
 set_propagated_clock [all_clocks]
 read_spef $spef
 
