@@ -55,7 +55,8 @@ views: $(VIEWS_WORK)/ports.log $(VIEWS_WORK)/abstract.log $(VIEWS_WORK)/gds.log
 	  | awk '{ total += $$1 } END { printf "  total            %7.1f s\n", total }'
 
 # the functional constraints without their drivers, for the models
-$(VIEWS_WORK)/model_func.sdc: constraints/func.sdc
+VIEWS_FUNC_SDC ?= constraints/func.sdc
+$(VIEWS_WORK)/model_func.sdc: $(VIEWS_FUNC_SDC)
 	@mkdir -p $(VIEWS_WORK)
 	grep -v '^ *set_driving_cell ' $< > $@
 	@grep -q '^ *set_driving_cell ' $< || { echo "views: $< has no set_driving_cell"; exit 1; }
