@@ -564,7 +564,9 @@ views run time                83 s with four threads
 
 For the top, the abstract is B0's, so E0 drops into B0's slot with B0's pins, straps and bumps; only the core
 clock and the timing at its ports change. The port timing follows E0's own placement and clock tree at 581.287 ps,
-and the models are within 0.36 ps of the block at every port and corner.
+and the models are within 0.36 ps of the block at every port and corner. The models' minimum period on
+``core_clk`` is 567.7 ps at SS with E0's constraints; those of release 1.5 were written from A0's functional
+constraints and give 570.2 ps, with every other arc equal (``make handoff`` from commit 5f3bfd2 on writes E0's).
 
 ============================================= ============= ========== ========== ==========
 Port (SS)                                     Figure        D0 (ps)    E0 (ps)    E0 model
@@ -596,16 +598,15 @@ layout), at 1720.32 MHz:
 ================================ ============ ============ ==========================
 LLR beats                        D0 (mW)      E0 (mW)      E0, sign-off (run 26)
 ================================ ============ ============ ==========================
-none                             47.3         52.2
-locked workload, 82.9% of cycles 62.4         69.8         72.0 mW
-every cycle, 98.7%               64.5         72.2
+none                             47.3         54.5
+locked workload, 82.9% of cycles 62.4         72.3         72.0 mW
+every cycle, 98.7%               64.5         74.6
 ================================ ============ ============ ==========================
 
-D0's figures are at 1474.56 MHz. The estimate reads E0's locked workload 3.0% below the sign-off's figure,
-outside the 2% within which its own calibration check accepts it (``make e0-beats`` stops on that; for D0 it
-read 0.4% above), and the cause was not found, so E0's rows are uncalibrated. Taken in the sign-off's proportion,
-a beat in every cycle comes to about 74.4 mW, just under the goal of 74.6 mW that is set on the locked workload,
-and each 10% of beat share adds about 2.0 mW.
+D0's figures are at 1474.56 MHz. The estimate reads E0's locked workload 0.4% above the sign-off's figure, as
+for D0. Over the run, each 10% of beat share adds about 2.0 mW. The power goal of at most 74.6 mW is set on the
+locked workload, which E0 meets; a top that streams LLRs in every cycle should budget about 74.6 mW for the
+block.
 
 Scan is E0's own: 19 chains, shifted intact on E0's final netlist (``make e0-own-checks``); the test patterns
 are generated for E0's netlist.

@@ -114,5 +114,15 @@ its clock tree and gates 6.99, its memory views 9.67 and its other buffers and l
 although it has 107 more of them, its tree and memory views spend less, and its other buffers and logic spend
 0.28 mW more, the cost of the SLVT cells, the upsizing and the lanes' wider stage.
 
-Not run here: the power at other LLR beat rates (``make e0-beats``, an estimate outside ``make signoff``) and CI,
-which ran after this run on the same commit's successor (README).
+Found after the run: ``make views`` took the timing models' constraints from ``constraints/func.sdc`` for every
+revision, so E0's models carry a minimum period on ``core_clk`` of 570.2 ps at SS (451.4 TT, 418.7 FF), A0's
+20 ps of setup uncertainty included, where E0's own 17.5 ps gives 567.7 ps (448.9, 416.2). Every other arc of
+the three models is equal. Commit 5f3bfd2 gives each revision its own functional constraints for the models;
+the views of A0 to D0 are unchanged by it.
+
+After the run, ``make e0-beats`` (the project's own estimate at three LLR beat rates, outside ``make signoff``)
+on this run's layout first read the locked workload 3.0% below the sign-off's 72.00 mW and failed its own
+calibration: its power run read ``constraints/func.sdc`` and so took E0's clock at A0's 678 ps (2.95e9
+transitions a second on ``core_clk``). With the functional constraints taken from the mode
+table (commit fa78699), it reads 72.27 mW, +0.38%, and gives 54.52, 72.27 and 74.63 mW with no beats, the
+locked workload's beats (82.9% of cycles) and a beat every cycle (98.7%).
