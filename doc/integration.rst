@@ -27,9 +27,9 @@ latency of its own for the block's clocks. In the ``shift`` mode all three clock
 
 Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in every domain
 that it reaches. A reset must be held for at least four cycles of its own clock, and every clock that it reaches
-must run for at least four of its own cycles after the release before the logic behind it is used. The reset
-pins are timed only up to their synchronizers, with a maximum delay of one core period (678 ps) and no hold
-check.
+must run while the reset is held and for at least four of its own cycles after the release before the logic
+behind it is used. The reset pins are timed only up to their synchronizers, with a maximum delay of one core
+period (678 ps) and no hold check.
 
 ======================== ================ ========== =============================================
 Reset pin                Pin              Minimum    Clears

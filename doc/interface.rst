@@ -83,8 +83,9 @@ synchronously inside the block, in every domain that it reaches, by a two-stage 
 bypasses the synchronizers, as described below.
 
 A reset must be held low for at least four cycles of its own clock (core 2.8 ns, or 2.4 ns in E0, connectivity
-8.4 ns, ring 40 ns). Every clock that a reset reaches must run for at least four of its own cycles after the
-release before the logic behind it is used. Resets may be asserted alone or together, at any time.
+8.4 ns, ring 40 ns). Every clock that a reset reaches must run while the reset is held, and for at least four
+of its own cycles after the release before the logic behind it is used. Resets may be asserted alone or
+together, at any time.
 
 ======================== ============================================================================
 Reset                    Effect
@@ -92,23 +93,26 @@ Reset                    Effect
 ``core_reset_n``         Every core-domain register returns to its reset value, the timelines are
                          emptied, the sample counter becomes invalid, the gates go low and beats in the
                          LLR pipeline are dropped (``llr_out_tvalid`` falls within two cycles of the
-                         assertion). ``llr_in_tready`` and
-                         ``cellular_schedule_ready`` fall within two cycles of the assertion, and an
-                         entry or beat transferred in those cycles is lost with the reset. They stay
-                         low until the mask stores are cleared, at most 264 cycles after the release. The connectivity FIFOs
-                         keep their entries and their write sides stay ready until full (four
-                         entries). The entries reach the timelines after the release. The ring node
-                         passes requests for its window unchanged while it sees the core in reset
-                         (from at most one ring cycle after the assertion until three ring cycles
-                         after the release). Requests already in the request FIFO are kept and
-                         executed after the release. A read whose register access is under way at
-                         the assertion is answered with an error response.
+                         assertion). ``llr_in_tready`` and ``cellular_schedule_ready`` fall within two
+                         cycles of the assertion, and an entry or beat transferred in those cycles is
+                         lost with the reset. They stay low until the mask stores are cleared, at most
+                         264 cycles after the release. The connectivity FIFOs keep their entries and their
+                         write sides stay ready until full (four entries). The entries are written to
+                         their timelines in the first cycles after the release, while the mask stores
+                         are cleared. The ring node passes requests for its window unchanged while it
+                         sees the core in reset (from at most one ring cycle after the assertion until
+                         three ring cycles after the release). Requests already in the request FIFO
+                         are kept and executed after the release. A request taken after the assertion,
+                         before the node sees the core in reset, waits in the request FIFO and is
+                         executed after the release. A read whose register access is under way at the
+                         assertion is answered with an error response.
 ``connectivity_reset_n`` The four connectivity FIFOs are emptied on both sides, their entries are lost,
-                         and ``connectivity_schedule_ready`` falls within two connectivity cycles of the assertion and
-                         stays low until the release, and rises again four connectivity cycles
-                         after it. An entry written within four connectivity cycles and six core
-                         cycles before the assertion may reach its timeline or be lost, and those
-                         that reach it keep their order. The timelines keep what they hold.
+                         and ``connectivity_schedule_ready`` falls within two connectivity cycles of the
+                         assertion and stays low until the release and rises again four connectivity
+                         cycles after it. An entry transferred at its port within four connectivity
+                         cycles and six core cycles before the assertion may reach its timeline or be
+                         lost, and those that reach it keep their order. The timelines keep what they
+                         hold.
 ``ring_reset_n``         The ring node, both ring FIFOs and the register bridge's request handling are
                          cleared, and ``ring_out_valid`` is low until the release. A request accepted
                          before the assertion may be executed or lost, and its response is lost. Every
@@ -171,7 +175,8 @@ Each timeline stores up to 128 entries in arrival order. Ready is low while it h
 at most 132 entries ahead of the tracker's two windows (128 in the timeline, two in the tracker and two in the
 cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. The entries of one
 timeline must arrive in start order, must not overlap, and each window must end less than 2\ :sup:`31` ticks
-after the sample counter's value at its arrival.
+after the sample counter's value at its arrival. A window that reaches its timeline while the counter is
+invalid must end less than 2\ :sup:`31` ticks after the value of the first sync.
 
 A timeline is written from the port's side and read by its tracker. In A0 to C1 both use the one port of the
 timeline's SRAM, so an entry also waits in a cycle in which the tracker takes from the same timeline. In D0 and
@@ -302,8 +307,10 @@ Wi-Fi, 3.6 us    442       46      0     0
 Wi-Fi, 16 us     1966      10      0     0
 ================ ========= ======= ===== =====
 
-L must be at least 256. Writing ``GRID_CONTROL.enable`` from 0 to 1 starts the grid at symbol 0. The other
-grid registers must be written while the grid is disabled.
+L must be at least 256. Writing ``GRID_CONTROL.enable`` from 0 to 1 starts the grid at symbol 0. ``GRID_START``,
+``SYMBOL_LENGTH`` and ``LONG_SYMBOL`` must be written while the grid is disabled. ``MARK_CONFIG``,
+``DERATE_SCALE`` and ``GROUP_RANGE`` may be written at any time, and each tick is marked with the values in
+force, so a tick marked while a write lands may take either value.
 
 Boundaries are absolute ticks. While the grid is enabled and the counter is valid, the grid's current symbol k
 has ended when (t - B\ :sub:`k+1`) modulo 2\ :sup:`32` is below 2\ :sup:`31`, and the grid then moves to k+1.
@@ -405,8 +412,9 @@ for a full round trip before it sends a dependent request.
 Every read that is taken gets exactly one response. It leaves in the first empty slot (or the slot of a taken
 request) after the data is ready, with the request's address and the data. A read that a core reset cut short
 is answered with address bit 0 set and data 0. One access per ring cycle is sustained. A write takes effect
-within 16 core cycles and 4 ring cycles after it is taken. A read returns the register's value at some moment
-between its taking and its response.
+within 16 core cycles of the ring edge that takes it, and so within 4 ring cycles. A read's data is ready within
+four ring cycles of the ring edge that takes it, and a read taken after a write to the same register returns the
+written value. Otherwise a read returns the register's value at some moment between its taking and its response.
 
 Registers
 ^^^^^^^^^
