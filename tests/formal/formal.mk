@@ -36,11 +36,15 @@ FORMAL_JOB_gnss_tail_held_bad := tests/formal/gnss_tail_held.sby bad
 FORMAL_JOB_timeline_d0 := tests/formal/timeline_d0.sby d0
 FORMAL_JOB_timeline_d0_c1 := tests/formal/timeline_d0.sby c1
 FORMAL_JOB_timeline_d0_bad := tests/formal/timeline_d0.sby bad
+FORMAL_JOB_window_pair_e0_cellular := tests/formal/window_pair_e0.sby cellular
+FORMAL_JOB_window_pair_e0_connectivity := tests/formal/window_pair_e0.sby connectivity
+FORMAL_JOB_window_pair_e0_bad := tests/formal/window_pair_e0.sby bad
 
 FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule late_schedule_b0 window_pair_cellular \
   window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity \
-  gnss_tail_held timeline_d0 timeline_d0_c1
-FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad timeline_d0_bad
+  gnss_tail_held timeline_d0 timeline_d0_c1 window_pair_e0_cellular window_pair_e0_connectivity
+FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad timeline_d0_bad \
+  window_pair_e0_bad
 
 FORMAL_MUTANTS := $(FORMAL_DIR)/timeline_write_stuck.sv $(FORMAL_DIR)/reset_sync_bypass_stuck.sv
 FORMAL_BAD_INPUTS := $(FORMAL_DIR)/fakeram7_128x64_write_first.sv $(FORMAL_DIR)/window_tracker_unqualified.sv \
@@ -88,10 +92,10 @@ $(FORMAL_DIR)/reset_sync_select_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.
 FORMAL_A1_DIR := build/a1/change_2
 
 formal-job-late_schedule: $(FORMAL_A1_DIR)/.patched
-formal-job-late_schedule_b0: build/b0/.patched
+formal-job-late_schedule_b0: build/b0/.patched $(FORMAL_A1_DIR)/.patched
 formal-job-late_schedule_bad: $(FORMAL_DIR)/register_bridge_clear_first.sv
 formal-job-window_pair_cellular formal-job-window_pair_connectivity formal-job-window_pair_bad: $(FORMAL_A1_DIR)/.patched
-formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched
+formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched $(FORMAL_A1_DIR)/.patched
 formal-job-tracker_b0_cellular formal-job-tracker_b0_connectivity: build/b0/.patched
 formal-job-gnss_tail_held formal-job-gnss_tail_held_bad: build/c1/.patched
 
@@ -104,6 +108,17 @@ formal-job-timeline_d0_bad: $(FORMAL_DIR)/timeline_d0_level_write_first.sv
 $(FORMAL_DIR)/timeline_d0_level_write_first.sv: build/d0/.patched tests/formal/mutate.py
 	@mkdir -p $(dir $@)
 	@$(FORMAL_MUTATE) build/d0/rtl/timeline.sv $@ 'if (write && !take)' 'if (write)'
+
+# E0's tracker proofs read E0's patched copy
+formal-job-window_pair_e0_cellular formal-job-window_pair_e0_connectivity formal-job-window_pair_e0_bad: build/e0/.patched
+formal-job-window_pair_e0_bad: $(FORMAL_DIR)/window_tracker_e0_start_high.sv
+
+# a start compare that merges its halves without the low half, so a window starts up to 65,535 ticks early
+$(FORMAL_DIR)/window_tracker_e0_start_high.sv: build/e0/.patched tests/formal/mutate.py
+	@mkdir -p $(dir $@)
+	@$(FORMAL_MUTATE) build/e0/rtl/window_tracker.sv $@ \
+	  'start_reached[s] = start_above_high[s] || (start_equal_high[s] && start_reached_low[s]);' \
+	  'start_reached[s] = start_above_high[s] || start_equal_high[s];'
 
 # a clear that wins over a set in the same cycle
 $(FORMAL_DIR)/register_bridge_clear_first.sv: $(FORMAL_A1_DIR)/.patched tests/formal/mutate.py
@@ -147,4 +162,7 @@ include flow/c1.mk
 endif
 ifeq ($(filter flow/d0.mk,$(MAKEFILE_LIST)),)
 include flow/d0.mk
+endif
+ifeq ($(filter flow/e0.mk,$(MAKEFILE_LIST)),)
+include flow/e0.mk
 endif
