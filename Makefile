@@ -30,6 +30,7 @@ include tools/d0.mk
 include flow/e0.mk
 include flow/e0_bench.mk
 include flow/e0_checks.mk
+include flow/e0_repairs.mk
 include tools/e0.mk
 include flow/release.mk
 include flow/power.mk
@@ -57,6 +58,9 @@ help:
 	@echo "                 c1-own-checks, signoff-c1 and c1-power after it"
 	@echo "make d0-final    revision D0 to GDS in build/d0; d0-equiv, d0-own-checks, signoff-d0 and d0-power after it"
 	@echo "make views       hand-off views of one routed database (VIEWS_REV=a1 VIEWS_DB=build/a1/change_2/final)"
+	@echo "make e0-repairs-test  the repair bench on E0's sources: readys at a reset's assertion, windows behind"
+	@echo "                 dropped entries, marks after a catch-up (e0-repairs-bad: the same fail without e0/repair.patch);"
+	@echo "                 e0-grid-catchup checks the catch-up rule under random beats"
 
 # lock, design, bench, coverage and mutants in the sign-off command
 signoff-function:
@@ -119,7 +123,7 @@ e0-ci:
 	$(MAKE) e0-sources-ci
 	$(MAKE) e0-layout-ci
 
-e0-sources-ci: e0-test e0-tick12-test e0-tick12-bad
+e0-sources-ci: e0-test e0-tick12-test e0-tick12-bad e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
 
 e0-layout-ci:
 	$(MAKE) e0-place THREADS=4

@@ -73,7 +73,10 @@ Valid and ready
 ^^^^^^^^^^^^^^^
 
 An entry or beat is transferred at an edge that samples valid and ready both high. Valid must not depend on
-ready. Every ready output comes from a register, and is low while the logic behind the port is in reset.
+ready. Every ready output comes from a register, and is low while the logic behind the port is in reset. In A0
+to D0 it falls up to two cycles of the port's clock after the assertion of that reset (section Clocks and
+resets). In E0 the register is gated by the port's synchronized reset, which falls at the assertion, so the
+ready falls with it.
 
 Clocks and resets
 -----------------
@@ -94,25 +97,28 @@ Reset                    Effect
                          emptied, the sample counter becomes invalid, the gates go low and beats in the
                          LLR pipeline are dropped (``llr_out_tvalid`` falls within two cycles of the
                          assertion). ``llr_in_tready`` and ``cellular_schedule_ready`` fall within two
-                         cycles of the assertion, and an entry or beat transferred in those cycles is
-                         lost with the reset. They stay low until the mask stores are cleared, at most
-                         264 cycles after the release. The connectivity FIFOs keep their entries and their
-                         write sides stay ready until full (four entries). The entries are written to
-                         their timelines in the first cycles after the release, while the mask stores
-                         are cleared. The ring node passes requests for its window unchanged while it
-                         sees the core in reset (from at most one ring cycle after the assertion until
-                         three ring cycles after the release). Requests already in the request FIFO
-                         are kept and executed after the release. A request taken after the assertion,
-                         before the node sees the core in reset, waits in the request FIFO and is
-                         executed after the release. A read whose register access is under way at the
-                         assertion is answered with an error response.
+                         cycles of the assertion in A0 to D0, and an entry or beat transferred in those
+                         cycles is lost with the reset. In E0 they fall at the assertion, so that none
+                         is transferred at an edge after the first that samples the reset low, and one
+                         transferred at that edge is lost with the reset. They stay low until the mask
+                         stores are cleared, at most 264 cycles after the release. The connectivity
+                         FIFOs keep their entries and their write sides stay ready until full (four
+                         entries). The entries are written to their timelines in the first cycles after
+                         the release, while the mask stores are cleared. The ring node passes requests
+                         for its window unchanged while it sees the core in reset (from at most one ring
+                         cycle after the assertion until three ring cycles after the release). Requests
+                         already in the request FIFO are kept and executed after the release. A request
+                         taken after the assertion, before the node sees the core in reset, waits in the
+                         request FIFO and is executed after the release. A read whose register access is
+                         under way at the assertion is answered with an error response.
 ``connectivity_reset_n`` The four connectivity FIFOs are emptied on both sides, their entries are lost,
                          and ``connectivity_schedule_ready`` falls within two connectivity cycles of the
-                         assertion and stays low until the release and rises again four connectivity
-                         cycles after it. An entry transferred at its port within four connectivity
-                         cycles and six core cycles before the assertion may reach its timeline or be
-                         lost, and those that reach it keep their order. The timelines keep what they
-                         hold.
+                         assertion in A0 to D0, and at the assertion in E0, so that no entry is then
+                         transferred at a connectivity edge after the first that samples the reset low.
+                         It stays low until the release and rises again four connectivity cycles after
+                         it. An entry transferred at its port within four connectivity cycles and six
+                         core cycles before the assertion may reach its timeline or be lost, and those
+                         that reach it keep their order. The timelines keep what they hold.
 ``ring_reset_n``         The ring node, both ring FIFOs and the register bridge's request handling are
                          cleared, and ``ring_out_valid`` is low until the release. A request accepted
                          before the assertion may be executed or lost, and its response is lost. Every
@@ -171,12 +177,14 @@ Bits     Field         Meaning
 63:60    reserved      ignored
 ======== ============= =================================================================
 
-Each timeline stores up to 128 entries in arrival order. Ready is low while it holds 128, so a port takes
-at most 132 entries ahead of the tracker's two windows (128 in the timeline, two in the tracker and two in the
-cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. The entries of one
-timeline must arrive in start order, must not overlap, and each window must end less than 2\ :sup:`31` ticks
-after the sample counter's value at its arrival. A window that reaches its timeline while the counter is
-invalid must end less than 2\ :sup:`31` ticks after the value of the first sync.
+Each timeline stores up to 128 entries in arrival order. Ready is low while it holds 128, so a port takes at
+most 132 entries ahead of the tracker's two windows (128 in the timeline, two in the tracker and two in the
+cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. In E0 the tracker may
+also hold two entries on their way to a slot once it has dropped an entry (section Window tracker), and a port
+then takes up to two more. The entries of one timeline must arrive in start order, must not overlap, and each
+window must end less than 2\ :sup:`31` ticks after the sample counter's value at its arrival. A window that
+reaches its timeline while the counter is invalid must end less than 2\ :sup:`31` ticks after the value of the
+first sync.
 
 A timeline is written from the port's side and read by its tracker. In A0 to C1 both use the one port of the
 timeline's SRAM, so an entry also waits in a cycle in which the tracker takes from the same timeline. In D0 and
@@ -210,15 +218,40 @@ in A1 a connectivity window no longer covers tick start + duration.
 Window tracker
 ^^^^^^^^^^^^^^
 
-Each timeline has a tracker that holds its current and its next window, and both are compared in every cycle.
-While the sample counter is valid, the current window is dropped as soon as (t - end) modulo 2\ :sup:`32` is
-below 2\ :sup:`31`, where t is the counter's value, and the next window takes its place. A window that has
-already ended when it reaches the tracker is dropped without effect. While the counter is invalid nothing is
-dropped. The tracker takes the following entry from its timeline within 10 core cycles of a free slot, so
-gates and marks are exact for every window that starts at least one tick after the end of the window two
-places ahead of it in its timeline. A window whose start has passed when it reaches the tracker is active
-from then on. Such a window, transferred at a cellular port at edge m while its timeline is empty and its tracker
-has a free slot, raises its gate from cycle m+8.
+Each timeline has a tracker that holds its current and its next window in two slots, and both are compared
+in every cycle. While the sample counter is valid, each held window is dropped as soon as (t - end) modulo
+2\ :sup:`32` is below 2\ :sup:`31`, where t is the counter's value. While the counter is invalid nothing is
+dropped. A window that has already ended when it reaches the tracker is dropped without effect. A window whose
+start has passed when it reaches the tracker is active from then on.
+
+In A0 to D0 the tracker takes one entry at a time: it takes the following entry within 10 core cycles of a free
+slot, and every entry, kept or dropped, holds a slot for about six cycles. Gates and marks are exact for every
+window that starts at least one tick after the end of the window two places ahead of it in its timeline, as
+long as no window of duration 0 stands between them and no sync has ended a queued window ahead of it. Each
+such entry costs the windows behind it about six cycles, so they may reach the gates and marks late, or not at
+all. A window whose start has passed, transferred at a cellular port at edge m while its timeline is empty and
+its tracker has a free slot, raises its gate from cycle m+8.
+
+In E0 the tracker takes up to one entry in every two core cycles and passes each in order through two stages
+to a free slot. It takes while it holds fewer than two entries that it has taken and not dropped, those on
+their way to a slot included, or fewer than four once it has dropped an entry, until a window that has not
+ended reaches a slot or its timeline is empty. A window of duration 0 taken while the counter is valid is
+dropped before it reaches a slot, and a window that has ended when it reaches its slot is dropped in its first
+cycle there. In a run of such entries each costs the windows behind it two core cycles. The exact rules, with
+T the tick length in core cycles and windows of duration 0 not counted as places:
+
+- Gates and marks are exact for every window that starts at least one tick after the end e of the window two
+  places ahead of it in its timeline, provided that the k windows of duration 0 between it and the window
+  before it, if any, meet 2k + 9 <= T(start - e). At T = 14 that is two such windows for a start one tick
+  after e and nine for two ticks.
+- After a sync that loads X at edge n and ends both held windows and the next j entries of the timeline, the
+  window behind them is on the gates from cycle n+9+2j at the latest, and is exact when
+  2j + 7 <= T(start - X). At T = 14 that is three such entries for a start at X+1 and ten for X+2.
+- A window whose start has passed when it reaches the tracker, transferred at a cellular port at edge m, is
+  on its gate from cycle m+8 when its timeline and tracker hold no other entry. Behind j entries transferred
+  at that port at edges m-j to m-1, it is on its gate by cycle m+8+j when all of them have duration 0, and by
+  cycle m+11+j otherwise. A window that starts within that time is on its gate from its start or from that
+  cycle, whichever is later.
 
 Sample counter and time sync
 ----------------------------
@@ -314,10 +347,15 @@ force, so a tick marked while a write lands may take either value.
 
 Boundaries are absolute ticks. While the grid is enabled and the counter is valid, the grid's current symbol k
 has ended when (t - B\ :sub:`k+1`) modulo 2\ :sup:`32` is below 2\ :sup:`31`, and the grid then moves to k+1.
-Before B\ :sub:`0` (the same test against B\ :sub:`0` fails) no symbol is current. After a sync that moves the
-counter forward, or when B\ :sub:`0` lies in the past, the grid steps one symbol at a time until the current
-symbol contains t. A symbol of which no tick was seen is written as all keep. Stepping runs at one symbol per
-eight cycles at least while the mask store can take the words, and ticks that the counter shows while the grid steps may be left unmarked. The grid
+Before B\ :sub:`0` (the same test against B\ :sub:`0` fails) no symbol is current.
+After a sync that moves the counter past the end of the current symbol, or when B\ :sub:`0` has passed at the
+enable, the grid catches up: it steps one symbol at a time until the current symbol contains t. A symbol that
+it steps over, because the counter passed its end before the grid reached it, has no tick marked and is written
+as all keep with unity scales. In A0 to D0 the catch-up steps at one symbol per eight cycles at least while the
+mask store can take the words, and ticks that the counter shows while the grid steps may be left unmarked. In E0
+it steps one symbol a cycle, the keep words are written in order, at most one a cycle, and a word waits while
+beats of the victim keep its bank of the mask store busy; keep words of an earlier catch-up that are still
+unwritten when the grid starts again at B\ :sub:`0` are dropped. Section Marks gives when each symbol is final. The grid
 never steps back: after a sync that moves the counter back, ticks before B\ :sub:`k` are not marked. Clearing
 ``GRID_CONTROL.enable`` in mid-symbol drops that symbol, and no word is written for it.
 
@@ -337,12 +375,41 @@ A window whose end tick is B\ :sub:`k+1` marks symbol k and not symbol k+1. A co
 start + duration = B\ :sub:`k+1` therefore marks symbol k alone in A1, while in A0 it also covers tick
 B\ :sub:`k+1` and marks symbol k+1 as well.
 
-The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`. Each
-finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
+The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`, except
+after a catch-up, as below. Each finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
 that symbol read it from the pending word. The LLR input must leave at least one cycle in every 4,096 without a
 beat of a given victim and symbol parity, so that the pending word is written before the next symbol of the
 same parity is finished. When the rule is broken, words of that victim may be late or lost, ticks of the next symbol
 may be left unmarked, and beats read the codes that the store holds.
+
+Finality after a catch-up
+"
+
+In A0 to D0 a symbol whose end the counter shows while the grid catches up towards it, or that the grid steps
+over, is written as the grid steps past it and is final from then on, which can be long after B\ :sub:`k+1`.
+Until then its beats read the word that the store holds for its address, which can be that of symbol k-512 or
+an earlier one.
+
+In E0, let n be the edge that samples the sync, or the edge at which ``GRID_CONTROL.enable`` turns 1 (within 16
+core cycles of the ring edge that takes the write), and g the symbol that contains the tick shown in cycle n
+(g = -1 when that tick lies before B\ :sub:`0`, and after an enable). For a symbol k >= g, let j = k - g, and q
+the number of symbols g+1 to k whose end the counter shows after edge n. A cycle is free when no beat of victim
+v is sampled at the edge that begins it. Symbol k is final for a beat of victim v sampled at edge e when both
+hold:
+
+- the counter has reached B\ :sub:`k+1` and has not been moved back before it since, and, if it has shown
+  B\ :sub:`k+1` since edge n, e is 32 or more cycles after the first such cycle;
+- at least j + 7 + 3q of the cycles n+1 to e-1 are free.
+
+The second condition lapses for a symbol k whose end the counter first shows in cycle m, when symbol k-1 is
+final by edge m and symbol k-2 by edge m - 4,096. A sync that arrives before every symbol up to the one that
+contains the counter's value is final continues the catch-up, with n and g unchanged. Before symbol k is final,
+its beats read its own word or that of an earlier symbol with the same number. Without beats, a symbol that the
+grid steps over is therefore final within j + 8 cycles of the sync, and every beat of the victim in the meantime
+adds at most one cycle. Ticks that the counter shows before cycle n + 5 + (c - g), where c is the symbol that
+contains them, may be left unmarked. So may the ticks of symbol k+1 shown before symbol k is final, for a symbol
+k >= g to which the second condition applies, and, in a continued catch-up, the ticks shown before every earlier
+symbol of it is final. All other ticks are marked.
 
 Codes
 ^^^^^
@@ -383,8 +450,10 @@ every subband. The
 look-up sees the last word written for the symbol's address, or the writer's pending word for that symbol.
 After a core reset every address reads keep with unity scale until it is written.
 
-A beat for symbol k of victim v must arrive 32 or more cycles after the counter first shows B\ :sub:`k+1`,
-and before symbol k+512 is finished. Earlier or later beats read the codes that the store holds.
+A beat for symbol k of victim v must arrive once symbol k is final (section Marks: 32 or more cycles after the
+counter first shows B\ :sub:`k+1`, and later after a catch-up), and before symbol k+512 is finished. A symbol
+that the grid steps over is finished when the counter passes its end. Earlier or later beats read the codes that
+the store holds.
 
 Register ring
 -------------

@@ -2,25 +2,36 @@
 
 E0_DIR := build/e0
 E0_CONFIG := signoff/mudanjiang_idc_e0.toml
-E0_PATCHES := $(D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
+E0_FIRST_PATCHES := $(D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
+E0_PATCHES := $(E0_FIRST_PATCHES) e0/repair.patch
 E0_MACROS := $(D0_MACROS)
 E0_FINAL = $(E0_DIR)/final/$(DESIGN_TOP)
 
-# B0's sources, C1's and D0's patches, then E0's
-$(E0_DIR)/.patched: $(A1_INPUTS) $(E0_PATCHES) $(D0_MACRO_MODELS)
-	@rm -f $@
-	@mkdir -p $(E0_DIR)
-	@cd $(E0_DIR) && rm -rf $(A1_SOURCES)
-	@cp -r $(A1_SOURCES) $(E0_DIR)/
-	@find $(E0_DIR) -name __pycache__ -prune -exec rm -rf {} +
-	@cp $(D0_MACRO_MODELS) $(E0_DIR)/tb/macros/
-	@for patch in $(E0_PATCHES); do \
+# B0's sources, C1's and D0's patches, then E0's own and its repair patch
+define e0_tree
+	@rm -f $(1)/.patched
+	@mkdir -p $(1)
+	@cd $(1) && rm -rf $(A1_SOURCES)
+	@cp -r $(A1_SOURCES) $(1)/
+	@find $(1) -name __pycache__ -prune -exec rm -rf {} +
+	@cp $(D0_MACRO_MODELS) $(1)/tb/macros/
+	@for patch in $(2); do \
 	  echo "e0: $$patch"; \
-	  patch -d $(E0_DIR) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	  patch -d $(1) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	@cd $(E0_DIR) && $(PYTHON) tests/generate_cases.py > /dev/null
-	@touch $@
+	@cd $(1) && $(PYTHON) tests/generate_cases.py > /dev/null
+	@touch $(1)/.patched
+endef
+
+$(E0_DIR)/.patched: $(A1_INPUTS) $(E0_PATCHES) $(D0_MACRO_MODELS)
+	$(call e0_tree,$(E0_DIR),$(E0_PATCHES))
+
+# E0's sources without the repair patch, on which the repair bench's runs must fail
+E0_BEFORE_DIR := build/e0_before
+
+$(E0_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_FIRST_PATCHES) $(D0_MACRO_MODELS)
+	$(call e0_tree,$(E0_BEFORE_DIR),$(E0_FIRST_PATCHES))
 
 .PHONY: e0-sources
 

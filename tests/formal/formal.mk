@@ -113,8 +113,12 @@ $(FORMAL_DIR)/timeline_d0_level_write_first.sv: build/d0/.patched tests/formal/m
 formal-job-window_pair_e0_cellular formal-job-window_pair_e0_connectivity formal-job-window_pair_e0_bad: build/e0/.patched
 formal-job-window_pair_e0_bad: $(FORMAL_DIR)/window_tracker_e0_start_high.sv
 
-# a start compare that merges its halves without the low half, so a window starts up to 65,535 ticks early
-$(FORMAL_DIR)/window_tracker_e0_start_high.sv: build/e0/.patched tests/formal/mutate.py
+# A start compare that merges its halves without the low half, so a window starts up to 65,535 ticks early.
+# The copy also follows the date of the patched tracker itself, so that a run that keeps build/e0 (make -o)
+# still mutates the tracker that the proofs read.
+build/e0/rtl/window_tracker.sv: build/e0/.patched ;
+
+$(FORMAL_DIR)/window_tracker_e0_start_high.sv: build/e0/.patched build/e0/rtl/window_tracker.sv tests/formal/mutate.py
 	@mkdir -p $(dir $@)
 	@$(FORMAL_MUTATE) build/e0/rtl/window_tracker.sv $@ \
 	  'start_reached[s] = start_above_high[s] || (start_equal_high[s] && start_reached_low[s]);' \

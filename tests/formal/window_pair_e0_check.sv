@@ -17,7 +17,10 @@ module window_pair_e0_check #(
   input logic [3:0][3:0] gate_class_min
 );
 
-  localparam int PLACES = 2;
+  localparam int PLACES = 4;
+  localparam int CAPTURE = 0;
+  localparam int SUM = 1;
+  localparam int SLOT = 2;
 
   logic            head_valid;
   logic            head_take;
@@ -54,25 +57,30 @@ module window_pair_e0_check #(
   );
 
   // the tracker's own state, the only names read inside it
-  // A place holds one computed window. An entry is written to place entry_place as it arrives, and a
-  // place is live while the tracker still compares its window. The timeline's head shares the tracker's
-  // registered reset, because two copies would start apart in the induction.
-  logic                      reset_n_q;
-  logic [$clog2(PLACES)-1:0] entry_place;
-  logic [PLACES-1:0]         held;
-  logic [PLACES-1:0]         live;
-  logic [PLACES-1:0][31:0]   held_start;
-  logic [PLACES-1:0][32:0]   held_end;
+  // An entry passes the capture stage and the sum stage into a slot, and each of these places holds one
+  // window. A place loads at the edge after its load bit, the capture stage with every arriving entry. A
+  // stage holds its entry while valid, and a slot from its load until it is free. A place is live while its
+  // window is on its way or still compared. The timeline's head shares the tracker's registered reset, because two
+  // copies would start apart in the induction.
+  logic                    reset_n_q;
+  logic [PLACES-1:0]       load;
+  logic [PLACES-1:0]       held;
+  logic [PLACES-1:0]       live;
+  logic [PLACES-1:0][31:0] held_start;
+  logic [PLACES-1:0][32:0] held_end;
 
   assign reset_n_q = tracker.reset_n_q;
-  assign entry_place = tracker.take_slot;
-  assign held = tracker.slot_valid;
-  assign live = tracker.slot_valid & ~tracker.slot_ended;
-  assign held_start = tracker.slot_start;
+  assign load = {tracker.slot_land, tracker.capture_move, taken_valid};
+  assign held = {tracker.slot_loading | tracker.slot_valid, tracker.sum_valid, tracker.capture_valid};
+  assign live = {tracker.slot_loading | (tracker.slot_valid & ~tracker.slot_ended), tracker.sum_valid,
+                 tracker.capture_valid};
+  assign held_start = {tracker.slot_start, tracker.sum_start, tracker.capture_start};
 
   always_comb begin
-    for (int p = 0; p < PLACES; p++) begin
-      held_end[p] = {tracker.slot_wrap[p], tracker.slot_end[p]};
+    held_end[CAPTURE] = {1'b0, tracker.capture_start} + {13'd0, tracker.capture_duration};
+    held_end[SUM] = {tracker.end_carry, tracker.end_high, tracker.sum_low};
+    for (int s = 0; s < 2; s++) begin
+      held_end[SLOT + s] = {tracker.slot_wrap[s], tracker.slot_end[s]};
     end
   end
 
@@ -104,9 +112,19 @@ module window_pair_e0_check #(
   logic [PLACES-1:0][32:0] entry_end;
 
   always_ff @(posedge clock) begin
-    if (taken_valid) begin
-      entry_start[entry_place] <= taken_data[31:0];
-      entry_duration[entry_place] <= taken_data[51:32];
+    if (load[CAPTURE]) begin
+      entry_start[CAPTURE] <= taken_data[31:0];
+      entry_duration[CAPTURE] <= taken_data[51:32];
+    end
+    if (load[SUM]) begin
+      entry_start[SUM] <= entry_start[CAPTURE];
+      entry_duration[SUM] <= entry_duration[CAPTURE];
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (load[SLOT + s]) begin
+        entry_start[SLOT + s] <= entry_start[SUM];
+        entry_duration[SLOT + s] <= entry_duration[SUM];
+      end
     end
   end
 
@@ -127,10 +145,10 @@ module window_pair_e0_check #(
   endfunction
 
   // The schedule rule: entries of one timeline do not overlap, taking each window as start to start +
-  // duration. An arriving entry is checked only against the windows that the tracker still holds.
+  // duration. An arriving entry is checked only against the live places.
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
-      if (taken_valid && live[p] && (p != entry_place))
+      if (taken_valid && live[p])
         assume (disjoint(taken_data[31:0], taken_data[51:32], entry_start[p], entry_duration[p]));
     end
   end
@@ -141,27 +159,9 @@ module window_pair_e0_check #(
       window_active_port: assert (window_active != 2'b11);
   end
 
-  // the tracker's take rhythm
-  // A take waits until the entry before it is in its slot, so no take follows in the four cycles after an
-  // arrival, and a reset drops the entry. Stating this at the ports keeps the take's stages out of the
-  // invariant.
-  logic [3:0] arrived;
-
-  always_ff @(posedge clock) begin
-    if (!reset_n_q)
-      arrived <= 4'b0000;
-    else
-      arrived <= {arrived[2:0], taken_valid};
-  end
-
-  always_comb begin
-    if (INVARIANT && reset_done && head_take)
-      assert (arrived == 4'b0000);
-  end
-
   // the induction's invariant
-  // Each held window is its entry with the exclusive end, and held windows are apart. The take, the
-  // sums and the registered compares are left to the induction's depth.
+  // Each place holds its entry's window with the exclusive end, and the windows held are apart. The
+  // registered compares are left to the induction's depth.
   always_comb begin
     if (INVARIANT && reset_done) begin
       for (int p = 0; p < PLACES; p++) begin

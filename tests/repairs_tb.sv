@@ -1,0 +1,1152 @@
+module repairs_tb #(
+  parameter int LANES = 28,
+  parameter int TICK = 14
+);
+
+  localparam int DATA_WIDTH = 8 * LANES;
+  localparam int TUSER_WIDTH = 11 + 5 * LANES;
+  localparam int LATENCY = 7;
+  localparam int CLEAR_MAX = 264;
+  localparam int ENTRY_SLOTS = 512;
+  localparam real CONNECTIVITY_PERIOD_NS = 2.083333;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam logic [7:0] LLR_VALUE = 8'd100;
+
+  // clocks
+
+  real    core_period_ns;
+  longint core_half_periods;
+  logic   core_clk;
+  logic   connectivity_clk;
+  logic   ring_clk;
+
+  initial begin
+    core_period_ns = 0.581287;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    core_half_periods = 0;
+    // each edge at the nearest picosecond to its exact time, so that the mean period is the one asked for
+    forever begin
+      core_half_periods++;
+      #(real'(core_half_periods) * core_period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    connectivity_clk = 1'b0;
+    #0.37;
+    forever #(CONNECTIVITY_PERIOD_NS / 2.0) connectivity_clk = ~connectivity_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.13;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // design
+
+  logic                   core_reset_n;
+  logic                   connectivity_reset_n;
+  logic                   ring_reset_n;
+  logic                   llr_in_tvalid;
+  logic                   llr_in_tready;
+  logic [DATA_WIDTH-1:0]  llr_in_tdata;
+  logic [TUSER_WIDTH-1:0] llr_in_tuser;
+  logic                   llr_out_tvalid;
+  logic [DATA_WIDTH-1:0]  llr_out_tdata;
+  logic [TUSER_WIDTH-1:0] llr_out_tuser;
+  logic [3:0]             cellular_schedule_valid;
+  logic [3:0]             cellular_schedule_ready;
+  logic [255:0]           cellular_schedule_data;
+  logic [3:0]             connectivity_schedule_valid;
+  logic [3:0]             connectivity_schedule_ready;
+  logic [255:0]           connectivity_schedule_data;
+  logic                   time_sync_valid;
+  logic [31:0]            time_sync_tick;
+  logic [3:0]             blank_gate;
+  logic                   ring_in_valid;
+  logic [49:0]            ring_in_flit;
+  logic                   ring_out_valid;
+  logic [49:0]            ring_out_flit;
+  logic [18:0]            scan_out;
+
+  // The resets reach the design through processes of their own, as in the project's testbench, so that the
+  // synchronizers see every change of a reset written from a task.
+  logic dut_core_reset_n;
+  logic dut_connectivity_reset_n;
+  logic dut_ring_reset_n;
+
+  initial begin
+    core_reset_n = 1'b0;
+    connectivity_reset_n = 1'b0;
+    ring_reset_n = 1'b0;
+    dut_core_reset_n = 1'b0;
+    dut_connectivity_reset_n = 1'b0;
+    dut_ring_reset_n = 1'b0;
+  end
+
+  always @(posedge core_reset_n or negedge core_reset_n) dut_core_reset_n = core_reset_n;
+  always @(posedge connectivity_reset_n or negedge connectivity_reset_n) dut_connectivity_reset_n = connectivity_reset_n;
+  always @(posedge ring_reset_n or negedge ring_reset_n) dut_ring_reset_n = ring_reset_n;
+
+  mudanjiang_idc #(
+    .LANES (LANES)
+  ) dut (
+    .core_clk                    (core_clk),
+    .core_reset_n                (dut_core_reset_n),
+    .connectivity_clk            (connectivity_clk),
+    .connectivity_reset_n        (dut_connectivity_reset_n),
+    .ring_clk                    (ring_clk),
+    .ring_reset_n                (dut_ring_reset_n),
+    .llr_in_tvalid               (llr_in_tvalid),
+    .llr_in_tready               (llr_in_tready),
+    .llr_in_tdata                (llr_in_tdata),
+    .llr_in_tuser                (llr_in_tuser),
+    .llr_out_tvalid              (llr_out_tvalid),
+    .llr_out_tdata               (llr_out_tdata),
+    .llr_out_tuser               (llr_out_tuser),
+    .cellular_schedule_valid     (cellular_schedule_valid),
+    .cellular_schedule_ready     (cellular_schedule_ready),
+    .cellular_schedule_data      (cellular_schedule_data),
+    .connectivity_schedule_valid (connectivity_schedule_valid),
+    .connectivity_schedule_ready (connectivity_schedule_ready),
+    .connectivity_schedule_data  (connectivity_schedule_data),
+    .time_sync_valid             (time_sync_valid),
+    .time_sync_tick              (time_sync_tick),
+    .blank_gate                  (blank_gate),
+    .ring_in_valid               (ring_in_valid),
+    .ring_in_flit                (ring_in_flit),
+    .ring_out_valid              (ring_out_valid),
+    .ring_out_flit               (ring_out_flit),
+    .scan_enable                 (1'b0),
+    .scan_mode                   (1'b0),
+    .scan_in                     (19'h0),
+    .scan_out                    (scan_out)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_reset_n   (ring_reset_n),
+    .core_reset_n   (core_reset_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_flit   (ring_in_flit),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_flit  (ring_out_flit)
+  );
+
+  // edges and cycles: edge m is the m-th rising edge of its clock, and cycle m runs from edge m to edge m+1
+
+  longint core_edge;
+  longint connectivity_edge;
+
+  initial begin
+    core_edge = 0;
+    connectivity_edge = 0;
+  end
+
+  // verdict
+
+  string  test_name;
+  int     errors;
+  longint watchdog_cycles;
+  bit     finished;
+
+  initial begin
+    errors = 0;
+    finished = 1'b0;
+    watchdog_cycles = 400_000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+  end
+
+  function automatic void fail(longint cycle, string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    errors += u_ring.errors;
+    $display("cycles %0d", core_edge);
+    if (errors == 0)
+      $display("REPAIRS PASS %s", test_name);
+    else
+      $display("REPAIRS FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  // a phase that never comes ends the run
+  function automatic void abort(string text);
+    fail(core_edge, text);
+    finish_run();
+  endfunction
+
+  logic [63:0] random_state;
+
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_edge == watchdog_cycles)
+      abort("watchdog: the run took too long");
+  end
+
+  // sample counter, from the syncs that the bench sends
+
+  longint      sync_edge;
+  logic [31:0] sync_value;
+  bit          sync_request;
+  logic [31:0] sync_request_tick;
+
+  initial begin
+    sync_edge = 0;
+    sync_value = 32'h0;
+    sync_request = 1'b0;
+    sync_request_tick = 32'h0;
+  end
+
+  // After a sync of S sampled at edge n the counter holds S + k in cycles n+1+Tk to n+T(k+1), and the gates
+  // show it one cycle later, in cycles n+2+Tk to n+1+T(k+1).
+  function automatic longint counter_cycle(logic [31:0] tick);
+    return sync_edge + 1 + longint'(TICK) * longint'($signed(tick - sync_value));
+  endfunction
+
+  function automatic longint gate_cycle(logic [31:0] tick);
+    return counter_cycle(tick) + 1;
+  endfunction
+
+  function automatic logic [31:0] counter_in(longint cycle);
+    return sync_value + 32'((cycle - sync_edge - 1) / TICK);
+  endfunction
+
+  // schedule entries, one ring of slots per port: 0 to 3 cellular, 4 to 7 connectivity
+
+  logic [63:0] entry_store[8][ENTRY_SLOTS];
+  int          entry_head[8];
+  int          entry_count[8];
+  bit          flood_cellular;
+  bit          flood_connectivity;
+
+  initial begin
+    for (int port = 0; port < 8; port++) begin
+      entry_head[port] = 0;
+      entry_count[port] = 0;
+    end
+    flood_cellular = 1'b0;
+    flood_connectivity = 1'b0;
+  end
+
+  function automatic logic [63:0] entry(logic [31:0] start, int duration, int power_class, int group);
+    return {4'h0, 4'(group), 4'(power_class), 20'(duration), start};
+  endfunction
+
+  function automatic void post_entry(int port, logic [63:0] value);
+    if (entry_count[port] == ENTRY_SLOTS) begin
+      fail(core_edge, $sformatf("bench: entry queue of port %0d overflows", port));
+      return;
+    end
+    entry_store[port][(entry_head[port] + entry_count[port]) % ENTRY_SLOTS] = value;
+    entry_count[port]++;
+  endfunction
+
+  // llr beats
+
+  typedef struct {
+    longint                 sampled;
+    logic [TUSER_WIDTH-1:0] user;
+    logic [DATA_WIDTH-1:0]  expected;
+    int                     check;
+  } flight_t;
+
+  flight_t flights[$];
+  bit      flood_llr;
+  bit      source_on;
+  int      source_victim;
+  int      source_symbol;
+  longint  source_from;
+  longint  source_until;
+  // 0 no check, 1 every lane keeps its llr, 2 every lane erased
+  int      source_check;
+  int      beat_count;
+
+  initial begin
+    flood_llr = 1'b0;
+    source_on = 1'b0;
+    source_victim = 0;
+    source_symbol = 0;
+    source_from = 0;
+    source_until = 0;
+    source_check = 0;
+    beat_count = 0;
+  end
+
+  // reset sampling, per edge
+
+  longint core_low_run;
+  longint core_low_edges;
+  longint core_assert_edge;
+  longint connectivity_low_run;
+  longint connectivity_low_edges;
+  longint connectivity_assert_edge;
+  // first edge after a that is checked: 0 checks edge a itself
+  int     reset_check_from;
+  bit     reset_watch;
+  int     reset_transfers;
+  string  reset_seen;
+
+  initial begin
+    core_low_run = 0;
+    core_low_edges = 0;
+    core_assert_edge = 0;
+    connectivity_low_run = 0;
+    connectivity_low_edges = 0;
+    connectivity_assert_edge = 0;
+    reset_check_from = 0;
+    void'($value$plusargs("ready_from=%d", reset_check_from));
+    reset_watch = 1'b0;
+    reset_transfers = 0;
+    reset_seen = "";
+  end
+
+  function automatic void reset_transfer(string port, string clock, longint edge_number, longint first_low);
+    if (edge_number - first_low < reset_check_from) begin
+      reset_seen = {reset_seen, $sformatf(" %s@a+%0d(unchecked)", port, edge_number - first_low)};
+      return;
+    end
+    reset_transfers++;
+    reset_seen = {reset_seen, $sformatf(" %s@a+%0d", port, edge_number - first_low)};
+    fail(core_edge, $sformatf("%s transfer at %s edge %0d (edge a+%0d, a = %0d) with the reset sampled low", port,
+                              clock, edge_number, edge_number - first_low, first_low));
+  endfunction
+
+  // Every transfer is judged at the rising edge from the values just before it: the design's registers take
+  // their new values after the bench's process has read them.
+  always @(posedge core_clk) begin
+    flight_t flight;
+    core_edge = core_edge + 1;
+    if (!core_reset_n) begin
+      if (core_low_run == 0)
+        core_assert_edge = core_edge;
+      core_low_run++;
+      core_low_edges = core_low_run;
+    end else begin
+      core_low_run = 0;
+    end
+
+    if (llr_in_tvalid === 1'b1 && llr_in_tready === 1'b1) begin
+      if (reset_watch && !core_reset_n)
+        reset_transfer("llr_in", "core", core_edge, core_assert_edge);
+      if (!flood_llr) begin
+        flight.sampled = core_edge;
+        flight.user = llr_in_tuser;
+        flight.check = source_check;
+        flight.expected = source_check == 2 ? '0 : llr_in_tdata;
+        flights.push_back(flight);
+        beat_count++;
+      end
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      if (cellular_schedule_valid[port] === 1'b1 && cellular_schedule_ready[port] === 1'b1) begin
+        if (reset_watch && !core_reset_n)
+          reset_transfer($sformatf("cellular_schedule[%0d]", port), "core", core_edge, core_assert_edge);
+        if (!flood_cellular && entry_count[port] > 0) begin
+          entry_head[port] = (entry_head[port] + 1) % ENTRY_SLOTS;
+          entry_count[port]--;
+        end
+      end
+    end
+  end
+
+  always @(posedge connectivity_clk) begin
+    connectivity_edge = connectivity_edge + 1;
+    if (!connectivity_reset_n) begin
+      if (connectivity_low_run == 0)
+        connectivity_assert_edge = connectivity_edge;
+      connectivity_low_run++;
+      connectivity_low_edges = connectivity_low_run;
+    end else begin
+      connectivity_low_run = 0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (connectivity_schedule_valid[port] === 1'b1 && connectivity_schedule_ready[port] === 1'b1) begin
+        if (reset_watch && !connectivity_reset_n)
+          reset_transfer($sformatf("connectivity_schedule[%0d]", port), "connectivity", connectivity_edge,
+                         connectivity_assert_edge);
+        if (!flood_connectivity && entry_count[4 + port] > 0) begin
+          entry_head[4 + port] = (entry_head[4 + port] + 1) % ENTRY_SLOTS;
+          entry_count[4 + port]--;
+        end
+      end
+    end
+  end
+
+  // drivers, at the falling edges
+
+  initial begin
+    llr_in_tvalid = 1'b0;
+    llr_in_tdata = '0;
+    llr_in_tuser = '0;
+    cellular_schedule_valid = 4'h0;
+    cellular_schedule_data = '0;
+    connectivity_schedule_valid = 4'h0;
+    connectivity_schedule_data = '0;
+    time_sync_valid = 1'b0;
+    time_sync_tick = 32'h0;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
+  end
+
+  function automatic void make_beat(int victim, int symbol, bit keep_value);
+    logic [63:0] noise;
+    llr_in_tuser = '0;
+    llr_in_tuser[1:0] = 2'(victim);
+    llr_in_tuser[10:2] = 9'(symbol);
+    // the lanes walk over all 32 subbands from beat to beat
+    for (int lane = 0; lane < LANES; lane++) begin
+      llr_in_tuser[11 + 5 * lane +: 5] = 5'(lane + 4 * beat_count);
+      noise = next_random();
+      llr_in_tdata[8 * lane +: 8] = keep_value ? LLR_VALUE : noise[7:0];
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [63:0] noise;
+    // the edge that samples what is driven now
+    longint sampling;
+    sampling = core_edge + 1;
+
+    noise = next_random();
+    if (flood_llr && core_edge > 4) begin
+      llr_in_tvalid = 1'b1;
+      make_beat(3, int'(noise[20:12]), 1'b0);
+    end else if (source_on && sampling >= source_from && sampling <= source_until && noise[40]) begin
+      llr_in_tvalid = 1'b1;
+      make_beat(source_victim, source_symbol, 1'b1);
+    end else begin
+      llr_in_tvalid = 1'b0;
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      if (flood_cellular && core_edge > 4) begin
+        cellular_schedule_valid[port] = 1'b1;
+        cellular_schedule_data[64 * port +: 64] = entry(32'h0, 1, 0, 0);
+      end else if (!flood_cellular && entry_count[port] > 0) begin
+        cellular_schedule_valid[port] = 1'b1;
+        cellular_schedule_data[64 * port +: 64] = entry_store[port][entry_head[port]];
+      end else begin
+        cellular_schedule_valid[port] = 1'b0;
+      end
+    end
+
+    time_sync_valid = 1'b0;
+    if (sync_request) begin
+      time_sync_valid = 1'b1;
+      time_sync_tick = sync_request_tick;
+      sync_edge = sampling;
+      sync_value = sync_request_tick;
+      sync_request = 1'b0;
+    end
+  end
+
+  always @(negedge connectivity_clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (flood_connectivity && connectivity_edge > 4) begin
+        connectivity_schedule_valid[port] = 1'b1;
+        connectivity_schedule_data[64 * port +: 64] = entry(32'h0, 1, 0, 0);
+      end else if (!flood_connectivity && entry_count[4 + port] > 0) begin
+        connectivity_schedule_valid[port] = 1'b1;
+        connectivity_schedule_data[64 * port +: 64] = entry_store[4 + port][entry_head[4 + port]];
+      end else begin
+        connectivity_schedule_valid[port] = 1'b0;
+      end
+    end
+  end
+
+  // llr outputs: a beat sampled at edge e is on the outputs in cycle e+6 (a latency of seven cycles)
+
+  bit     outputs_checked;
+  int     bad_beats;
+  longint bad_first;
+  longint bad_last;
+  int     bad_run;
+  longint run_first;
+  longint run_reference;
+  string  run_label;
+  int     beats_checked;
+
+  initial begin
+    outputs_checked = 1'b0;
+    bad_beats = 0;
+    bad_first = -1;
+    bad_last = -1;
+    bad_run = 0;
+    run_first = 0;
+    run_reference = 0;
+    run_label = "";
+    beats_checked = 0;
+  end
+
+  // consecutive wrong beats are printed as one error line that names the edges of the first and the last;
+  // each beat counts as an error
+  function automatic void close_bad_run();
+    if (bad_run == 0)
+      return;
+    $display("ERROR cycle %0d: %s: %0d consecutive beats sampled at edges %0d to %0d (reference +%0d to +%0d) read a wrong word",
+             bad_last + LATENCY - 1, run_label, bad_run, run_first, bad_last, run_first - run_reference,
+             bad_last - run_reference);
+    bad_run = 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    flight_t flight;
+    bit      wrong;
+    if (outputs_checked && llr_out_tvalid === 1'b1) begin
+      while (flights.size() > 0 && flights[0].sampled + LATENCY - 1 < core_edge) begin
+        fail(core_edge, $sformatf("beat sampled at edge %0d never appeared", flights[0].sampled));
+        void'(flights.pop_front());
+      end
+      if (flights.size() == 0 || flights[0].sampled + LATENCY - 1 != core_edge) begin
+        fail(core_edge, "llr output beat with none due in this cycle");
+      end else begin
+        flight = flights.pop_front();
+        if (llr_out_tuser !== flight.user)
+          fail(core_edge, $sformatf("llr_out_tuser %h, expected %h", llr_out_tuser, flight.user));
+        if (flight.check != 0) begin
+          beats_checked++;
+          wrong = llr_out_tdata !== flight.expected;
+          if (wrong) begin
+            errors++;
+            bad_beats++;
+            if (bad_first < 0)
+              bad_first = flight.sampled;
+            if (bad_run == 0)
+              run_first = flight.sampled;
+            if (bad_run == 0)
+              $display("  first of a run: beat sampled at edge %0d, lane 0 reads %0d, expected %0d", flight.sampled,
+                       $signed(llr_out_tdata[7:0]), $signed(flight.expected[7:0]));
+            bad_run++;
+            bad_last = flight.sampled;
+          end else begin
+            close_bad_run();
+          end
+        end
+      end
+    end else if (outputs_checked) begin
+      while (flights.size() > 0 && flights[0].sampled + LATENCY - 1 < core_edge) begin
+        fail(core_edge, $sformatf("beat sampled at edge %0d never appeared", flights[0].sampled));
+        void'(flights.pop_front());
+      end
+    end
+  end
+
+  // gate history
+
+  bit     gate_recording;
+  logic   gate_history[longint];
+
+  initial gate_recording = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (gate_recording)
+      gate_history[core_edge] = blank_gate[0];
+  end
+
+  // waits
+
+  task automatic wait_cycle(longint cycle);
+    while (core_edge < cycle)
+      @(negedge core_clk);
+  endtask
+
+  task automatic core_wait(int cycles);
+    wait_cycle(core_edge + cycles);
+  endtask
+
+  task automatic wait_llr_ready(string what);
+    longint limit;
+    limit = core_edge + 4 * CLEAR_MAX;
+    while (!(core_reset_n && llr_in_tready === 1'b1 && cellular_schedule_ready === 4'hF)) begin
+      @(negedge core_clk);
+      if (core_edge > limit)
+        abort($sformatf("%s: llr_in_tready and cellular_schedule_ready never rose", what));
+    end
+  endtask
+
+  task automatic wait_connectivity_ready(string what);
+    longint limit;
+    limit = core_edge + 4 * CLEAR_MAX;
+    while (connectivity_schedule_ready !== 4'hF) begin
+      @(negedge core_clk);
+      if (core_edge > limit)
+        abort($sformatf("%s: connectivity_schedule_ready never rose", what));
+    end
+  endtask
+
+  // the port's entries are all transferred, and had time to cross into its timeline
+  task automatic wait_port_empty(int port, longint deadline, string what);
+    while (entry_count[port] > 0) begin
+      @(negedge core_clk);
+      if (core_edge > deadline)
+        abort($sformatf("%s: port %0d still holds %0d entries at cycle %0d", what, port, entry_count[port], deadline));
+    end
+    // a connectivity entry reaches its timeline within four connectivity cycles and six core cycles
+    core_wait(port < 4 ? 4 : 8 + int'($ceil(4.0 * CONNECTIVITY_PERIOD_NS / core_period_ns)));
+  endtask
+
+  task automatic sync_now(logic [31:0] tick);
+    sync_request_tick = tick;
+    sync_request = 1'b1;
+    while (sync_request)
+      @(negedge core_clk);
+  endtask
+
+  task automatic register_write(logic [11:0] offset, logic [31:0] data);
+    u_ring.write({4'h3, offset}, data);
+    // a write takes effect within 16 core cycles and 4 ring cycles after it is taken
+    core_wait(20);
+  endtask
+
+  task automatic power_on();
+    fork
+      begin
+        repeat (8) @(posedge core_clk);
+        #(core_period_ns / 4.0);
+        core_reset_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge connectivity_clk);
+        #(CONNECTIVITY_PERIOD_NS / 4.0);
+        connectivity_reset_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge ring_clk);
+        #(RING_PERIOD_NS / 4.0);
+        ring_reset_n = 1'b1;
+      end
+    join
+    wait_llr_ready("power-on");
+    wait_connectivity_ready("power-on");
+    repeat (6) @(posedge ring_clk);
+    core_wait(10);
+  endtask
+
+  // minimum reset length: four cycles of the reset's own clock, as the interface specification rounds it up
+  // to a tenth of a nanosecond (2.4 ns for the core at 581.287 ps, 8.4 ns for the connectivity clock)
+  function automatic real minimum_reset_ns(real period_ns);
+    return $ceil(4.0 * period_ns * 10.0 - 0.001) / 10.0;
+  endfunction
+
+  // ready_reset
+  //
+  // Valids are held high, and a reset is asserted at points spread evenly over one cycle of its clock, at
+  // (i + 0.5) / points of the period after a rising edge. Edge a is the first edge that samples the reset
+  // low. A ready is low while the logic behind the port is in reset, so no transfer may happen at edge a or
+  // at any later edge that still samples the reset low.
+
+  task automatic ready_reset();
+    int  points;
+    real offset_ns;
+    real hold_ns;
+    points = 30;
+    void'($value$plusargs("points=%d", points));
+    if (points < 10)
+      points = 10;
+
+    power_on();
+    flood_llr = 1'b1;
+    flood_cellular = 1'b1;
+    flood_connectivity = 1'b1;
+
+    hold_ns = minimum_reset_ns(core_period_ns);
+    $display("core_reset_n: %0d points, held %.3f ns", points, hold_ns);
+    for (int point = 0; point < points; point++) begin
+      wait_llr_ready($sformatf("core point %0d", point));
+      // a cellular port takes 132 entries before its timeline is full, so the reset comes well before that
+      core_wait(6 + point % 7);
+      offset_ns = (real'(point) + 0.5) / real'(points) * core_period_ns;
+      @(posedge core_clk);
+      #(offset_ns);
+      reset_seen = "";
+      reset_watch = 1'b1;
+      core_reset_n = 1'b0;
+      #(hold_ns);
+      core_reset_n = 1'b1;
+      @(negedge core_clk);
+      reset_watch = 1'b0;
+      $display("core point %0d, %.3f of a cycle: a = %0d, %0d edges low, transfers:%s", point,
+               offset_ns / core_period_ns, core_assert_edge, core_low_edges,
+               reset_seen == "" ? " none" : reset_seen);
+    end
+    wait_llr_ready("after the core points");
+
+    hold_ns = minimum_reset_ns(CONNECTIVITY_PERIOD_NS);
+    $display("connectivity_reset_n: %0d points, held %.3f ns", points, hold_ns);
+    for (int point = 0; point < points; point++) begin
+      // a core reset first empties the timelines, which no counter drains, so that the ports stay ready
+      @(posedge core_clk);
+      #(core_period_ns / 3.0);
+      core_reset_n = 1'b0;
+      #(minimum_reset_ns(core_period_ns));
+      core_reset_n = 1'b1;
+      wait_llr_ready($sformatf("connectivity point %0d", point));
+      wait_connectivity_ready($sformatf("connectivity point %0d", point));
+      repeat (3 + point % 5) @(posedge connectivity_clk);
+      offset_ns = (real'(point) + 0.5) / real'(points) * CONNECTIVITY_PERIOD_NS;
+      @(posedge connectivity_clk);
+      #(offset_ns);
+      reset_seen = "";
+      reset_watch = 1'b1;
+      connectivity_reset_n = 1'b0;
+      #(hold_ns);
+      connectivity_reset_n = 1'b1;
+      @(negedge connectivity_clk);
+      reset_watch = 1'b0;
+      $display("connectivity point %0d, %.3f of a cycle: a = %0d, %0d edges low, transfers:%s", point,
+               offset_ns / CONNECTIVITY_PERIOD_NS, connectivity_assert_edge, connectivity_low_edges,
+               reset_seen == "" ? " none" : reset_seen);
+    end
+    wait_connectivity_ready("after the connectivity points");
+    flood_llr = 1'b0;
+    flood_cellular = 1'b0;
+    flood_connectivity = 1'b0;
+    $display("ready_reset: %0d transfers with a reset sampled low", reset_transfers);
+  endtask
+
+  // gate checks from the recorded history
+
+  // Checks blank_gate[0] at value in cycles first to last, prints every run of wrong cycles, and counts each
+  // wrong cycle as an error.
+  function automatic void expect_gate(longint first, longint last, logic value, string what);
+    longint wrong_from;
+    wrong_from = -1;
+    for (longint cycle = first; cycle <= last + 1; cycle++) begin
+      if (cycle <= last && (!gate_history.exists(cycle) || gate_history[cycle] !== value)) begin
+        errors++;
+        if (wrong_from < 0)
+          wrong_from = cycle;
+      end else if (wrong_from >= 0) begin
+        $display("ERROR cycle %0d: %s: blank_gate[0] is %b in cycles %0d to %0d (%0d cycles), expected %b in cycles %0d to %0d",
+                 wrong_from, what, !value, wrong_from, cycle - 1, cycle - wrong_from, value, first, last);
+        wrong_from = -1;
+      end
+    end
+  endfunction
+
+  // first cycle from first to last with the gate high, or -1
+  function automatic longint first_high(longint first, longint last);
+    for (longint cycle = first; cycle <= last; cycle++)
+      if (gate_history.exists(cycle) && gate_history[cycle] === 1'b1)
+        return cycle;
+    return -1;
+  endfunction
+
+  function automatic longint first_low(longint first, longint last);
+    for (longint cycle = first; cycle <= last; cycle++)
+      if (!gate_history.exists(cycle) || gate_history[cycle] !== 1'b1)
+        return cycle;
+    return -1;
+  endfunction
+
+  function automatic string rise_text(longint rise, longint due);
+    if (rise < 0)
+      return "never rose";
+    if (rise == due)
+      return $sformatf("rose in cycle %0d, on time", rise);
+    if (rise > due)
+      return $sformatf("rose in cycle %0d, %0d cycles late", rise, rise - due);
+    return $sformatf("rose in cycle %0d, %0d cycles early", rise, due - rise);
+  endfunction
+
+  logic [31:0] case_base;
+
+  task automatic gates_setup();
+    power_on();
+    // GATE_CONFIG[0]: every timeline, class_min 0
+    register_write(12'h100, 32'h0000_00FF);
+    case_base = 32'h2000_0000;
+  endtask
+
+  function automatic string timeline_name(int port);
+    return port < 4 ? "cellular timeline 0" : "connectivity timeline 4";
+  endfunction
+
+  // zero_windows
+  //
+  // A sync of S at edge n, then about 40 ticks ahead: [s-6, s) class 15, k windows of start s and duration 0,
+  // W = [s+d, s+d+4) class 15, with d = 1 unless +w_start sets it. Duration 0 is never active, so the window
+  // two places ahead of W ends at s, and W starts at least one tick after it: W is exact. Tick t is on the
+  // gates in cycles n+2+T(t-S) to n+1+T(t+1-S), so the gate is high from cycle n+2+T(s+d-S) through
+  // n+1+T(s+d+4-S), the last cycle of tick s+d+3, and low in ticks s to s+d-1 and in tick s+d+4. The first
+  // window is alone ahead of the rest and also exact (ticks s-6 to s-1).
+
+  int zero_delay;
+
+  task automatic zero_windows_case(int port, int zeros);
+    logic [31:0] start;
+    logic [31:0] s;
+    logic [31:0] w;
+    longint      rise;
+    longint      fall;
+    string       what;
+    what = $sformatf("zero_windows %s k=%0d", timeline_name(port), zeros);
+    start = case_base;
+    case_base += 32'd1000;
+    gate_history.delete();
+    gate_recording = 1'b1;
+    sync_now(start);
+    s = start + 32'd46;
+    w = s + 32'(zero_delay);
+    post_entry(port, entry(s - 32'd6, 6, 15, 0));
+    for (int index = 0; index < zeros; index++)
+      post_entry(port, entry(s, 0, 15, 0));
+    post_entry(port, entry(w, 4, 15, 0));
+    wait_port_empty(port, gate_cycle(s - 32'd6) - 40, what);
+    wait_cycle(gate_cycle(w + 32'd6) + 2);
+    gate_recording = 1'b0;
+
+    expect_gate(gate_cycle(start), gate_cycle(s - 32'd6) - 1, 1'b0, {what, ", ticks before the first window"});
+    expect_gate(gate_cycle(s - 32'd6), gate_cycle(s) - 1, 1'b1, {what, ", first window [s-6, s)"});
+    expect_gate(gate_cycle(s), gate_cycle(w) - 1, 1'b0, {what, ", ticks from s to W"});
+    expect_gate(gate_cycle(w), gate_cycle(w + 32'd4) - 1, 1'b1,
+                {what, $sformatf(", W = [s+%0d, s+%0d)", zero_delay, zero_delay + 4)});
+    expect_gate(gate_cycle(w + 32'd4), gate_cycle(w + 32'd5) - 1, 1'b0, {what, ", tick after W"});
+
+    rise = first_high(gate_cycle(w), gate_cycle(w + 32'd6) - 1);
+    fall = rise < 0 ? -1 : first_low(rise, gate_cycle(w + 32'd6) - 1);
+    $display("%s: sync edge %0d, W due in cycles %0d to %0d, %s%s", what, sync_edge, gate_cycle(w),
+             gate_cycle(w + 32'd4) - 1, rise_text(rise, gate_cycle(w)),
+             rise < 0 ? "" : $sformatf(", fell in cycle %0d", fall));
+  endtask
+
+  task automatic zero_windows();
+    int zeros;
+    int zeros_max;
+    int ports[$];
+    string which;
+    gates_setup();
+    zero_delay = 1;
+    void'($value$plusargs("w_start=%d", zero_delay));
+    if (zero_delay < 1)
+      zero_delay = 1;
+    which = "both";
+    void'($value$plusargs("timeline=%s", which));
+    if (which != "connectivity")
+      ports.push_back(0);
+    if (which != "cellular")
+      ports.push_back(4);
+    if ($value$plusargs("k=%d", zeros)) begin
+      foreach (ports[index])
+        zero_windows_case(ports[index], zeros);
+    end else begin
+      zeros_max = 3;
+      void'($value$plusargs("kmax=%d", zeros_max));
+      for (int count = 0; count <= zeros_max; count++)
+        foreach (ports[index])
+          zero_windows_case(ports[index], count);
+    end
+  endtask
+
+  // forward_sync
+  //
+  // N windows [f+8j, f+8j+4), j = 0 to N-1, then W = [X+d, X+d+5) with d = 1 unless +w_start sets it, all
+  // in the timeline before the counter reaches f. A sync then loads X at edge n, past the end of every one of
+  // the N, which have ended and are dropped. W starts more than a tick after the window two places ahead of
+  // it, so it is exact: the gate is low in tick X+d-1, high from cycle n+2+Td through n+1+T(d+5), and low in
+  // tick X+d+5. With d = 1 that is cycles n+2+T to n+1+6T.
+
+  int forward_settle;
+  int forward_delay;
+
+  task automatic forward_sync_case(int port, int queued);
+    logic [31:0] start;
+    logic [31:0] first;
+    logic [31:0] target;
+    logic [31:0] delay;
+    longint      rise;
+    longint      fall;
+    string       what;
+    what = $sformatf("forward_sync %s N=%0d", timeline_name(port), queued);
+    start = case_base;
+    case_base += 32'd2000;
+    sync_now(start);
+    first = start + 32'd40 + 32'(queued);
+    target = first + 32'(8 * queued + 16);
+    delay = 32'(forward_delay);
+    for (int index = 0; index < queued; index++)
+      post_entry(port, entry(first + 32'(8 * index), 4, 15, 0));
+    post_entry(port, entry(target + delay, 5, 15, 0));
+    wait_port_empty(port, gate_cycle(first) - 40, what);
+    // the tracker has taken its two windows before the sync, unless +settle asks for less
+    core_wait(forward_settle);
+    if (core_edge + 4 >= counter_cycle(first))
+      abort($sformatf("%s: the counter reaches f before the sync", what));
+
+    gate_history.delete();
+    gate_recording = 1'b1;
+    sync_now(target);
+    wait_cycle(gate_cycle(target + delay + 32'd6) + 2);
+    gate_recording = 1'b0;
+
+    expect_gate(gate_cycle(target + delay - 32'd1), gate_cycle(target + delay) - 1, 1'b0,
+                {what, ", tick before W"});
+    expect_gate(gate_cycle(target + delay), gate_cycle(target + delay + 32'd5) - 1, 1'b1,
+                {what, $sformatf(", W = [X+%0d, X+%0d)", forward_delay, forward_delay + 5)});
+    expect_gate(gate_cycle(target + delay + 32'd5), gate_cycle(target + delay + 32'd6) - 1, 1'b0,
+                {what, ", tick after W"});
+
+    rise = first_high(gate_cycle(target + delay), gate_cycle(target + delay + 32'd6) - 1);
+    fall = rise < 0 ? -1 : first_low(rise, gate_cycle(target + delay + 32'd6) - 1);
+    $display("%s: sync edge %0d, W due in cycles %0d to %0d, %s%s", what, sync_edge, gate_cycle(target + delay),
+             gate_cycle(target + delay + 32'd5) - 1, rise_text(rise, gate_cycle(target + delay)),
+             rise < 0 ? "" : $sformatf(", fell in cycle %0d", fall));
+    // the timeline is left empty for the next case
+    wait_cycle(gate_cycle(target + delay + 32'd6) + 20 * TICK + 10 * queued);
+  endtask
+
+  task automatic forward_sync();
+    int queued;
+    int queued_max;
+    int ports[$];
+    string which;
+    gates_setup();
+    forward_settle = 40;
+    void'($value$plusargs("settle=%d", forward_settle));
+    forward_delay = 1;
+    void'($value$plusargs("w_start=%d", forward_delay));
+    if (forward_delay < 1)
+      forward_delay = 1;
+    which = "both";
+    void'($value$plusargs("timeline=%s", which));
+    if (which != "connectivity")
+      ports.push_back(0);
+    if (which != "cellular")
+      ports.push_back(4);
+    if ($value$plusargs("n=%d", queued)) begin
+      foreach (ports[index])
+        forward_sync_case(ports[index], queued);
+    end else begin
+      queued_max = 4;
+      void'($value$plusargs("nmax=%d", queued_max));
+      for (int count = 1; count <= queued_max; count++)
+        foreach (ports[index])
+          forward_sync_case(ports[index], count);
+    end
+  endtask
+
+  // symbol grids
+  //
+  // L = 256 and R = E = N = 0, so B(k) = B0 + 256k. A beat for symbol k is due to read its symbol's final
+  // codes from the cycle that the counter first shows B(k+1) plus due cycles (32 in the specification).
+
+  localparam int SYMBOL_TICKS = 256;
+
+  function automatic logic [11:0] grid_register(int victim, int offset);
+    return 12'(12'h200 + 12'h100 * victim + offset);
+  endfunction
+
+  // ticks that one register write takes through the ring
+  int write_ticks;
+
+  task automatic grid_configure(int victim);
+    longint started;
+    register_write(grid_register(victim, 12'h00), 32'h0);
+    register_write(grid_register(victim, 12'h08), 32'(SYMBOL_TICKS));
+    register_write(grid_register(victim, 12'h0C), 32'h0);
+    // MARK_CONFIG: every timeline, erase_min 0
+    register_write(grid_register(victim, 12'h10), 32'h0000_00FF);
+    for (int index = 0; index < 8; index++) begin
+      started = core_edge;
+      register_write(grid_register(victim, 12'h40 + 4 * index), 32'h1F00_1F00);
+      write_ticks = int'((core_edge - started + TICK - 1) / TICK);
+    end
+  endtask
+
+  // Beats of one victim and symbol number, LLR 100 on every lane, in about half the cycles from edge from
+  // to edge to, each checked against check.
+  task automatic send_beats(int victim, int symbol, longint from, longint to, int check, string label,
+                            longint reference);
+    if (core_edge + 1 > from)
+      abort($sformatf("%s: beats due from edge %0d, which has passed", label, from));
+    wait_cycle(from - 2);
+    close_bad_run();
+    bad_beats = 0;
+    bad_first = -1;
+    bad_last = -1;
+    beats_checked = 0;
+    run_label = label;
+    run_reference = reference;
+    source_victim = victim;
+    source_symbol = symbol;
+    source_from = from;
+    source_until = to;
+    source_check = check;
+    source_on = 1'b1;
+    outputs_checked = 1'b1;
+    wait_cycle(to + LATENCY + 2);
+    source_on = 1'b0;
+    close_bad_run();
+  endtask
+
+  function automatic void beats_summary(string label, int bad, longint first, longint last, int checked,
+                                        longint reference);
+    if (bad == 0)
+      $display("%s: %0d beats checked, all as expected", label, checked);
+    else
+      $display("%s: %0d of %0d beats wrong, sampled from edge %0d to %0d (reference +%0d to +%0d)", label, bad,
+               checked, first, last, first - reference, last - reference);
+  endfunction
+
+  int grid_due;
+  int beat_cycles;
+
+  // grid_step
+  //
+  // B0 40 ticks ahead of the counter, one window [B0+10, B0+110) of class 15 erases symbol 0 on every
+  // subband. Symbol 0 is final 32 cycles after the counter first shows B(1); beats of symbol 0 then read 0,
+  // which shows that the erase is in the store at address 0. In symbol 2 a sync loads B(513)-20 at edge n,
+  // and the counter first shows B(513) in cycle c = n+1+20T. Symbol 512 has no window, so from cycle c+due
+  // every beat of symbol number 0 reads keep, 100 on every lane.
+
+  task automatic grid_step_case(int victim);
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    longint      shown;
+    string       label;
+    label = $sformatf("grid_step victim %0d", victim);
+    start = case_base;
+    case_base += 32'h0010_0000;
+    sync_now(start);
+    core_wait(4);
+    grid_configure(victim);
+    // about 40 ticks ahead when the enable, two writes later, takes effect
+    grid_start = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks);
+    register_write(grid_register(victim, 12'h04), grid_start);
+    register_write(grid_register(victim, 12'h00), 32'h1);
+    if (core_edge + 5 * TICK > counter_cycle(grid_start))
+      abort($sformatf("%s: the grid was enabled less than 5 ticks before B0", label));
+    $display("%s: B0 %h, enabled %0d ticks ahead of it", label, grid_start,
+             (counter_cycle(grid_start) - core_edge) / TICK);
+    post_entry(0, entry(grid_start + 32'd10, 100, 15, 0));
+
+    // symbol 0 erased and final
+    shown = counter_cycle(grid_start + 32'(SYMBOL_TICKS));
+    send_beats(victim, 0, shown + 32, shown + 32 + 200, 2, {label, ", symbol 0 erased"}, shown);
+    beats_summary({label, ", symbol 0 erased"}, bad_beats, bad_first, bad_last, beats_checked, shown);
+
+    // in symbol 2, jump to B(513) - 20
+    wait_cycle(counter_cycle(grid_start + 32'(2 * SYMBOL_TICKS + 3)));
+    sync_now(grid_start + 32'(513 * SYMBOL_TICKS - 20));
+    shown = counter_cycle(grid_start + 32'(513 * SYMBOL_TICKS));
+    $display("%s: sync of B(513)-20 at edge %0d, B(513) first shown in cycle %0d, beats checked from edge %0d",
+             label, sync_edge, shown, shown + grid_due);
+    send_beats(victim, 0, shown + grid_due, shown + grid_due + beat_cycles, 1, {label, ", symbol 512 kept"}, shown);
+    beats_summary({label, ", symbol 512 kept"}, bad_beats, bad_first, bad_last, beats_checked, shown);
+    register_write(grid_register(victim, 12'h00), 32'h0);
+  endtask
+
+  // grid_reenable
+  //
+  // A first run erases symbol 400 at address 400: B0 ahead, a sync to B(400)-300 so that the grid steps
+  // over symbols 0 to 398 (at least one symbol per eight cycles, under 230 ticks), and a window
+  // [B(400)+10, B(400)+110) of class 15. Beats of symbol 400 read 0 once it is final. The grid is then
+  // disabled and enabled again with B0' so that the new symbol 400 ends about 40 ticks after the enable. It
+  // has no window, so from the cycle that the counter first shows B'(401) plus due, its beats read keep.
+
+  task automatic grid_reenable_case(int victim);
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    logic [31:0] restart;
+    longint      enabled;
+    longint      shown;
+    string       label;
+    label = $sformatf("grid_reenable victim %0d", victim);
+    start = case_base;
+    case_base += 32'h0010_0000;
+    sync_now(start);
+    core_wait(4);
+    grid_configure(victim);
+    grid_start = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks);
+    register_write(grid_register(victim, 12'h04), grid_start);
+    register_write(grid_register(victim, 12'h00), 32'h1);
+    if (core_edge + 5 * TICK > counter_cycle(grid_start))
+      abort($sformatf("%s: the grid was enabled less than 5 ticks before B0", label));
+    sync_now(grid_start + 32'(400 * SYMBOL_TICKS - 300));
+    post_entry(0, entry(grid_start + 32'(400 * SYMBOL_TICKS + 10), 100, 15, 0));
+
+    // the first run's symbol 400, erased and final
+    shown = counter_cycle(grid_start + 32'(401 * SYMBOL_TICKS));
+    send_beats(victim, 400, shown + 32, shown + 32 + 200, 2, {label, ", first run's symbol 400 erased"}, shown);
+    beats_summary({label, ", first run's symbol 400 erased"}, bad_beats, bad_first, bad_last, beats_checked, shown);
+
+    // disable, and enable again with symbol 400 ending about 40 ticks later
+    register_write(grid_register(victim, 12'h00), 32'h0);
+    restart = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks) - 32'(401 * SYMBOL_TICKS);
+    register_write(grid_register(victim, 12'h04), restart);
+    register_write(grid_register(victim, 12'h00), 32'h1);
+    enabled = core_edge;
+    shown = counter_cycle(restart + 32'(401 * SYMBOL_TICKS));
+    if (core_edge + 5 * TICK > shown)
+      abort($sformatf("%s: the grid was enabled again less than 5 ticks before B'(401)", label));
+    $display("%s: B0' %h, enabled again %0d ticks before B'(401), first shown in cycle %0d, beats checked from edge %0d",
+             label, restart, (shown - enabled) / TICK, shown, shown + grid_due);
+    send_beats(victim, 400, shown + grid_due, shown + grid_due + beat_cycles, 1,
+               {label, ", second run's symbol 400 kept"}, shown);
+    beats_summary({label, ", second run's symbol 400 kept"}, bad_beats, bad_first, bad_last, beats_checked, shown);
+    register_write(grid_register(victim, 12'h00), 32'h0);
+  endtask
+
+  task automatic grids(bit again);
+    int victim;
+    grid_due = 32;
+    void'($value$plusargs("due=%d", grid_due));
+    beat_cycles = 3000;
+    void'($value$plusargs("beat_cycles=%d", beat_cycles));
+    power_on();
+    case_base = 32'h3000_0000;
+    if ($value$plusargs("victim=%d", victim)) begin
+      if (again)
+        grid_reenable_case(victim);
+      else
+        grid_step_case(victim);
+    end else begin
+      for (int index = 0; index < 3; index++)
+        if (again)
+          grid_reenable_case(index);
+        else
+          grid_step_case(index);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    #1;
+    $display("repairs_tb: test %s, %0d lanes, core period %.6f ns, tick of %0d cycles", test_name, LANES,
+             core_period_ns, TICK);
+    case (test_name)
+      "ready_reset": ready_reset();
+      "zero_windows": zero_windows();
+      "forward_sync": forward_sync();
+      "grid_step": grids(1'b0);
+      "grid_reenable": grids(1'b1);
+      default: fail(core_edge, $sformatf("unknown test '%s'", test_name));
+    endcase
+    core_wait(20);
+    if (flights.size() > 0 && outputs_checked)
+      fail(core_edge, $sformatf("%0d beats never appeared", flights.size()));
+    finish_run();
+  end
+
+  final begin
+    if (!finished)
+      $display("REPAIRS FAIL %s: the run ended before its verdict", test_name);
+  end
+
+endmodule
