@@ -739,6 +739,32 @@ signs off all seven revisions, independent ones side by side at fixed thread cou
 alone on the machine (release 1.4's six took 275 minutes one after another). CI stays under 50 minutes on a
 clean clone alone.
 
+Repairs in E0
+~~~~~~~~~~~~~
+
+E0's sources end with a repair patch (``e0/repair.patch``) that A0 to D0 do not carry. It changes three things
+that the interface specification describes per revision:
+
+- Readys. ``llr_in_tready``, ``cellular_schedule_ready`` and the connectivity write readys are their registers
+  gated by the port's synchronized reset, one AND each. The synchronizer's output falls at the assertion, so the
+  ready falls with it, where the register alone, cleared by a copy of the reset one edge later, let a beat or an
+  entry through at the next edge. Clearing the registers asynchronously would do the same but take them out of
+  the scan chains, since the kit has no scan flop with an asynchronous clear.
+- Tracker. The take is pipelined: a capture stage and a sum stage hold an entry each, in order, and the sum
+  stage writes a free slot. A take needs head_valid and goes out one cycle in two, since the tracker cannot tell
+  an older entry from one written at the last edge, which the register file must not return at the next. The
+  tracker holds at most two entries taken and not dropped, or four once it has dropped one, until a window that
+  has not ended reaches a slot. A window of duration 0 leaves at the capture stage while the counter is valid,
+  and an ended one in its first slot cycle, by the slot's existing compare, so no compare against the counter
+  is added. Each tracker gains 70 flops.
+- Grid. Each symbol timer keeps the boundary after the current one and registers its test against the counter
+  a cycle ahead, so a grid that is behind steps one symbol a cycle without waiting for the writer. The writer
+  counts the symbols stepped over (at most 512) and hands their keep words to the store in order, behind any
+  marked word, one a cycle when the bank is free. Each victim gains 56 flops.
+
+The repairs add about 1,800 synthesized cells (47,692 against 45,883 by the sign-off's count), and the tightest
+paths stay the port inputs.
+
 RTL freeze
 ----------
 
