@@ -236,8 +236,8 @@ In E0 the tracker takes up to one entry in every two core cycles and passes each
 to a free slot. It takes while it holds fewer than two entries that it has taken and not dropped, those on
 their way to a slot included, or fewer than four once it has dropped an entry, until a window that has not
 ended reaches a slot or its timeline is empty. A window of duration 0 taken while the counter is valid is
-dropped before it reaches a slot, and a window that has ended when it reaches its slot is dropped in its first
-cycle there. In a run of such entries each costs the windows behind it two core cycles. The exact rules, with
+dropped before it reaches a slot, one held while the counter is invalid is dropped as soon as the counter is
+valid, and a window that has ended when it reaches its slot is dropped in its first cycle there. In a run of such entries each costs the windows behind it two core cycles. The exact rules, with
 T the tick length in core cycles and windows of duration 0 not counted as places:
 
 - Gates and marks are exact for every window that starts at least one tick after the end e of the window two

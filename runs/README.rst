@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24 and 26 and holds the figures of A0, of both A1
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26 and 28 and holds the figures of A0, of both A1
 steps, of B0, of C0, of C1, of D0 and of E0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
@@ -53,6 +53,8 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 26  026_release_1_5.rst (C1)       SIGNOFF PASS  +14.7    0        +7.8     n/a      0     53,457 8,295
 26  026_release_1_5.rst (D0)       SIGNOFF PASS  +15.3    0        +6.5     2        0     54,499 8,385
 26  026_release_1_5.rst (E0)       SIGNOFF PASS  +7.4     0        +2.7     0        0     56,151 8,611
+27  027_e0_repairs.rst (run 27)    sign-off      +3.1     0        +0.9     0        0     58,003 9,027
+28  027_e0_repairs.rst (run 28)    SIGNOFF PASS  +3.1     0        +0.9     0        0     58,003 9,027
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
