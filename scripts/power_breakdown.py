@@ -390,7 +390,9 @@ def read_power(path):
                 values = [float(value) for value in fields[2:]]
             except ValueError:
                 raise Failure(f"{path} line {number}: cannot parse {line.rstrip()!r}")
-            if any(not math.isfinite(value) or value < 0 for value in values):
+            # the cells' internal-power tables hold small negative energies on some arcs, so an instance's
+            # internal power may fall just below zero; switching, leakage and the total may not
+            if any(not math.isfinite(value) for value in values) or min(values[1:]) < 0 or values[0] < -1e-9:
                 raise Failure(f"{path} line {number}: power out of range")
             if not math.isclose(values[3], sum(values[:3]), rel_tol=1e-5, abs_tol=1e-15):
                 raise Failure(f"{path} line {number}: total is not the sum of its parts")
