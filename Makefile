@@ -123,7 +123,7 @@ e0-ci:
 	$(MAKE) e0-sources-ci
 	$(MAKE) e0-layout-ci
 
-e0-sources-ci: e0-test e0-tick12-test e0-tick12-bad e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
+e0-sources-ci: e0-test e0-tick12-test e0-tick12-bad e0-repairs
 
 e0-layout-ci:
 	$(MAKE) e0-place THREADS=4

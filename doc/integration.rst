@@ -555,9 +555,9 @@ port budgets                  the same absolute budgets as B0 (LLR in 270 ps, LL
                               294, 264, 194 and 224 ps of the core period at the LLR, cellular and gate ports
 crossings                     bounded by one core period (581 ps)
 core reset                    at least 2.4 ns (four core cycles)
-static IR drop                VDD 1.67%, VSS 2.15% with each memory at 14/12 of its stated power, so the chip
-                              may use at most 1.33% on ``VDD`` and 0.85% on ``VSS`` above the block's pads
-power on the workload         72.0 mW at 1720.32 MHz (D0 62.2 mW at 1474.56 MHz, 72.5 mW scaled by 14/12)
+static IR drop                VDD 1.74%, VSS 1.88% with each memory at 14/12 of its stated power, so the chip
+                              may use at most 1.26% on ``VDD`` and 1.12% on ``VSS`` above the block's pads
+power on the workload         73.5 mW at 1720.32 MHz (D0 62.2 mW at 1474.56 MHz, 72.5 mW scaled by 14/12)
 hand-off netlist              56,171 instances of 222 masters
 views run time                83 s with four threads
 ============================= =================================================================================

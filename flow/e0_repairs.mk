@@ -65,7 +65,10 @@ define repairs_fail
 	  else echo "repairs $$name: no failure before the repair, see $(1)/$$name.log"; exit 1; fi; done
 endef
 
-.PHONY: e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
+.PHONY: e0-repairs e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
+
+# every repair bench run and its bad input
+e0-repairs: e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
 
 # every run at 28 lanes, and the ready and window runs at 4
 e0-repairs-test: $(E0_DIR)/.patched

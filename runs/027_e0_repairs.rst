@@ -148,7 +148,7 @@ taking 111,472 cycles; run 29 repeats E0's sign-off with it.
 Figure (sign-off, SS unless named)        Run 26 (release 1.5)   Run 28
 ========================================= ====================== ======================
 setup, func                               +7.4 ps                +3.1 ps (``llr_in_tvalid`` to the look-up's first stage)
-setup, shift                              +216.9 ps              +200.5 ps (router)
+setup, shift                              +216.9 ps              +160.0 ps
 hold, FF                                  +2.7 ps                +0.9 ps (a cellular schedule word)
 power on the locked workload              72.00 mW               73.46 mW (goal 74.6)
 synthesized cells                         45,883                 47,692
@@ -158,5 +158,10 @@ SLVT share of cells                       15.7%                  21.2%
 spares, reach                             2.30%, 24.1 um         2.19%, 24.1 um
 M7 tracks free over the full height       2,144 of 3,409         1,868 of 3,409
 clock-pin slew, worst                     50.8 ps                52.3 ps
+port-register skew, func                  14.1 ps                9.2 ps (limit 29.1)
+static IR drop, VDD and VSS               1.67%, 2.15%           1.74%, 1.88%
+worst output setup                        +36.1 ps (run 25)      +39.4 ps (the core reset's synchronizer to
+                                                                 ``cellular_schedule_ready[2]``)
+line and branch coverage                  99.7%, 98.9%           99.7%, 99.0%
 mutants caught                            28 of 30, 20 of 20     27 of 30, 20 of 20
 ========================================= ====================== ======================
