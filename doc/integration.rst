@@ -539,8 +539,9 @@ Revision E0
 E0 is the first chip's faster speed grade, a full-mask revision that replaces B0 in the same top. Its core clock
 runs at 1720.32 MHz (581.287 ps), 14 core cycles a 122.88 MHz sample, with D0's function and memories in a new
 layout of A0's slot (interface specification, sections Parameters, Sample counter and time sync and Revisions).
-The figures below are those of run 26 and of E0's views (``make views VIEWS_REV=e0 VIEWS_DB=build/e0/final``)
-unless another run is named.
+The IR drop and power below are run 28's, on E0's layout with its repairs; the other figures and the port
+timing are those of run 26 and of release 1.5's E0 views (``make views VIEWS_REV=e0 VIEWS_DB=build/e0/final``),
+which were not written again for the repaired layout.
 
 ============================= =================================================================================
 Item                          E0
