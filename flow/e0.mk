@@ -3,7 +3,8 @@
 E0_DIR := build/e0
 E0_CONFIG := signoff/mudanjiang_idc_e0.toml
 E0_FIRST_PATCHES := $(D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
-E0_PATCHES := $(E0_FIRST_PATCHES) e0/repair.patch
+E0_REPAIRED_PATCHES := $(E0_FIRST_PATCHES) e0/repair.patch
+E0_PATCHES := $(E0_REPAIRED_PATCHES) e0/catchup.patch
 E0_MACROS := $(D0_MACROS)
 E0_FINAL = $(E0_DIR)/final/$(DESIGN_TOP)
 
@@ -32,6 +33,13 @@ E0_BEFORE_DIR := build/e0_before
 
 $(E0_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_FIRST_PATCHES) $(D0_MACRO_MODELS)
 	$(call e0_tree,$(E0_BEFORE_DIR),$(E0_FIRST_PATCHES))
+
+# E0's sources with the repair patch but without the catch-up search and keep flags, on which the catch-up
+# checks must fail
+E0_CATCHUP_BEFORE_DIR := build/e0_catchup_before
+
+$(E0_CATCHUP_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_REPAIRED_PATCHES) $(D0_MACRO_MODELS)
+	$(call e0_tree,$(E0_CATCHUP_BEFORE_DIR),$(E0_REPAIRED_PATCHES))
 
 .PHONY: e0-sources
 
