@@ -10,11 +10,11 @@ REPAIRS_PERIOD := +period_ns=0.581287
 REPAIRS_KMAX ?= 14
 REPAIRS_NMAX ?= 5
 REPAIRS_NMAX_LATER ?= 12
-# grid_step: the sync is sampled 281 cycles before the counter first shows B(513), symbol 512 lies 511 symbols
-# past the one shown at the sync and one symbol end is shown, so it is final after 511 + 7 + 3 free cycles;
-# the bench sends no beat before its due cycle, which is thus 241 cycles after B(513). grid_reenable: final
-# 32 cycles after the end is shown, as without a catch-up.
-REPAIRS_GRID_DUE ?= 241
+# grid_step: symbol 512, whose end the counter shows after the catch-up that the sync to B(513)-20 starts, is
+# final 32 cycles after the counter first shows B(513), as without a catch-up. grid_reenable: the same 32 cycles
+# after B'(401); grid_reenable_past enables with B0' in the past, so the grid catches up over symbols 0 to 399
+# while the counter is in symbol 400.
+REPAIRS_GRID_DUE ?= 32
 REPAIRS_REENABLE_DUE ?= 32
 
 # name, then plusargs; the runs on E0's sources
@@ -25,7 +25,12 @@ REPAIRS_RUNS := \
   forward_sync:+test=forward_sync+nmax=$(REPAIRS_NMAX) \
   forward_sync_later:+test=forward_sync+nmax=$(REPAIRS_NMAX_LATER)+w_start=2 \
   grid_step:+test=grid_step+due=$(REPAIRS_GRID_DUE) \
-  grid_reenable:+test=grid_reenable+due=$(REPAIRS_REENABLE_DUE)
+  grid_reenable:+test=grid_reenable+due=$(REPAIRS_REENABLE_DUE) \
+  $(REPAIRS_CATCHUP_RUNS)
+
+# the catch-up runs, at 28 and 4 lanes
+REPAIRS_CATCHUP_RUNS := \
+  grid_reenable_past:+test=grid_reenable_past+due=$(REPAIRS_REENABLE_DUE)
 
 # the same inputs past each fault's threshold before the repair
 REPAIRS_BAD_RUNS := \
@@ -65,42 +70,62 @@ define repairs_fail
 	  else echo "repairs $$name: no failure before the repair, see $(1)/$$name.log"; exit 1; fi; done
 endef
 
-.PHONY: e0-repairs e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
+.PHONY: e0-repairs e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad e0-catchup-bad
 
 # every repair bench run and its bad input
-e0-repairs: e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad
+e0-repairs: e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad e0-catchup-bad
 
 # every run at 28 lanes, and the ready and window runs at 4
 e0-repairs-test: $(E0_DIR)/.patched
 	$(call repairs_build,$(E0_DIR),$(REPAIRS_DIR)/lanes28,28)
 	$(call repairs_pass,$(REPAIRS_DIR)/lanes28,$(REPAIRS_RUNS))
 	$(call repairs_build,$(E0_DIR),$(REPAIRS_DIR)/lanes4,4)
-	$(call repairs_pass,$(REPAIRS_DIR)/lanes4,$(wordlist 1,4,$(REPAIRS_RUNS)))
+	$(call repairs_pass,$(REPAIRS_DIR)/lanes4,$(wordlist 1,4,$(REPAIRS_RUNS)) $(REPAIRS_CATCHUP_RUNS))
 
 e0-repairs-bad: $(E0_BEFORE_DIR)/.patched
 	$(call repairs_build,$(E0_BEFORE_DIR),$(REPAIRS_BEFORE_DIR),28)
 	$(call repairs_fail,$(REPAIRS_BEFORE_DIR),$(REPAIRS_BAD_RUNS))
 
-# the catch-up rule of the interface specification, section Marks, against random and aimed beats: each seed
-# runs 40 catch-ups and checks every beat after its symbol's finality by the rule; with 6 in place of the rule's
-# 7 free cycles the same run must fail
+# The catch-up rule of the interface specification, section Marks: each seed runs 30 episodes on each of six
+# grids (L=256 and the table's NR, LTE and Wi-Fi grids): short and long jumps, groups of syncs under 96 cycles
+# apart and enables with B0 in the past, each 16,384 or more cycles after the edge before, and pairs of
+# catch-ups 160 to 16,383 cycles apart. Every beat sampled after its symbol's finality is checked. Stepped-over
+# symbols read keep from n+48 (n+192 after a group), ended symbols their own codes from 32 cycles after their
+# end, the symbol that held the counter its own marks from n+48, and ticks shown from n+80 (n+224) on are
+# marked. Ended symbols after the second catch-up of a pair have no bound and are only counted.
+# CATCHUP_FLAGS=+light leaves out the dense stretches (a beat of the victim in every cycle but one in 4,096)
+# and aimed beats. With stepped-over symbols checked from n+20 the mended tree must fail, and without the mend
+# the bench and two repair runs must fail.
 CATCHUP_BENCH := tests/grid_catchup_tb.sv
 CATCHUP_DIR := build/e0_repairs/catchup
-CATCHUP_SEEDS ?= 1 2
+CATCHUP_BEFORE_DIR := build/e0_repairs/catchup_before
+CATCHUP_REPAIRS_BEFORE_DIR := build/e0_repairs/catchup_repairs_before
+CATCHUP_SEEDS ?= 1 2 3 4
+CATCHUP_FLAGS ?=
 
 $(CATCHUP_DIR)/obj/repairs: $(E0_DIR)/.patched $(CATCHUP_BENCH)
 	$(call repairs_build,$(E0_DIR),$(CATCHUP_DIR),,grid_catchup_tb,$(CATCHUP_BENCH))
 
 e0-grid-catchup: $(CATCHUP_DIR)/obj/repairs
 	@for seed in $(CATCHUP_SEEDS); do \
-	  $(CATCHUP_DIR)/obj/repairs +seed=$$seed $(REPAIRS_PERIOD) > $(CATCHUP_DIR)/seed$$seed.log 2>&1; \
+	  $(CATCHUP_DIR)/obj/repairs +seed=$$seed $(CATCHUP_FLAGS) $(REPAIRS_PERIOD) > $(CATCHUP_DIR)/seed$$seed.log 2>&1; \
 	  if grep -q '^CATCHUP PASS' $(CATCHUP_DIR)/seed$$seed.log && ! grep -q 'CATCHUP FAIL\|%Error' $(CATCHUP_DIR)/seed$$seed.log; \
 	  then echo "catch-up seed $$seed: pass, $$(grep -m 1 'beats checked' $(CATCHUP_DIR)/seed$$seed.log)"; \
 	  else grep -m 5 'ERROR\|CATCHUP FAIL\|%Error' $(CATCHUP_DIR)/seed$$seed.log; \
 	    echo "catch-up seed $$seed: FAIL, see $(CATCHUP_DIR)/seed$$seed.log"; exit 1; fi; done
 
 e0-grid-catchup-bad: $(CATCHUP_DIR)/obj/repairs
-	@$(CATCHUP_DIR)/obj/repairs +seed=1 +rule_base=6 $(REPAIRS_PERIOD) > $(CATCHUP_DIR)/bad.log 2>&1; \
+	@$(CATCHUP_DIR)/obj/repairs +seed=1 +light +due_step=20 $(REPAIRS_PERIOD) > $(CATCHUP_DIR)/bad.log 2>&1; \
 	  grep -q '^CATCHUP FAIL' $(CATCHUP_DIR)/bad.log \
-	  || { echo "catch-up with 6 free cycles: no failure, see $(CATCHUP_DIR)/bad.log"; exit 1; }
-	@echo "catch-up with 6 free cycles in place of 7 fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(CATCHUP_DIR)/bad.log))"
+	  || { echo "catch-up with stepped-over symbols due at n+20: no failure, see $(CATCHUP_DIR)/bad.log"; exit 1; }
+	@echo "catch-up with stepped-over symbols due at n+20 in place of n+48 fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(CATCHUP_DIR)/bad.log))"
+
+# E0 without the catch-up's mend: grid_step, grid_reenable_past and the catch-up bench must fail
+e0-catchup-bad: $(E0_CATCHUP_BEFORE_DIR)/.patched
+	$(call repairs_build,$(E0_CATCHUP_BEFORE_DIR),$(CATCHUP_REPAIRS_BEFORE_DIR),28)
+	$(call repairs_fail,$(CATCHUP_REPAIRS_BEFORE_DIR),grid_step:+test=grid_step+due=$(REPAIRS_GRID_DUE) $(REPAIRS_CATCHUP_RUNS))
+	$(call repairs_build,$(E0_CATCHUP_BEFORE_DIR),$(CATCHUP_BEFORE_DIR),,grid_catchup_tb,$(CATCHUP_BENCH))
+	@$(CATCHUP_BEFORE_DIR)/obj/repairs +seed=1 +light $(REPAIRS_PERIOD) > $(CATCHUP_BEFORE_DIR)/seed1.log 2>&1; \
+	  grep -q '^CATCHUP FAIL' $(CATCHUP_BEFORE_DIR)/seed1.log \
+	  || { echo "catch-up bench without the mend: no failure, see $(CATCHUP_BEFORE_DIR)/seed1.log"; exit 1; }
+	@echo "catch-up bench without the mend fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(CATCHUP_BEFORE_DIR)/seed1.log))"

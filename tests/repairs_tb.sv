@@ -401,6 +401,7 @@ module repairs_tb #(
     time_sync_valid = 1'b0;
     time_sync_tick = 32'h0;
     random_state = 64'h9E37_79B9_7F4A_7C15;
+    reenable_past = 1'b0;
   end
 
   function automatic void make_beat(int victim, int symbol, bit keep_value);
@@ -1005,6 +1006,7 @@ module repairs_tb #(
 
   int grid_due;
   int beat_cycles;
+  bit reenable_past;
 
   // grid_step
   //
@@ -1085,13 +1087,19 @@ module repairs_tb #(
     send_beats(victim, 400, shown + 32, shown + 32 + 200, 2, {label, ", first run's symbol 400 erased"}, shown);
     beats_summary({label, ", first run's symbol 400 erased"}, bad_beats, bad_first, bad_last, beats_checked, shown);
 
-    // disable, and enable again with symbol 400 ending about 40 ticks later
+    // disable, and enable again with symbol 400 ending about 40 ticks later; with reenable_past B'(401) lies 40
+    // ticks after the counter's value at the disable, the first of the three writes, so the grid catches up over
+    // symbols 0 to 399 at the enable while the counter is in symbol 400
+    restart = counter_in(core_edge) + 32'd40 - 32'(401 * SYMBOL_TICKS);
     register_write(grid_register(victim, 12'h00), 32'h0);
-    restart = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks) - 32'(401 * SYMBOL_TICKS);
+    if (!reenable_past)
+      restart = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks) - 32'(401 * SYMBOL_TICKS);
     register_write(grid_register(victim, 12'h04), restart);
     register_write(grid_register(victim, 12'h00), 32'h1);
     enabled = core_edge;
     shown = counter_cycle(restart + 32'(401 * SYMBOL_TICKS));
+    if (reenable_past && counter_in(enabled) - restart < 32'(400 * SYMBOL_TICKS))
+      abort($sformatf("%s: the counter is not in symbol 400 at the enable", label));
     if (core_edge + 5 * TICK > shown)
       abort($sformatf("%s: the grid was enabled again less than 5 ticks before B'(401)", label));
     $display("%s: B0' %h, enabled again %0d ticks before B'(401), first shown in cycle %0d, beats checked from edge %0d",
@@ -1136,6 +1144,10 @@ module repairs_tb #(
       "forward_sync": forward_sync();
       "grid_step": grids(1'b0);
       "grid_reenable": grids(1'b1);
+      "grid_reenable_past": begin
+        reenable_past = 1'b1;
+        grids(1'b1);
+      end
       default: fail(core_edge, $sformatf("unknown test '%s'", test_name));
     endcase
     core_wait(20);
