@@ -616,17 +616,18 @@ E0 carries three repairs that A0 to D0 do not have (interface specification, sec
 and resets, Window tracker, Symbol grids and Marks):
 
 - Each ready output falls at the assertion of the reset behind its port, so no beat or entry is taken after
-  the first edge that samples the reset low. The ready is its register gated by the synchronized reset, so
-  the reset pins now reach ``llr_in_tready``, ``cellular_schedule_ready`` and
-  ``connectivity_schedule_ready`` through the synchronizers' asynchronous clear, and the ready outputs keep
-  their register's clock-to-output on the clock path.
+  the first edge that samples the reset low. The ready is its register gated by the reset: in E0
+  ``core_reset_n`` reaches ``llr_in_tready`` and ``cellular_schedule_ready`` through one AND gate (a path from
+  the pin to the outputs within one core period), and ``connectivity_reset_n`` reaches
+  ``connectivity_schedule_ready`` through its synchronizer's asynchronous clear; the ready outputs keep their
+  register's clock-to-output on the clock path.
 - A schedule source may place windows of duration 0 and let a sync end queued windows: the tracker drops such
   entries at two core cycles each. The limits (two such windows for a window one tick after the end of the
   window two places ahead, nine for two ticks; after a forward sync, three ended entries for a window at the
   sync's value plus one, ten for plus two) are in the interface specification, section Window tracker.
-- After a forward sync or an enable with B\ :sub:`0` in the past, the grid catches up at one symbol a cycle. A
-  demapper that sends beats of symbols that ended during a catch-up must wait for the finality rule of the
-  interface specification, section Marks, which counts the cycles without a beat of the victim. In the repair bench's case, a sync that jumps 511 symbols and lands 20 ticks before the
-  end of symbol 512, with no beat meanwhile, symbol 512 is final 241 cycles after the counter shows its end
-  rather than 32 (``make e0-repairs-test``).
+- After a forward sync or an enable with B\ :sub:`0` in the past, E0's grid finds the counter's symbol by a
+  search and flags the symbols that it steps over as keep. Every symbol whose end the counter shows is final 32
+  cycles after its end, as without a catch-up, so the demapper needs no wait of its own, as long as such syncs
+  come 16,384 or more cycles apart (or less than 128 apart, as one group); the symbols stepped over are final
+  48 cycles after the sync (interface specification, section Marks).
 

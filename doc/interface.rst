@@ -75,8 +75,9 @@ Valid and ready
 An entry or beat is transferred at an edge that samples valid and ready both high. Valid must not depend on
 ready. Every ready output comes from a register, and is low while the logic behind the port is in reset. In A0
 to D0 it falls up to two cycles of the port's clock after the assertion of that reset (section Clocks and
-resets). In E0 the register is gated by the port's synchronized reset, which falls at the assertion, so the
-ready falls with it.
+resets). In E0 the register is gated by the reset itself, ``core_reset_n`` for ``llr_in_tready`` and the
+cellular readys and the synchronized connectivity reset, which falls at the assertion, for the connectivity
+readys, so each ready falls with its reset.
 
 Clocks and resets
 -----------------
@@ -349,13 +350,14 @@ Boundaries are absolute ticks. While the grid is enabled and the counter is vali
 has ended when (t - B\ :sub:`k+1`) modulo 2\ :sup:`32` is below 2\ :sup:`31`, and the grid then moves to k+1.
 Before B\ :sub:`0` (the same test against B\ :sub:`0` fails) no symbol is current.
 After a sync that moves the counter past the end of the current symbol, or when B\ :sub:`0` has passed at the
-enable, the grid catches up: it steps one symbol at a time until the current symbol contains t. A symbol that
-it steps over, because the counter passed its end before the grid reached it, has no tick marked and is written
-as all keep with unity scales. In A0 to D0 the catch-up steps at one symbol per eight cycles at least while the
-mask store can take the words, and ticks that the counter shows while the grid steps may be left unmarked. In E0
-it steps one symbol a cycle, the keep words are written in order, at most one a cycle, and a word waits while
-beats of the victim keep its bank of the mask store busy; keep words of an earlier catch-up that are still
-unwritten when the grid starts again at B\ :sub:`0` are dropped. Section Marks gives when each symbol is final. The grid
+enable, the grid catches up until the current symbol contains t. A symbol that it steps over, because the
+counter passed its end before the grid reached it, has no tick marked and reads as all keep with unity scales.
+In A0 to D0 the grid steps one symbol at a time, at one symbol per eight cycles at least while the mask store can
+take the keep words, and ticks that the counter shows while the grid steps may be left unmarked. In E0 the grid
+finds the symbol that contains t by a search, with strides of 2\ :sup:`m` symbols doubled while they fit and
+then halved down to one, a stride a cycle, and enters it; the mask store flags the addresses of the symbols
+stepped over at once (every address when they are 512 or more), and a flagged address reads keep with unity
+scales until a word is written to it. Section Marks gives when each symbol is final. The grid
 never steps back: after a sync that moves the counter back, ticks before B\ :sub:`k` are not marked. Clearing
 ``GRID_CONTROL.enable`` in mid-symbol drops that symbol, and no word is written for it.
 
@@ -375,8 +377,8 @@ A window whose end tick is B\ :sub:`k+1` marks symbol k and not symbol k+1. A co
 start + duration = B\ :sub:`k+1` therefore marks symbol k alone in A1, while in A0 it also covers tick
 B\ :sub:`k+1` and marks symbol k+1 as well.
 
-The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`, except
-after a catch-up, as below. Each finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
+The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`; in A0 to
+D0 this can be later after a catch-up, and in E0 it also holds after a catch-up, as below. Each finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
 that symbol read it from the pending word. The LLR input must leave at least one cycle in every 4,096 without a
 beat of a given victim and symbol parity, so that the pending word is written before the next symbol of the
 same parity is finished. When the rule is broken, words of that victim may be late or lost, ticks of the next symbol
@@ -390,26 +392,27 @@ over, is written as the grid steps past it and is final from then on, which can 
 Until then its beats read the word that the store holds for its address, which can be that of symbol k-512 or
 an earlier one.
 
-In E0, let n be the edge that samples the sync, or the edge at which ``GRID_CONTROL.enable`` turns 1 (within 16
-core cycles of the ring edge that takes the write), and g the symbol that contains the tick shown in cycle n
-(g = -1 when that tick lies before B\ :sub:`0`, and after an enable). For a symbol k >= g, let j = k - g, and q
-the number of symbols g+1 to k whose end the counter shows after edge n. A cycle is free when no beat of victim
-v is sampled at the edge that begins it. Symbol k is final for a beat of victim v sampled at edge e when both
-hold:
+In E0, let n be the edge that samples a sync that moves the counter past the end of the current symbol, or the
+edge at which ``GRID_CONTROL.enable`` turns 1 (within 16 core cycles of the ring edge that takes the write) with
+B\ :sub:`0` in the past. When n is 16,384 or more cycles after the previous such edge:
 
-- the counter has reached B\ :sub:`k+1` and has not been moved back before it since, and, if it has shown
-  B\ :sub:`k+1` since edge n, e is 32 or more cycles after the first such cycle;
-- at least j + 7 + 3q of the cycles n+1 to e-1 are free.
+- every symbol whose end the counter shows is final 32 core cycles after the counter first shows
+  B\ :sub:`k+1`, as without a catch-up;
+- a symbol that the grid steps over is final, as all keep with unity scales, for beats sampled at edge n+48
+  or later;
+- ticks that the counter shows before cycle n+80 may be left unmarked, or marked in part, and every later tick
+  is marked. The symbol that contains the counter's value before the sync keeps the marks of its ticks shown
+  until then, and is final as a symbol stepped over is.
 
-The second condition lapses for a symbol k whose end the counter first shows in cycle m, when symbol k-1 is
-final by edge m and symbol k-2 by edge m - 4,096. A sync that arrives before every symbol up to the one that
-contains the counter's value is final continues the catch-up, with n and g unchanged. Before symbol k is final,
-its beats read its own word or that of an earlier symbol with the same number. Without beats, a symbol that the
-grid steps over is therefore final within j + 8 cycles of the sync, and every beat of the victim in the meantime
-adds at most one cycle. Ticks that the counter shows before cycle n + 5 + (c - g), where c is the symbol that
-contains them, may be left unmarked. So may the ticks of symbol k+1 shown before symbol k is final, for a symbol
-k >= g to which the second condition applies, and, in a continued catch-up, the ticks shown before every earlier
-symbol of it is final. All other ticks are marked.
+When such edges come less than 96 cycles apart, they form a group (at 96 to 159 cycles apart they may or may
+not), with n the last of them: the symbol that the grid entered at the end of an earlier catch-up of the group
+is stepped over as well; every symbol whose end the counter shows, or that the grid steps over, before cycle
+n+128 is final for beats sampled at edge n+192 or later; ticks shown before cycle n+224 may be left unmarked;
+and the rules above hold for later symbols as after a single edge n. After such edges or groups 160 to 16,383
+cycles apart, each still finalizes the symbols that it steps over as above, but
+a symbol whose end the counter shows within 16,384 cycles of the later one may be final later than 32 cycles
+after its end: its word waits for the words of its parity ahead of it, each written in a cycle that beats of
+the victim leave free. Before a symbol is final, its beats read the codes that the store holds.
 
 Codes
 ^^^^^
@@ -447,11 +450,13 @@ The decoder takes every beat.
 Each lane reads the code of its subband from the beat's victim and symbol, and the scale of the subband's
 quarter band. A victim whose grid is disabled when the beat is looked up, one cycle after it is sampled, reads keep for
 every subband. The
-look-up sees the last word written for the symbol's address, or the writer's pending word for that symbol.
-After a core reset every address reads keep with unity scale until it is written.
+look-up sees the last word written for the symbol's address, or the writer's pending word for that symbol, and
+in E0 keep with unity scales while the address is flagged after a catch-up (section Symbol grids). After a core
+reset every address reads keep with unity scale until it is written.
 
 A beat for symbol k of victim v must arrive once symbol k is final (section Marks: 32 or more cycles after the
-counter first shows B\ :sub:`k+1`, and later after a catch-up), and before symbol k+512 is finished. A symbol
+counter first shows B\ :sub:`k+1`; after a catch-up in A0 to D0 later, and in E0 as stated there), and before
+symbol k+512 is finished. A symbol
 that the grid steps over is finished when the counter passes its end. Earlier or later beats read the codes that
 the store holds.
 
@@ -699,10 +704,11 @@ duration = B\ :sub:`k+1`                                   unmarked             
                                                                                   more ticks (GNSS tail)
 =================================== ====================== ====================== ======================
 
-D0 differs from C1 only at the timelines' write side, and E0 from D0 only in the core clock and the tick
-length. In E0 every behaviour counted in ticks, symbols, entries or beats is D0's, and every figure given in
-core cycles keeps its value, the LLR latency of seven cycles with a spread of 0 included. Only the figures
-that the sections above give in terms of T change.
+D0 differs from C1 only at the timelines' write side, and E0 from D0 in the core clock, the tick length and its
+repairs: the readys at a reset's assertion, the tracker's take, and the grid's catch-up, whose rules the
+sections above give per revision. Otherwise every behaviour of E0 counted in ticks, symbols, entries or beats
+is D0's, and every figure given in core cycles keeps its value, the LLR latency of seven cycles with a spread
+of 0 included; the figures that the sections above give in terms of T change with it.
 
 =================================== ======================= ======================= =======================
 Behaviour                           A0 to C1                D0                      E0
@@ -715,4 +721,8 @@ core clock                          1474.56 MHz             1474.56 MHz         
 core cycles a tick (T)              12                      12                      14
 tick S+k on the gates after a sync  cycles n+2+12k to       cycles n+2+12k to       cycles n+2+14k to
 of S at edge n                      n+13+12k                n+13+12k                n+15+14k
+grid catch-up after a forward sync  one symbol at a time,   one symbol at a time,   search, keep flags;
+                                    keep words; final when  keep words; final when  final 32 cycles after
+                                    written                 written                 the end, stepped over
+                                                                                    from n+48
 =================================== ======================= ======================= =======================

@@ -742,11 +742,15 @@ clean clone alone.
 Repairs in E0
 ~~~~~~~~~~~~~
 
-E0's sources end with a repair patch (``e0/repair.patch``) that A0 to D0 do not carry. It changes three things
-that the interface specification describes per revision:
+E0's sources end with two repair patches (``e0/repair.patch``, then ``e0/catchup.patch`` for the grid's search
+and the keep flags) that A0 to D0 do not carry. They change four things that the interface specification
+describes per revision:
 
 - Readys. ``llr_in_tready``, ``cellular_schedule_ready`` and the connectivity write readys are their registers
-  gated by the port's synchronized reset, one AND each. The synchronizer's output falls at the assertion, so the
+  gated by the port's synchronized reset, one AND each. In E0 the core readys are gated by the reset pin
+  itself: their registers stay cleared for two edges after the synchronized release, so the pin's release
+  never raises a ready, and the synchronizer, whose clock came 48 ps after the mean arrival at the registers
+  once the search and flags had grown the tree, is off the readys' port paths. The synchronizer's output falls at the assertion, so the
   ready falls with it, where the register alone, cleared by a copy of the reset one edge later, let a beat or an
   entry through at the next edge. Clearing the registers asynchronously would do the same but take them out of
   the scan chains, since the kit has no scan flop with an asynchronous clear.
@@ -758,12 +762,32 @@ that the interface specification describes per revision:
   and an ended one in its first slot cycle, by the slot's existing compare, so no compare against the counter
   is added. Each tracker gains 70 flops.
 - Grid. Each symbol timer keeps the boundary after the current one and registers its test against the counter
-  a cycle ahead, so a grid that is behind steps one symbol a cycle without waiting for the writer. The writer
-  counts the symbols stepped over (at most 512) and hands their keep words to the store in order, behind any
-  marked word, one a cycle when the bank is free. Each victim gains 56 flops.
+  a cycle ahead. When the symbol just entered has already ended, the timer searches for the symbol that
+  contains the counter's value: strides of 2\ :sup:`m` symbols from the next boundary, doubled while they fit
+  and then halved to one, one test a cycle. A stride is held as its ticks without the carries
+  (2\ :sup:`m` L + floor(2\ :sup:`m` R / 125) + E floor(2\ :sup:`m` / N)), the same plus E, and its residues
+  modulo 125 and N, registered with their room below 125 and N, so that each test compares the remaining
+  distance with both sums and the accumulator's and long-symbol carries, two small compares, only select the
+  result. The doubled and halved strides are registered side by side and the test picks one in the next cycle,
+  halving takes the doubling's carries back from a stack, and the boundary follows the test a cycle later. The
+  grid then reloads at the symbol found, as at an enable, and starts it. From the search's start until that
+  symbol is entered, the boundary tests also take the farthest value that the counter has shown, so that an end
+  shown meanwhile stays passed when a sync moves the counter back. A jump of 2\ :sup:`23` symbols, the most
+  that 2\ :sup:`31` ticks hold at L = 256, takes some 50 cycles.
+- Keep flags. Each mask store keeps a flag per address. The symbols stepped over are flagged as one range,
+  decoded in one cycle and set in the next, or every address once the search has passed 511 symbols, and a
+  flagged address reads keep (the look-up deselects the store, as for a disabled grid) until a word is
+  accepted for it. No keep word is written, so a catch-up takes no bank cycle from the beats.
+- Pending words. The word of the symbol that a sync leaves, that of a landing symbol that ends soon after and
+  one of the same parity that beats still hold back can meet in one bank, so each bank holds three pending
+  words. A word accepted for an address drops an older one of that address, and a flagged range drops the
+  pending words in it. Catch-ups less than 128 cycles apart (a group) step over the symbol that the earlier one
+  entered, so a group adds one word, not one per sync; catch-ups 160 to 16,383 cycles apart can still queue more
+  words than three slots, which the interface specification states as a limit on finality.
 
-The repairs add about 1,800 synthesized cells (47,692 against 45,883 by the sign-off's count), and the tightest
-paths stay the port inputs.
+The readys and the tracker add about 1,800 synthesized cells (47,692 against 45,883 by the sign-off's count).
+The search, the keep flags and the slots add some 27,000 more by synthesis' own count (74,895 against 47,712
+before them), most of it the 1,536 flags with their range decode and the 18 pending words of 96 bits.
 
 RTL freeze
 ----------
