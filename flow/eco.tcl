@@ -11,14 +11,27 @@ set limits [limit_violations]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
 # repair only what the routed design still misses; a clean database passes unchanged
+# a second pass where the first leaves misses, as its own hold buffers can leave room for more
 if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
-  repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $build/eco/route_drc.rpt]
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
-  lassign [report_scenes eco [scene_names]] setup hold
-  puts [format "eco: repaired, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
+  for {set pass 0} {$pass < 2 && ($setup < 0 || $hold < $eco_hold_margin || [limit_violations] > 0)} {incr pass} {
+    repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+      -route_args [list -output_drc $build/eco/route_drc.rpt]
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    lassign [report_scenes eco [scene_names]] setup hold
+    puts [format "eco: repaired, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
+  }
 } else {
   puts "eco: nothing to repair"
+}
+
+# port inputs outside their window retune their buffers' threshold voltage, without new wires
+source flow/eco_trim.tcl
+for {set pass 0} {$pass < 4 && ($setup < 0 || $hold < $eco_hold_margin)} {incr pass} {
+  if {[trim_port_windows $eco_hold_margin] == 0} {
+    break
+  }
+  lassign [report_scenes eco [scene_names]] setup hold
+  puts [format "eco: retuned, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
 }
 
 drt::check_drc -output_file $build/eco/drc.rpt

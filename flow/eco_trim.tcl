@@ -1,0 +1,96 @@
+# Port inputs that the routed repair leaves outside their window: the window between the port's 0 ps minimum
+# and its maximum input delay is narrow, the repair's hold buffers fill it, and the repair does not trade them
+# back. Each buffer on such a path takes the threshold voltage of the same footprint that moves its delay the
+# right way: a faster one where setup at SS is short and hold at FF has room, a slower one where hold at FF is
+# short and setup at SS has room. The gate at the register's data pin takes part too. The wires stay as they
+# are.
+
+proc trim_port_path {path} {
+  # the cells on the path from the port to the register's data pin, from the register back
+  set block [ord::get_db_block]
+  set cells {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    # only cells whose output feeds this path alone, so that a swap moves no other endpoint
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] == 2} {
+      set cells [linsert $cells 0 $inst]
+    }
+  }
+  return $cells
+}
+
+proc trim_slack {endpoint delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $endpoint -scenes $corner -sort_by_slack] 0]
+  if {$path eq ""} {
+    return inf
+  }
+  get_property $path slack
+}
+
+proc trim_swap {buffer from to} {
+  set master [[$buffer getMaster] getName]
+  if {![string match *_$from $master]} {
+    return 0
+  }
+  set other [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+  if {$other eq "NULL"} {
+    return 0
+  }
+  replace_cell [get_cells [$buffer getName]] [$other getName]
+  return 1
+}
+
+# one pass over the port-input endpoints outside their window; returns the buffers swapped
+proc trim_port_windows {hold_margin} {
+  set swapped 0
+  set ends {}
+  foreach {delay corner} {max SS min FF} {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max $hold_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+        lappend ends [get_property $path endpoint] [trim_port_path $path]
+      }
+    }
+  }
+  foreach {endpoint cells} $ends {
+    foreach buffer $cells {
+      set setup [trim_slack $endpoint max SS]
+      set hold [trim_slack $endpoint min FF]
+      # the kit's threshold voltages from slow to fast: R, L, SL
+      if {$setup < 0 && $hold > $hold_margin} {
+        set steps {R L L SL}
+        set short setup
+      } elseif {$hold < $hold_margin && $setup > 0} {
+        set steps {SL L L R}
+        set short hold
+      } else {
+        break
+      }
+      foreach {from to} $steps {
+        if {[trim_swap $buffer $from $to]} {
+          set new_setup [trim_slack $endpoint max SS]
+          set new_hold [trim_slack $endpoint min FF]
+          if {$short eq "setup" && ($new_setup <= $setup || $new_hold < $hold_margin)
+              || $short eq "hold" && ($new_hold <= $hold || $new_setup < 0)} {
+            trim_swap $buffer $to $from
+            continue
+          }
+          puts [format "eco: trim %s %s to %s at %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            [$buffer getName] $from $to [get_full_name $endpoint] $setup $new_setup $hold $new_hold]
+          incr swapped
+          break
+        }
+      }
+    }
+  }
+  return $swapped
+}
