@@ -6,27 +6,39 @@
 # are.
 
 proc trim_port_path {path} {
-  # the cells on the path from the port to the register's data pin, from the register back
+  # the cells on the path from the port to the register's data pin, from the register back: those whose
+  # outputs feed the next cell alone, whose swap moves no other endpoint, then the others
   set block [ord::get_db_block]
   set cells {}
-  foreach point [get_property $path points] {
+  set others {}
+  foreach point [lreverse [get_property $path points]] {
     set name [get_full_name [get_property $point pin]]
     set slash [string last / $name]
     if {$slash < 0} {
-      continue
+      break
     }
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
+      break
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {![$iterm isOutputSignal]} {
       continue
     }
-    # only cells whose output feeds this path alone, so that a swap moves no other endpoint
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] == 2} {
-      set cells [linsert $cells 0 $inst]
+    if {[llength [[$iterm getNet] getITerms]] != 2} {
+      set shared 1
+    }
+    if {[info exists shared]} {
+      lappend others $inst
+    } else {
+      lappend cells $inst
     }
   }
-  return $cells
+  return [list $cells $others]
 }
+
+# each cell is swapped once at most, so that two endpoints cannot pull one cell to and fro
+set trim_done {}
 
 proc trim_slack {endpoint delay corner} {
   set path [lindex [find_timing_paths -path_delay $delay -to $endpoint -scenes $corner -sort_by_slack] 0]
@@ -61,8 +73,14 @@ proc trim_port_windows {hold_margin} {
       }
     }
   }
-  foreach {endpoint cells} $ends {
-    foreach buffer $cells {
+  global trim_done
+  foreach {endpoint lists} $ends {
+    lassign $lists own shared
+    foreach buffer [concat $own $shared] {
+      set alone [expr {[lsearch -exact $own $buffer] >= 0}]
+      if {[dict exists $trim_done [$buffer getName]]} {
+        continue
+      }
       set setup [trim_slack $endpoint max SS]
       set hold [trim_slack $endpoint min FF]
       # the kit's threshold voltages from slow to fast: R, L, SL
@@ -75,17 +93,22 @@ proc trim_port_windows {hold_margin} {
       } else {
         break
       }
+      # a cell shared with other endpoints may move if the design's worst setup gets no worse; hold that it
+      # takes from another endpoint is given back there in a later pass
+      set worst [worst_slack -max -scene SS]
       foreach {from to} $steps {
         if {[trim_swap $buffer $from $to]} {
           set new_setup [trim_slack $endpoint max SS]
           set new_hold [trim_slack $endpoint min FF]
           if {$short eq "setup" && ($new_setup <= $setup || $new_hold < $hold_margin)
+              || !$alone && [worst_slack -max -scene SS] < min($worst, 0.0)
               || $short eq "hold" && ($new_hold <= $hold || $new_setup < 0)} {
             trim_swap $buffer $to $from
             continue
           }
           puts [format "eco: trim %s %s to %s at %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
             [$buffer getName] $from $to [get_full_name $endpoint] $setup $new_setup $hold $new_hold]
+          dict set trim_done [$buffer getName] 1
           incr swapped
           break
         }
