@@ -31,3 +31,12 @@ set gate_reach 30
 # Sign-off read a cellular port input 0.9 ps below the router's hold figure on the routed layout, so the
 # last repair keeps 3 ps of hold where the router's own figure would stop at zero.
 set eco_hold_margin 3
+
+# At 76% of its rows E0's spares settle up to about 3.3 um from where they were put, against the 3 um that the
+# spread allows, so they are placed for a reach of 20 um in place of 22.
+set spare_spread 5.0
+
+# E0 carries the repairs' catch-up search, keep flags and pending slots in A0's outline, which was frozen for
+# 60% at A0's floorplan: with its spare cells the placed cells fill 78.7% of the core (run 31), and the
+# floorplan check holds E0 to 79% in place of the 72% that A0 to D0 keep.
+set utilization_growth 0.19

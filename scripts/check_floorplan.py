@@ -328,9 +328,10 @@ def check_utilization(design, fail, notes):
         fail(f"utilization: the plan gives no outline of {die[0]:.2f} x {die[1]:.2f} um")
     elif target != planned:
         fail(f"utilization: the floorplan is sized for {100 * target:.1f}%, {100 * planned:.1f}% is the plan's")
-    if not target - 0.02 <= utilization <= target + 0.12:
+    growth = float(settings.get("utilization_growth", 0.12))
+    if not target - 0.02 <= utilization <= target + growth:
         fail(f"utilization: {100 * utilization:.1f}% is outside {100 * (target - 0.02):.0f} to "
-             f"{100 * (target + 0.12):.0f}%")
+             f"{100 * (target + growth):.0f}%")
 
 
 def check_macros(design, fail, notes):
