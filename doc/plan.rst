@@ -750,10 +750,13 @@ describes per revision:
   gated by the port's synchronized reset, one AND each. In E0 the core readys are gated by the reset pin
   itself: their registers stay cleared for two edges after the synchronized release, so the pin's release
   never raises a ready, and the synchronizer, whose clock came 48 ps after the mean arrival at the registers
-  once the search and flags had grown the tree, is off the readys' port paths. The synchronizer's output falls at the assertion, so the
-  ready falls with it, where the register alone, cleared by a copy of the reset one edge later, let a beat or an
-  entry through at the next edge. Clearing the registers asynchronously would do the same but take them out of
-  the scan chains, since the kit has no scan flop with an asynchronous clear.
+  once the search and flags had grown the tree, is off the readys' port paths. Inside the ports the take is
+  still the register gated by the synchronized reset, so the pin reaches the ready outputs and no register:
+  a raw reset may feed only its synchronizer's first stage (a pin-gated take failed the sign-off's crossing
+  check in run 31). The synchronizer's output falls at the assertion, so the ready falls with it, where the
+  register alone, cleared by a copy of the reset one edge later, let a beat or an entry through at the next
+  edge. Clearing the registers asynchronously would do the same but take them out of the scan chains, since
+  the kit has no scan flop with an asynchronous clear.
 - Tracker. The take is pipelined: a capture stage and a sum stage hold an entry each, in order, and the sum
   stage writes a free slot. A take needs head_valid and goes out one cycle in two, since the tracker cannot tell
   an older entry from one written at the last edge, which the register file must not return at the next. The
@@ -784,6 +787,11 @@ describes per revision:
   pending words in it. Catch-ups less than 128 cycles apart (a group) step over the symbol that the earlier one
   entered, so a group adds one word, not one per sync; catch-ups 160 to 16,383 cycles apart can still queue more
   words than three slots, which the interface specification states as a limit on finality.
+- Held reads. Each bank keeps the address that it read last and whether a write or the clear has come since.
+  A look-up of that address takes the word that the memory still holds at its output and leaves the memory's
+  gated clock off. The workload's beats come in runs of one symbol, and the memories' clocks had taken 7.5 mW
+  of E0's 77.2 mW in run 31's first sign-off, against the goal of 74.6 mW. The repair bench's ``held_read`` run
+  counts the reads (one for some 100 beats of one symbol).
 
 The readys and the tracker add about 1,800 synthesized cells (47,692 against 45,883 by the sign-off's count).
 The search, the keep flags and the slots add some 27,000 more by synthesis' own count (74,895 against 47,712
