@@ -17,6 +17,11 @@ REPAIRS_NMAX_LATER ?= 12
 REPAIRS_GRID_DUE ?= 32
 REPAIRS_REENABLE_DUE ?= 32
 
+# the catch-up runs and the held read of the mask store's banks, at 28 and 4 lanes
+REPAIRS_CATCHUP_RUNS := \
+  grid_reenable_past:+test=grid_reenable_past+due=$(REPAIRS_REENABLE_DUE) \
+  held_read:+test=held_read
+
 # name, then plusargs; the runs on E0's sources
 REPAIRS_RUNS := \
   ready_reset:+test=ready_reset \
@@ -27,10 +32,6 @@ REPAIRS_RUNS := \
   grid_step:+test=grid_step+due=$(REPAIRS_GRID_DUE) \
   grid_reenable:+test=grid_reenable+due=$(REPAIRS_REENABLE_DUE) \
   $(REPAIRS_CATCHUP_RUNS)
-
-# the catch-up runs, at 28 and 4 lanes
-REPAIRS_CATCHUP_RUNS := \
-  grid_reenable_past:+test=grid_reenable_past+due=$(REPAIRS_REENABLE_DUE)
 
 # the same inputs past each fault's threshold before the repair
 REPAIRS_BAD_RUNS := \
@@ -120,7 +121,7 @@ e0-grid-catchup-bad: $(CATCHUP_DIR)/obj/repairs
 	  || { echo "catch-up with stepped-over symbols due at n+20: no failure, see $(CATCHUP_DIR)/bad.log"; exit 1; }
 	@echo "catch-up with stepped-over symbols due at n+20 in place of n+48 fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(CATCHUP_DIR)/bad.log))"
 
-# E0 without the catch-up's mend: grid_step, grid_reenable_past and the catch-up bench must fail
+# E0 without the catch-up's mend: grid_step, grid_reenable_past, held_read and the catch-up bench must fail
 e0-catchup-bad: $(E0_CATCHUP_BEFORE_DIR)/.patched
 	$(call repairs_build,$(E0_CATCHUP_BEFORE_DIR),$(CATCHUP_REPAIRS_BEFORE_DIR),28)
 	$(call repairs_fail,$(CATCHUP_REPAIRS_BEFORE_DIR),grid_step:+test=grid_step+due=$(REPAIRS_GRID_DUE) $(REPAIRS_CATCHUP_RUNS))

@@ -1110,6 +1110,57 @@ module repairs_tb #(
     register_write(grid_register(victim, 12'h00), 32'h0);
   endtask
 
+  // held_read
+  //
+  // As grid_step up to symbol 0's beats: about 100 beats of victim v and symbol 0, with no word written to
+  // bank 0 meanwhile, must open bank 0's memories for one read, since each bank keeps the word of the address
+  // that it read last at its output. The count is taken at the mask memory's chip enable, with write enable
+  // low, on each edge of the beats' window.
+
+  bit          reads_counted;
+  int          bank_reads [3][2];
+
+  for (genvar victim = 0; victim < 3; victim++) begin : read_count
+    for (genvar bank = 0; bank < 2; bank++) begin : banks
+      always @(posedge core_clk) begin
+        if (reads_counted && dut.g_victim[victim].u_store.memories[bank].mask_memory.chip_enable
+            && !dut.g_victim[victim].u_store.memories[bank].mask_memory.write_enable)
+          bank_reads[victim][bank]++;
+      end
+    end
+  end
+
+  task automatic held_read_case(int victim);
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    longint      shown;
+    string       label;
+    label = $sformatf("held_read victim %0d", victim);
+    start = case_base;
+    case_base += 32'h0010_0000;
+    sync_now(start);
+    core_wait(4);
+    grid_configure(victim);
+    grid_start = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks);
+    register_write(grid_register(victim, 12'h04), grid_start);
+    register_write(grid_register(victim, 12'h00), 32'h1);
+    post_entry(0, entry(grid_start + 32'd10, 100, 15, 0));
+    shown = counter_cycle(grid_start + 32'(SYMBOL_TICKS));
+    for (int index = 0; index < 3; index++)
+      bank_reads[index] = '{0, 0};
+    reads_counted = 1'b1;
+    send_beats(victim, 0, shown + 32, shown + 32 + 200, 2, {label, ", symbol 0 erased"}, shown);
+    reads_counted = 1'b0;
+    beats_summary({label, ", symbol 0 erased"}, bad_beats, bad_first, bad_last, beats_checked, shown);
+    $display("%s: %0d beats, %0d reads of bank 0", label, beats_checked, bank_reads[victim][0]);
+    if (beats_checked < 50)
+      fail(core_edge, $sformatf("%s: only %0d beats checked", label, beats_checked));
+    if (bank_reads[victim][0] != 1)
+      fail(core_edge, $sformatf("%s: %0d reads of bank 0 for %0d beats of one symbol, expected 1", label,
+                                bank_reads[victim][0], beats_checked));
+    register_write(grid_register(victim, 12'h00), 32'h0);
+  endtask
+
   task automatic grids(bit again);
     int victim;
     grid_due = 32;
@@ -1144,6 +1195,12 @@ module repairs_tb #(
       "forward_sync": forward_sync();
       "grid_step": grids(1'b0);
       "grid_reenable": grids(1'b1);
+      "held_read": begin
+        power_on();
+        case_base = 32'h3000_0000;
+        for (int index = 0; index < 3; index++)
+          held_read_case(index);
+      end
       "grid_reenable_past": begin
         reenable_past = 1'b1;
         grids(1'b1);
