@@ -37,7 +37,7 @@ proc trim_port_path {path} {
   return [list $cells $others]
 }
 
-# each cell is swapped once at most, so that two endpoints cannot pull one cell to and fro
+# each cell is retuned at one visit at most (one or two steps), so that two endpoints cannot pull it to and fro
 set trim_done {}
 
 proc trim_slack {endpoint delay corner} {
@@ -110,7 +110,12 @@ proc trim_port_windows {hold_margin} {
             [$buffer getName] $from $to [get_full_name $endpoint] $setup $new_setup $hold $new_hold]
           dict set trim_done [$buffer getName] 1
           incr swapped
-          break
+          # a swap that helps but leaves the endpoint short goes on to the next threshold voltage
+          if {$short eq "setup" && $new_setup >= 0 || $short eq "hold" && $new_hold >= $hold_margin} {
+            break
+          }
+          set setup $new_setup
+          set hold $new_hold
         }
       }
     }
