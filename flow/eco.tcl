@@ -11,10 +11,12 @@ set limits [limit_violations]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
 # repair only what the routed design still misses; a clean database passes unchanged
-# a second pass where the first leaves misses, as its own hold buffers can leave room for more
+# a second pass where the first leaves misses, as its own hold buffers can leave room for more; rounds go on for
+# any gain (without that, E0's repair in run 31 stopped at -32.7 ps after a first round that fell short)
 if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
   for {set pass 0} {$pass < 2 && ($setup < 0 || $hold < $eco_hold_margin || [limit_violations] > 0)} {incr pass} {
-    repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+    repair_routed_timing -all_gains -more_rounds -hold_margin $eco_hold_margin \
+      -extract_args [list -ext_model_file $extraction_rules] \
       -route_args [list -output_drc $build/eco/route_drc.rpt]
     extract_parasitics -for_timing -ext_model_file $extraction_rules
     lassign [report_scenes eco [scene_names]] setup hold
@@ -24,7 +26,8 @@ if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
   puts "eco: nothing to repair"
 }
 
-# port inputs outside their window retune their buffers' threshold voltage, without new wires
+# port inputs outside their window, and paths short of setup, retune their cells' threshold voltage, without
+# new wires
 source flow/eco_trim.tcl
 for {set pass 0} {$pass < 4 && ($setup < 0 || $hold < $eco_hold_margin)} {incr pass} {
   if {[trim_port_windows $eco_hold_margin] == 0} {
@@ -32,6 +35,17 @@ for {set pass 0} {$pass < 4 && ($setup < 0 || $hold < $eco_hold_margin)} {incr p
   }
   lassign [report_scenes eco [scene_names]] setup hold
   puts [format "eco: retuned, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
+}
+
+# a last repair where the retune leaves a narrow miss, on the retuned cells' timing
+if {$setup < 0 || $hold < $eco_hold_margin || [limit_violations] > 0} {
+  repair_routed_timing -all_gains -more_rounds -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $build/eco/route_drc.rpt]
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  lassign [report_scenes eco [scene_names]] setup hold
+  puts [format "eco: repaired after the retune, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold \
+    [limit_violations]]
 }
 
 drt::check_drc -output_file $build/eco/drc.rpt

@@ -3,7 +3,8 @@
 # back. Each buffer on such a path takes the threshold voltage of the same footprint that moves its delay the
 # right way: a faster one where setup at SS is short and hold at FF has room, a slower one where hold at FF is
 # short and setup at SS has room. The gate at the register's data pin takes part too. The wires stay as they
-# are.
+# are. Register-to-register paths that the repair leaves short of setup take faster cells the same way,
+# the launching register included, while no endpoint's hold at FF falls below the margin.
 
 proc trim_port_path {path} {
   # the cells on the path from the port to the register's data pin, from the register back: those whose
@@ -32,6 +33,15 @@ proc trim_port_path {path} {
       lappend others $inst
     } else {
       lappend cells $inst
+    }
+  }
+  # the register at the endpoint, whose setup time moves with its threshold voltage, and which launches others
+  set name [get_full_name [get_property $path endpoint]]
+  set slash [string last / $name]
+  if {$slash >= 0} {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      lappend others $inst
     }
   }
   return [list $cells $others]
@@ -68,13 +78,14 @@ proc trim_port_windows {hold_margin} {
   foreach {delay corner} {max SS min FF} {
     foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max $hold_margin \
                     -group_path_count 200 -endpoint_path_count 1] {
-      if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
-        lappend ends [get_property $path endpoint] [trim_port_path $path]
+      set port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+      if {$port || $delay eq "max" && [get_property $path slack] < 0} {
+        lappend ends [get_property $path endpoint] $port [trim_port_path $path]
       }
     }
   }
   global trim_done
-  foreach {endpoint lists} $ends {
+  foreach {endpoint port lists} $ends {
     lassign $lists own shared
     foreach buffer [concat $own $shared] {
       set alone [expr {[lsearch -exact $own $buffer] >= 0}]
@@ -87,7 +98,7 @@ proc trim_port_windows {hold_margin} {
       if {$setup < 0 && $hold > $hold_margin} {
         set steps {R L L SL}
         set short setup
-      } elseif {$hold < $hold_margin && $setup > 0} {
+      } elseif {$port && $hold < $hold_margin && $setup > 0} {
         set steps {SL L L R}
         set short hold
       } else {
@@ -96,12 +107,14 @@ proc trim_port_windows {hold_margin} {
       # a cell shared with other endpoints may move if the design's worst setup gets no worse; hold that it
       # takes from another endpoint is given back there in a later pass
       set worst [worst_slack -max -scene SS]
+      set worst_hold [worst_slack -min -scene FF]
       foreach {from to} $steps {
         if {[trim_swap $buffer $from $to]} {
           set new_setup [trim_slack $endpoint max SS]
           set new_hold [trim_slack $endpoint min FF]
           if {$short eq "setup" && ($new_setup <= $setup || $new_hold < $hold_margin)
               || !$alone && [worst_slack -max -scene SS] < min($worst, 0.0)
+              || !$alone && [worst_slack -min -scene FF] < min($worst_hold, $hold_margin)
               || $short eq "hold" && ($new_hold <= $hold || $new_setup < 0)} {
             trim_swap $buffer $to $from
             continue
