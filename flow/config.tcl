@@ -110,6 +110,7 @@ set spare_allowance 1.1
 set spare_pitch 35.0
 set spare_reach 25.0
 set spare_spread 3.0
+set spare_hold 0
 set spare_vt L
 set spare_kinds {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI22x1 OAI22x1 TIEHIx1 TIELOx1 SDFHx1}
 

@@ -40,3 +40,8 @@ set spare_spread 5.0
 # 60% at A0's floorplan: with its spare cells the placed cells fill 78.7% of the core (run 31), and the
 # floorplan check holds E0 to 79% in place of the 72% that A0 to D0 keep.
 set utilization_growth 0.19
+
+# The repair after the clock tree may place every cell again, and in run 31 it carried E0's spare clusters up to
+# 48 um from their places, leaving a point of the core 50 um from a spare; the spares are held where placement
+# put them.
+set spare_hold 1

@@ -37,6 +37,16 @@ repair_design
 detailed_placement
 check_placement
 
+# with spare_hold the spares keep the places where they were legalized, since a later repair may place every
+# cell again
+if {$spare_hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $build/place/setup_paths.txt
