@@ -29,15 +29,32 @@ if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
 # port inputs outside their window, and paths short of setup, retune their cells' threshold voltage, without
 # new wires
 source flow/eco_trim.tcl
-for {set pass 0} {$pass < 4 && ($setup < 0 || $hold < $eco_hold_margin)} {incr pass} {
-  if {[trim_port_windows $eco_hold_margin] == 0} {
-    break
+proc retune {} {
+  global eco_hold_margin setup hold
+  for {set pass 0} {$pass < 4 && ($setup < 0 || $hold < $eco_hold_margin)} {incr pass} {
+    if {[trim_port_windows $eco_hold_margin] == 0} {
+      break
+    }
+    lassign [report_scenes eco [scene_names]] setup hold
+    puts [format "eco: retuned, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
   }
-  lassign [report_scenes eco [scene_names]] setup hold
-  puts [format "eco: retuned, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold [limit_violations]]
+}
+retune
+
+# port inputs still short of hold with 35 ps of setup to spare get a buffer at their register, legalized among
+# the cells of logic and routed by the repair below
+set added {}
+if {$hold < $eco_hold_margin} {
+  set added [trim_hold_buffers $eco_hold_margin 35]
+  if {[llength $added] > 0} {
+    trim_legalize $added $build/eco/hold_route_drc.rpt
+    check_placement
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    lassign [report_scenes eco [scene_names]] setup hold
+  }
 }
 
-# a last repair where the retune leaves a narrow miss, on the retuned cells' timing
+# a last repair where the retune leaves a narrow miss, on the retuned cells' timing, then a last retune
 if {$setup < 0 || $hold < $eco_hold_margin || [limit_violations] > 0} {
   repair_routed_timing -all_gains -more_rounds -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] \
@@ -46,6 +63,7 @@ if {$setup < 0 || $hold < $eco_hold_margin || [limit_violations] > 0} {
   lassign [report_scenes eco [scene_names]] setup hold
   puts [format "eco: repaired after the retune, setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold \
     [limit_violations]]
+  retune
 }
 
 drt::check_drc -output_file $build/eco/drc.rpt

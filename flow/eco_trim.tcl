@@ -135,3 +135,84 @@ proc trim_port_windows {hold_margin} {
   }
   return $swapped
 }
+
+# Port-input registers still short of hold once no swap helps, with setup at SS to spare, get a buffer of
+# their own in front of the data pin, at the register; the caller legalizes and routes it. Returns the names of
+# the buffers added.
+proc trim_hold_buffers {hold_margin setup_room} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+      continue
+    }
+    set endpoint [get_property $path endpoint]
+    if {[trim_slack $endpoint max SS] < $setup_room} {
+      continue
+    }
+    set name [get_full_name $endpoint]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint \
+                  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name trim_hold]
+    puts [format "eco: hold buffer %s at %s, setup %.1f ps, hold %.1f to %.1f ps" [get_full_name $buffer] $name \
+      [trim_slack $endpoint max SS] [get_property $path slack] [trim_slack $endpoint min FF]]
+    lappend added [get_full_name $buffer]
+  }
+  return $added
+}
+
+# legalizes new cells by moving only cells of logic (registers, clock gates and the clock tree's cells stay,
+# as do the spares), then routes again the nets of the cells that moved and of the new cells
+proc trim_legalize {new report} {
+  set block [ord::get_db_block]
+  set held {}
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    } else {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach name [concat [dict keys $places] $new] {
+    set inst [$block findInst $name]
+    if {[lsearch -exact $new $name] < 0 && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 0
+  puts "eco: [dict size $touched] nets routed again after the hold buffers"
+}
