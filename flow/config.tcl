@@ -132,6 +132,7 @@ set hold_margin 5
 
 # the routed layout is repaired only where the router's own timing misses
 set eco_hold_margin 0
+set eco_port_setup_margin 0
 
 # routing and fill
 set extraction_rules $platform/rcx_patterns.rules

@@ -45,3 +45,7 @@ set utilization_growth 0.19
 # 48 um from their places, leaving a point of the core 50 um from a spare; the spares are held where placement
 # put them.
 set spare_hold 1
+
+# Sign-off read a cellular input 2.9 ps below the router's setup figure on the routed layout, so the retune keeps
+# 4 ps of setup at the port inputs where the router's own figure would stop at zero.
+set eco_port_setup_margin 4

@@ -30,9 +30,9 @@ if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
 # new wires
 source flow/eco_trim.tcl
 proc retune {} {
-  global eco_hold_margin setup hold
-  for {set pass 0} {$pass < 4 && ($setup < 0 || $hold < $eco_hold_margin)} {incr pass} {
-    if {[trim_port_windows $eco_hold_margin] == 0} {
+  global eco_hold_margin eco_port_setup_margin setup hold
+  for {set pass 0} {$pass < 4 && ($setup < $eco_port_setup_margin || $hold < $eco_hold_margin)} {incr pass} {
+    if {[trim_port_windows $eco_hold_margin $eco_port_setup_margin] == 0} {
       break
     }
     lassign [report_scenes eco [scene_names]] setup hold

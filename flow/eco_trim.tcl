@@ -72,11 +72,11 @@ proc trim_swap {buffer from to} {
 }
 
 # one pass over the port-input endpoints outside their window; returns the buffers swapped
-proc trim_port_windows {hold_margin} {
+proc trim_port_windows {hold_margin {port_setup_margin 0}} {
   set swapped 0
   set ends {}
-  foreach {delay corner} {max SS min FF} {
-    foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max $hold_margin \
+  foreach {delay corner margin} [list max SS [expr {max($hold_margin, $port_setup_margin)}] min FF $hold_margin] {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max $margin \
                     -group_path_count 200 -endpoint_path_count 1] {
       set port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
       if {$port || $delay eq "max" && [get_property $path slack] < 0} {
@@ -95,7 +95,8 @@ proc trim_port_windows {hold_margin} {
       set setup [trim_slack $endpoint max SS]
       set hold [trim_slack $endpoint min FF]
       # the kit's threshold voltages from slow to fast: R, L, SL
-      if {$setup < 0 && $hold > $hold_margin} {
+      set setup_target [expr {$port ? $port_setup_margin : 0}]
+      if {$setup < $setup_target && $hold > $hold_margin} {
         set steps {R L L SL}
         set short setup
       } elseif {$port && $hold < $hold_margin && $setup > 0} {
@@ -124,7 +125,7 @@ proc trim_port_windows {hold_margin} {
           dict set trim_done [$buffer getName] 1
           incr swapped
           # a swap that helps but leaves the endpoint short goes on to the next threshold voltage
-          if {$short eq "setup" && $new_setup >= 0 || $short eq "hold" && $new_hold >= $hold_margin} {
+          if {$short eq "setup" && $new_setup >= $setup_target || $short eq "hold" && $new_hold >= $hold_margin} {
             break
           }
           set setup $new_setup
