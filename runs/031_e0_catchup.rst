@@ -1,5 +1,5 @@
 Run 31: revision E0's catch-up search, keep flags and pending slots
-=================================================================
+===================================================================
 
 E0's repair of run 27 made a grid that falls behind the counter step one symbol a cycle and hand the symbols
 that it steps over to the mask store as keep words, one a cycle while the bank was free. A symbol whose end the
@@ -115,6 +115,120 @@ The floorplan check then failed twice on its own targets: the spares lay up to 2
 20 um; and the placed cells fill 78.7% of the core with the spares (2,535 cells, farthest point 24.1 um)
 against the 72% that the check allows A0's outline. E0's check now allows 79%, with the reason in
 ``flow/e0.tcl``; the README lists it.
+
+First sign-off
+--------------
+
+``make -j 1 e0-equiv e0-own-checks e0-latency e0-paths e0-hold-causes signoff-e0`` with ``--record`` on that
+layout (commit e082bb9, four threads, alone on the machine): the proof, the own checks and 26 of the sign-off's
+checks passed, among them the bench, the mutants (26 of 30 killed), gate-level simulation, the clocks, routing,
+DRC and IR; SIGNOFF FAIL on three:
+
+- crossings: the raw ``core_reset_n`` reached the port registers of the cellular ports (``main_valid``,
+  ``skid_valid``, ``ready_q``) and the look-up's first stage through the pin-gated readys, where a reset may
+  feed only its synchronizer. Inside the ports the take is now the register gated by the synchronized reset,
+  as in run 28, and only the ready outputs are gated by the pin.
+- slack: hold at FF -1.2 ps from ``cellular_schedule_data[27]`` into its skid register, +1.0 ps by the
+  router's figure after the retune, which had moved that path's cell one step (SL to L) and stopped short of
+  the 3 ps margin. It now goes on to the next threshold voltage while the endpoint stays short.
+- goals: 77.2 mW on the locked workload, against the goal of 74.6 mW (run 28: 73.46). Of the sign-off's
+  figure, 32.2 mW are the macros' stated powers, 9.1 mW the memories' clock pins, 16.2 mW the registers,
+  10.1 mW the logic, 9.6 mW the clock tree and 2.9 mW leakage. The search, flags and slots add about 450
+  ungated registers (about 1 mW with their clock); their logic, mostly static, draws 0.13 mW; the rest of the
+  rise goes with 53% more cell area (13,818 against 9,027 um\ :sup:`2`) and 30% more wire. The mask and scale
+  memories took 7.5 mW through their gated clocks, which every beat opened for a read, while the workload's
+  beats come in runs of one symbol: the look-up's address changed a few hundred times in its 10 us. Each bank
+  now keeps the address that it read last, and a look-up of that address with no write or clear since takes
+  the word that the memory still holds at its output and leaves its clock off (``held_read`` in the repair
+  bench counts one read for some 100 beats of one symbol, and 107 on E0 without it).
+
+Second layout
+-------------
+
+With those two RTL changes synthesis gives 74,520 cells (17,187 registers). Every layout below ran with four
+threads from the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - layout and ECO (threads 4)
+     - clock tree WNS
+     - global route WNS
+     - routed ECO (flow's SS setup, FF hold)
+   * - as run 31's first, two repair passes
+     - -41.5
+     - -35.6
+     - -32.7 ps setup; the flow stopped on its timing check
+   * - repair rounds for any gain, the retune of register paths, a last repair
+     - -41.5
+     - -35.6
+     - +0.4 ps, +3.8 ps; the floorplan check failed: spares 50 um from a point of the core
+   * - spares held, the same ECO
+     - +0.0
+     - -6.2
+     - +0.1 ps, -1.4 ps (four cellular skid registers)
+   * - the same with four hold buffers, 582 nets routed again
+     - +0.0
+     - -6.2
+     - +0.2 ps, +1.8 ps
+   * - the same, 4 ps of setup kept at the port inputs
+     - +0.0
+     - -6.2
+     - +0.4 ps, +1.8 ps; port inputs 4.3 ps or more
+
+The first repair passes stopped at -32.7 ps because their first round fell short and the rule for a second
+round asks for a gain of 0.2% of the period; with rounds for any gain they reached -21.1 ps. The misses left
+were register paths: the lanes' rounding stage (``low_carry_stage5`` and ``carry_stage5`` into
+``result_stage6``), the trackers' compares of the counter (``counter[17]`` into ``start_above_high``, its
+launch 44 ps later than its capture on the tree) and the search's stack. The retune of ``flow/eco_trim.tcl``
+now takes such paths too, faster cells only and the register at the endpoint included, while no endpoint's
+hold at FF falls below the margin; on this layout it swapped 271 cells in its first pass and took setup to
+-3.0 ps, and a last repair to +0.4 ps. A sign-off of power alone on that layout (``--only power``) read
+70.97 mW, against 77.2 before the held reads.
+
+That layout failed the floorplan check: the repair after the clock tree had placed every cell again
+(``DPL-9527``), which carried whole spare clusters up to 48 um, so a point of the core lay 50 um from a spare.
+E0 now holds its spares where placement legalized them (``spare_hold``). The next layout met setup at the clock
+tree, but left four cellular skid registers 0.4 to 1.4 ps short of hold at FF: they sit in the packed rows by
+the north-west register file with their clock 26 ps after the mean, and their input gate is shared with the
+main register's path, which has no setup to give, so no swap helped, the repair found no room, and a trial
+with a free place within 10 um found none. Each such register with 35 ps of setup to spare now gets a buffer
+in front of its data pin; the cells of logic around it move to make room (registers, clock gates and the clock
+tree's cells stay), and the nets of the cells that moved are routed again. The last three ends, main
+registers of cellular port 1 at 1.8 to 3.0 ps of hold, had less setup to give.
+
+A sign-off of that layout (``make signoff-e0``, stopped after its mutants, before the checks of clocks,
+exceptions and constraints) passed 23 checks, the crossings, hold, power and IR among them, and failed slack:
+it read ``cellular_schedule_data[227]`` into its main register at -2.7 ps of setup where the router read
++0.2 ps (four ends, -4.5 ps in all). Its mutants: 26 of 30 caught, 19 of 20 control. E0's retune now keeps 4 ps of setup at the port inputs (``eco_port_setup_margin``), which
+took the worst port input to 4.3 ps with the core's worst path at +0.4 ps.
+
+Sign-off
+--------
+
+``make -S -j 1 e0-final e0-equiv e0-own-checks e0-latency e0-paths e0-hold-causes signoff-e0 THREADS=4
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on that layout (the sources of commit 988ee3e; the ECO stage and all
+after it run again on the routed database of the layout with the spares held): the proof, the own checks and
+**SIGNOFF PASS**, 29 checks, in 42 minutes. Figures (``runs/signoff.csv``):
+
+=========================== ==================================================================================
+Item                        Run 31 (run 28 before the catch-up)
+=========================== ==================================================================================
+setup, func SS              +3.3 ps, ``cellular_schedule_data[227]`` into its main register (+3.1 ps)
+hold, FF                    +2.6 ps, ``cellular_schedule_data[18]`` into its main register (+0.9 ps)
+power on the workload       71.31 mW, goal 74.6 (73.46 mW): macros 36.2, registers 16.2, clock tree 9.5,
+                            logic 9.4, leakage 2.8
+static IR drop              VDD 1.89%, VSS 2.56% (1.74%, 1.88%)
+port registers              12.8 ps from the mean arrival at SS (9.2 ps)
+coverage                    99.8% of lines, 98.2% of branches
+mutants                     26 of 30 and 19 of 20 (28 and 20 in run 29)
+cells                       74,500 synthesized, 17,187 registers; 89,514 placed, 13,686 um\ :sup:`2`
+=========================== ==================================================================================
+
+The own checks on the same layout: SLVT 16.3% of cells, clock-pin slew 52.9 ps at SS, spares 2.30% of the cell
+area and 24.0 um from every point, 78.3% of the core, 1,464 free M7 tracks, 2,049 hold buffers (1,323 at port
+inputs), one register gate reaching 30.4 um.
 
 Trial ports to A0 to D0
 -----------------------

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26 and 28 and holds the figures of A0, of both A1
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28 and 31 and holds the figures of A0, of both A1
 steps, of B0, of C0, of C1, of D0 and of E0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
@@ -55,6 +55,8 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 26  026_release_1_5.rst (E0)       SIGNOFF PASS  +7.4     0        +2.7     0        0     56,151 8,611
 27  027_e0_repairs.rst (run 27)    sign-off      +3.1     0        +0.9     0        0     58,003 9,027
 28  027_e0_repairs.rst (run 28)    SIGNOFF PASS  +3.1     0        +0.9     0        0     58,003 9,027
+31  031_e0_catchup.rst (first)     sign-off      +3.4     0        -1.2     n/a      0     n/a    13,818
+31  031_e0_catchup.rst (last)      SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -66,6 +68,8 @@ every check of C0's sign-off but ``record``. Run 14's figures are the flow's own
 limit and was not signed off. Run 17's figures are the flow's own timing of its last trial, whose layout run 18
 signs off. C1's layout is C0's with a metal change, whose router pass is incremental, so no overflow figure is
 given for it. Run 20's figures are the flow's own on the layout that run 21 signs off. Run 25's trial 0 and
-trial 2 figures are the flow's own; trial 1's are those of its sign-off, which failed on 0.46 ps of hold. Overflow is that of the
+trial 2 figures are the flow's own; trial 1's are those of its sign-off, which failed on 0.46 ps of hold. Run
+31's first sign-off failed on crossings, hold and power; its record gives the layouts between that and the
+last, whose sign-off passed. Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
