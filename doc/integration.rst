@@ -539,9 +539,9 @@ Revision E0
 E0 is the first chip's faster speed grade, a full-mask revision that replaces B0 in the same top. Its core clock
 runs at 1720.32 MHz (581.287 ps), 14 core cycles a 122.88 MHz sample, with D0's function and memories in a new
 layout of A0's slot (interface specification, sections Parameters, Sample counter and time sync and Revisions).
-The IR drop and power below are run 28's, on E0's layout with its repairs; the other figures and the port
-timing are those of run 26 and of release 1.5's E0 views (``make views VIEWS_REV=e0 VIEWS_DB=build/e0/final``),
-which were not written again for the repaired layout.
+The IR drop and power below are run 31's, on E0's layout with its repairs and catch-up; the other figures and
+the port timing are those of run 26 and of release 1.5's E0 views (``make views VIEWS_REV=e0
+VIEWS_DB=build/e0/final``), which were not written again for the repaired layouts.
 
 ============================= =================================================================================
 Item                          E0
@@ -556,9 +556,11 @@ port budgets                  the same absolute budgets as B0 (LLR in 270 ps, LL
                               294, 264, 194 and 224 ps of the core period at the LLR, cellular and gate ports
 crossings                     bounded by one core period (581 ps)
 core reset                    at least 2.4 ns (four core cycles)
-static IR drop                VDD 1.74%, VSS 1.88% with each memory at 14/12 of its stated power, so the chip
-                              may use at most 1.26% on ``VDD`` and 1.12% on ``VSS`` above the block's pads
-power on the workload         73.5 mW at 1720.32 MHz (D0 62.2 mW at 1474.56 MHz, 72.5 mW scaled by 14/12)
+static IR drop                VDD 1.89%, VSS 2.56% with each memory at 14/12 of its stated power, so the chip
+                              may use at most 1.11% on ``VDD`` and 0.44% on ``VSS`` above the block's pads
+power on the workload         71.3 mW at 1720.32 MHz (D0 62.2 mW at 1474.56 MHz, 72.5 mW scaled by 14/12); the
+                              mask memories skip the reads of beats of one symbol, so a stream whose beats
+                              change symbol on every beat draws more
 hand-off netlist              56,171 instances of 222 masters
 views run time                83 s with four threads
 ============================= =================================================================================
