@@ -187,8 +187,8 @@ hold at FF falls below the margin; on this layout it swapped 271 cells in its fi
 -3.0 ps, and a last repair to +0.4 ps. A sign-off of power alone on that layout (``--only power``) read
 70.97 mW, against 77.2 before the held reads.
 
-That layout failed the floorplan check: the repair after the clock tree had placed every cell again
-(``DPL-9527``), which carried whole spare clusters up to 48 um, so a point of the core lay 50 um from a spare.
+That layout failed the floorplan check: the repair after the clock tree had placed every cell again (its log
+says so), which carried whole spare clusters up to 48 um, so a point of the core lay 50 um from a spare.
 E0 now holds its spares where placement legalized them (``spare_hold``). The next layout met setup at the clock
 tree, but left four cellular skid registers 0.4 to 1.4 ps short of hold at FF: they sit in the packed rows by
 the north-west register file with their clock 26 ps after the mean, and their input gate is shared with the
