@@ -115,6 +115,27 @@ module grid_catchup_tb #(
   int burst_mark = 224;
   int spacing = 16384;
 
+  // contention with the other victims' grids
+  // With +contend=1 the other two grids run beside the victim's at L = 256, so that each sync also starts their
+  // catch-ups, and with +contend (level 2) they also start over with B0 far behind just before each catch-up of
+  // the victim, so that a search with a target from before the victim's edge is running when the victim's
+  // starts. +wait (+wait_nr for NR) moves the figures after an edge, and the ends shown near one, later by the
+  // time that the victim's search may wait for theirs.
+  int contend = 0;
+  int contend_delay = 48;
+  int search_wait = 0;
+  int search_wait_nr = 0;
+  int wait_shift = 0;
+  int figure_base[7];
+  int contend_ids[$];
+  int contend_margin = 0;
+  int unchecked_other = 0;
+  int errors_by_victim[3] = '{0, 0, 0};
+  int errors_counted = 0;
+  longint late_step_by[3][3] = '{'{-1, -1, -1}, '{-1, -1, -1}, '{-1, -1, -1}};
+  longint late_shown_by[3] = '{-1, -1, -1};
+  longint unmarked_by[3][3] = '{'{-1000, -1000, -1000}, '{-1000, -1000, -1000}, '{-1000, -1000, -1000}};
+
   int errors = 0;
   bit verbose = 0;
   bit trace = 0;
@@ -276,6 +297,7 @@ module grid_catchup_tb #(
     bit     measured;
     int     mode;
     bit     heavy;
+    longint shown_due;
   } record_t;
 
   record_t records[$];
@@ -395,6 +417,7 @@ module grid_catchup_tb #(
     item.measured = 0;
     item.mode = CHECK_MARKS;
     item.heavy = dense || aimed;
+    item.shown_due = finish + due_end;
     records.push_back(item);
     index = records.size() - 1;
     if (last - first >= 511) begin
@@ -534,6 +557,80 @@ module grid_catchup_tb #(
   function automatic logic [11:0] grid_register(int offset);
     return 12'(12'h200 + 12'h100 * victim + offset);
   endfunction
+
+  // contention: the grids of the other two victims
+
+  function automatic logic [11:0] other_register(int other, int offset);
+    return 12'(12'h200 + 12'h100 * other + offset);
+  endfunction
+
+  // figures after an edge, later by the wait that the victim's search may spend behind the other grids'
+  function automatic void shift_figures();
+    wait_shift = victim == 0 ? search_wait_nr : search_wait;
+    due_step = figure_base[0] + wait_shift;
+    mark_from = figure_base[1] + wait_shift;
+    burst_gap = figure_base[2] + wait_shift;
+    burst_shown = figure_base[3] + wait_shift;
+    apart = figure_base[4] + wait_shift;
+    burst_due = figure_base[5] + wait_shift;
+    burst_mark = figure_base[6] + wait_shift;
+  endfunction
+
+  // B0 this far behind the counter gives a search of about 2^23 symbols at L = 256, and leaves room for the
+  // victim's jump, so that the other grid's search stays below 2^31 ticks whether it starts before or after the
+  // victim's sync
+  function automatic logic [31:0] far_start(longint jump);
+    longint distance;
+    distance = (64'd1 << 31) - (64'd1 << 23) - jump;
+    if (distance < (64'd1 << 24))
+      distance = 64'd1 << 24;
+    return 32'(tick_now - distance);
+  endfunction
+
+  // the other grids at L = 256 without long symbols, enabled with B0 far behind
+  task automatic contend_setup();
+    for (int other = 0; other < 3; other++)
+      register_write(other_register(other, 12'h00), 0, 0);
+    for (int other = 0; other < 3; other++) begin
+      if (other == victim)
+        continue;
+      register_write(other_register(other, 12'h08), 32'd256, 0);
+      register_write(other_register(other, 12'h0C), 0, 0);
+      register_write(other_register(other, 12'h04), far_start(0), 0);
+      register_write(other_register(other, 12'h00), 1, 0);
+    end
+  endtask
+
+  // level 2: the other grids disabled, with B0 far behind the counter for their next enable
+  task automatic contend_prepare(longint jump);
+    if (contend < 2)
+      return;
+    for (int other = 0; other < 3; other++) begin
+      if (other == victim)
+        continue;
+      register_write(other_register(other, 12'h00), 0, 0);
+      register_write(other_register(other, 12'h04), far_start(jump), 0);
+    end
+  endtask
+
+  // Level 2: the other grids enabled, the highest victim first. Each starts a long search within about 20
+  // cycles of the ring edge that takes its write, and the lower one waits for the higher one's, so the victim's
+  // search meets one running search with its target taken before the victim's edge and one waiting. With
+  // taken set the task returns a random number of cycles after both writes are taken, for a sync.
+  task automatic contend_release(bit taken);
+    if (contend < 2)
+      return;
+    contend_ids.delete();
+    for (int other = 2; other >= 0; other--)
+      if (other != victim)
+        contend_ids.push_back(u_ring.post(2'd1, {4'h3, other_register(other, 12'h00)}, 32'd1));
+    if (!taken)
+      return;
+    foreach (contend_ids[i])
+      while (u_ring.taken_edge[contend_ids[i]] < 0)
+        @(negedge core_clk);
+    negedges(below(contend_delay));
+  endtask
 
   function automatic int add_window(longint start, int duration, int power_class, int group, int timeline);
     window_t item;
@@ -679,7 +776,12 @@ module grid_catchup_tb #(
     record_t item;
     item = records[index];
     if (item.kind == KIND_SHOWN) begin
+      int zone_kind;
       item.final_at = item.finish + due_end;
+      // an end shown while the grid waits for the search is passed by that search
+      if (wait_shift > 0 && zone_reference(item.finish, zone_kind) >= 0)
+        item.final_at += wait_shift;
+      item.shown_due = item.final_at;
       for (int i = events.size() - 1; i >= 0 && i >= events.size() - 16; i--) begin
         int burst;
         burst = events[i].burst;
@@ -957,6 +1059,10 @@ module grid_catchup_tb #(
     int     matched;
     e = item.sampled;
     if (item.victim != victim) begin
+      if (contend > 0 && item.victim < 3) begin
+        unchecked_other++;
+        return;
+      end
       checked_other++;
       if (item.result !== item.data)
         complain($sformatf("beat at edge %0d of victim %0d, whose grid is disabled, is not kept", e, item.victim));
@@ -1013,6 +1119,8 @@ module grid_catchup_tb #(
         slot = burst_count[burst] > 1 ? 2 : events[rec.event_index].kind;
         if (e - reference > late_step[slot])
           late_step[slot] = e - reference;
+        if (e - reference > late_step_by[victim][slot])
+          late_step_by[victim][slot] = e - reference;
       end
       return;
     end
@@ -1084,18 +1192,22 @@ module grid_catchup_tb #(
               slot = record_reference_kind[rec.window_first + i];
               if (record_latest[rec.window_first + i] - record_reference[rec.window_first + i] > unmarked_latest[slot])
                 unmarked_latest[slot] = record_latest[rec.window_first + i] - record_reference[rec.window_first + i];
+              if (record_latest[rec.window_first + i] - record_reference[rec.window_first + i] > unmarked_by[victim][slot])
+                unmarked_by[victim][slot] = record_latest[rec.window_first + i] - record_reference[rec.window_first + i];
             end
             p++;
           end
         end
       end else if (matched == 0) begin
-        if (rec.final_at == rec.finish + due_end && e - rec.finish > late_shown)
+        if (rec.final_at == rec.shown_due && e - rec.finish > late_shown)
           late_shown = e - rec.finish;
         if (rec.nearby >= 0) begin
           int burst;
           burst = events[rec.nearby].burst;
-          if (rec.final_at == rec.finish + due_end && e - rec.finish > late_shown_catchup)
+          if (rec.final_at == rec.shown_due && e - rec.finish > late_shown_catchup)
             late_shown_catchup = e - rec.finish;
+          if (rec.final_at == rec.shown_due && e - rec.finish > late_shown_by[victim])
+            late_shown_by[victim] = e - rec.finish;
           if (burst_count[burst] > 1 && rec.final_at == burst_last[burst] + burst_due
               && e - burst_last[burst] > late_burst_shown)
             late_burst_shown = e - burst_last[burst];
@@ -1279,7 +1391,7 @@ module grid_catchup_tb #(
 
   // after the catch-up, the ends of the grid's symbol and the next one are shown
   task automatic finish_catchup(longint reference);
-    until_cycle(reference + 170);
+    until_cycle(reference + 170 + contend_margin);
     if (landing_window_stop > 0)
       until_tick(landing_window_stop);
     if (below(5) == 0 && !no_backward)
@@ -1350,12 +1462,14 @@ module grid_catchup_tb #(
     set_tags(g, c, marked_symbols);
     if (below(2) == 0)
       dense_parity = int'(c % 2);
+    contend_prepare(largest - tick_now);
 
     // a window in g before the sync, then the landing's windows
     own = add_window(tick_now + 4, 2, below(16), random_group(), 1);
     landing_windows(c, largest);
     entries_taken();
     until_tick(windows[own].stop + 1);
+    contend_release(1);
     if (current != g || tick_now + 2 >= boundary(g + 1)) begin
       complain($sformatf("bench: episode %0d left symbol %0d before its sync", number, g));
       return;
@@ -1396,10 +1510,12 @@ module grid_catchup_tb #(
     c = landing_symbol(g, below(3) == 0, marked_symbols);
     landing = boundary(c) + landing_offset(c, 1);
     set_tags(g, c, marked_symbols);
+    contend_prepare(landing - tick_now);
     own = add_window(tick_now + 4, 2, below(16), random_group(), 1);
     landing_windows(c, landing);
     entries_taken();
     until_tick(windows[own].stop + 1);
+    contend_release(1);
     if (current != g || tick_now + 2 >= boundary(g + 1)) begin
       complain($sformatf("bench: episode %0d left symbol %0d before its sync", number, g));
       return;
@@ -1409,7 +1525,8 @@ module grid_catchup_tb #(
     first_symbol = g;
 
     choice = below(3);
-    distance = choice == 0 ? apart + below(240) : choice == 1 ? 400 + below(3600) : 4000 + below(spacing - 4100);
+    distance = choice == 0 ? figure_base[4] + contend_margin + below(240) : choice == 1 ? 400 + below(3600)
+               : 4000 + below(spacing - 4100);
     until_cycle(n + 90 > n + distance - 80 ? n + 90 : n + distance - 80);
     g = current;
     c = landing_symbol(g, below(3) == 0, marked_symbols);
@@ -1449,6 +1566,7 @@ module grid_catchup_tb #(
     set_tags(c, c, marked_symbols);
     evaluate();
     register_write(grid_register(12'h00), 0, 2);
+    contend_prepare(0);
 
     // B0 such that the counter lies well inside symbol c at the enable, about 16 ticks from now
     length = offset_of(c + 1) - offset_of(c);
@@ -1458,6 +1576,7 @@ module grid_catchup_tb #(
     landing_windows(c, tick_now + 4);
     entries_taken();
     evaluate();
+    contend_release(0);
     register_write(grid_register(12'h00), 1, 1);
     catchups[3]++;
     $display("episode %0d: %s, enable with B0 in the past into symbol %0d, beats %s", number,
@@ -1473,10 +1592,15 @@ module grid_catchup_tb #(
       register_write(grid_register(12'h00), 0, 2);
     negedges(20);
     evaluate();
+    errors_by_victim[victim] += errors - errors_counted;
+    errors_counted = errors;
     transitions.delete();
     grid_index = index;
     grid = grids[index];
     victim = grid.victim;
+    shift_figures();
+    if (contend > 0)
+      contend_setup();
     register_write(grid_register(12'h08), {9'h0, 7'(grid.remainder), 16'(grid.length)}, 0);
     register_write(grid_register(12'h0C), {7'h0, 9'(grid.period), 16'(grid.extra)}, 0);
     base_tick = tick_now + 40;
@@ -1518,8 +1642,19 @@ module grid_catchup_tb #(
     void'($value$plusargs("burst_due=%d", burst_due));
     void'($value$plusargs("burst_mark=%d", burst_mark));
     void'($value$plusargs("spacing=%d", spacing));
+    figure_base = '{due_step, mark_from, burst_gap, burst_shown, apart, burst_due, burst_mark};
+    contend = $test$plusargs("contend") ? 2 : 0;
+    void'($value$plusargs("contend=%d", contend));
+    void'($value$plusargs("release_delay=%d", contend_delay));
+    void'($value$plusargs("wait=%d", search_wait));
+    void'($value$plusargs("wait_nr=%d", search_wait_nr));
+    contend_margin = contend > 0 ? 104 : 0;
+    void'($value$plusargs("wait_margin=%d", contend_margin));
     $display("catch-up: seed %0d, %0d lanes, bounds %0d after an end, %0d after a step, ticks marked from %0d, groups under %0d cycles final at %0d, marked from %0d, edges %0d apart for the bound after an end",
              seed, LANES, due_end, due_step, mark_from, burst_gap, burst_due, burst_mark, spacing);
+    if (contend > 0 || search_wait > 0 || search_wait_nr > 0)
+      $display("catch-up: contention level %0d, the other grids at L=256; figures after an edge and ends shown near one later by %0d cycles for LTE and Wi-Fi and %0d for NR; stimulus spaced for waits of %0d",
+               contend, search_wait, search_wait_nr, contend_margin);
     reset_all();
     sync_to(longint'(next_random() % 64'h1_0000_0000) & 64'h7FFF_FFFF);
     negedges(20);
@@ -1557,6 +1692,8 @@ module grid_catchup_tb #(
     beats_on = 0;
     negedges(40);
     evaluate();
+    errors_by_victim[victim] += errors - errors_counted;
+    errors_counted = errors;
     begin
       int singles;
       int groups;
@@ -1602,6 +1739,14 @@ module grid_catchup_tb #(
              skipped_ambiguous, unsure_skipped);
     $display("catch-up: %0d errors, %0d of them beats of an ended symbol that followed two or more words of its parity within 12,288 cycles",
              errors, errors_crowded);
+    if (contend > 0) begin
+      for (int v = 0; v < 3; v++)
+        $display("catch-up: victim %0d, latest beat reading another word: stepped over sync n+%0d, enable ring take+%0d, group last n+%0d; ended near a catch-up %0d after its end; latest unmarked tick shown from sync n+%0d, enable ring take+%0d, group last n+%0d",
+                 v, late_step_by[v][0], late_step_by[v][1], late_step_by[v][2], late_shown_by[v], unmarked_by[v][0],
+                 unmarked_by[v][1], unmarked_by[v][2]);
+      $display("catch-up: errors by victim: NR %0d, LTE %0d, Wi-Fi %0d; %0d beats of the other grids not checked",
+               errors_by_victim[0], errors_by_victim[1], errors_by_victim[2], unchecked_other);
+    end
     if (errors == 0 && checked_stepped > 0 && checked_shown_catchup > 0 && checked_cut > 0)
       $display("CATCHUP PASS");
     else

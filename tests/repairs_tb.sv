@@ -272,9 +272,11 @@ module repairs_tb #(
   int      source_symbol;
   longint  source_from;
   longint  source_until;
-  // 0 no check, 1 every lane keeps its llr, 2 every lane erased
+  // 0 no check, 1 every lane keeps its llr, 2 every lane erased, 3 and 4 as 1 and 2 but only counted by victim
   int      source_check;
   int      beat_count;
+  // beats of victims 0 to 2 in turn, one in every cycle
+  bit      source_all;
 
   initial begin
     flood_llr = 1'b0;
@@ -285,6 +287,7 @@ module repairs_tb #(
     source_until = 0;
     source_check = 0;
     beat_count = 0;
+    source_all = 1'b0;
   end
 
   // reset sampling, per edge
@@ -347,7 +350,7 @@ module repairs_tb #(
         flight.sampled = core_edge;
         flight.user = llr_in_tuser;
         flight.check = source_check;
-        flight.expected = source_check == 2 ? '0 : llr_in_tdata;
+        flight.expected = source_check == 2 || source_check == 4 ? '0 : llr_in_tdata;
         flights.push_back(flight);
         beat_count++;
       end
@@ -427,9 +430,9 @@ module repairs_tb #(
     if (flood_llr && core_edge > 4) begin
       llr_in_tvalid = 1'b1;
       make_beat(3, int'(noise[20:12]), 1'b0);
-    end else if (source_on && sampling >= source_from && sampling <= source_until && noise[40]) begin
+    end else if (source_on && sampling >= source_from && sampling <= source_until && (noise[40] || source_all)) begin
       llr_in_tvalid = 1'b1;
-      make_beat(source_victim, source_symbol, 1'b1);
+      make_beat(source_all ? beat_count % 3 : source_victim, source_symbol, 1'b1);
     end else begin
       llr_in_tvalid = 1'b0;
     end
@@ -481,6 +484,10 @@ module repairs_tb #(
   longint run_reference;
   string  run_label;
   int     beats_checked;
+  // beats counted by victim, the wrong ones and the edge of the last of those
+  int     victim_beats[4];
+  int     victim_wrong[4];
+  longint victim_wrong_last[4];
 
   initial begin
     outputs_checked = 1'b0;
@@ -519,7 +526,13 @@ module repairs_tb #(
         flight = flights.pop_front();
         if (llr_out_tuser !== flight.user)
           fail(core_edge, $sformatf("llr_out_tuser %h, expected %h", llr_out_tuser, flight.user));
-        if (flight.check != 0) begin
+        if (flight.check >= 3) begin
+          victim_beats[flight.user[1:0]]++;
+          if (llr_out_tdata !== flight.expected) begin
+            victim_wrong[flight.user[1:0]]++;
+            victim_wrong_last[flight.user[1:0]] = flight.sampled;
+          end
+        end else if (flight.check != 0) begin
           beats_checked++;
           wrong = llr_out_tdata !== flight.expected;
           if (wrong) begin
@@ -1161,6 +1174,163 @@ module repairs_tb #(
     register_write(grid_register(victim, 12'h00), 32'h0);
   endtask
 
+  // grid_step_all
+  //
+  // The three grids at L = 256 with one B0, and one window [B0+10, B0+110) of class 15 that erases symbol 0 of
+  // every victim. In symbol 2 one sync at edge n moves the counter about 2^31 - 2^22 ticks forward, to tick
+  // 100 of symbol 8,372,524 (number 300), so that the three grids start a search of about 2^23 symbols in the
+  // same cycle and step over every address. Beats of symbol number 0, of the three victims in turn, read the
+  // erased word until the grid's search passes 511 symbols, and keep from edge n+48 at the latest, or n+48+wait
+  // for LTE and Wi-Fi when their searches wait for the lower victims'. Ticks shown from n+80 (n+80+wait) are
+  // marked: victim v marks timeline v alone, and a window of one tick on timeline v at the first tick that the
+  // counter shows from then on erases the landing symbol, so its beats read 0 from 32 cycles after its end.
+  //
+  // With +stale the LTE grid is enabled again just before the sync, with B0 2^31 - 2^18 ticks back on the same
+  // symbol boundaries, and the sync follows the ring edge that takes the enable by sync_delay cycles. LTE's
+  // search then runs with a target from before the sync when the sync comes, NR's waits for it, and LTE's next
+  // search, which the sync makes necessary, goes ahead of Wi-Fi's. The enable and the sync form a group for LTE,
+  // whose figures are then n+192 and n+224 (plus wait).
+
+  localparam longint SHARED_LANDING = 64'd8_372_524;
+  localparam longint STALE_BACK = 64'd131_072 * 64'd16_382;
+
+  // beats of one symbol number for the three victims in turn, counted by victim
+  task automatic send_counted(int symbol, longint from, longint to, int check, string label);
+    for (int victim = 0; victim < 4; victim++) begin
+      victim_beats[victim] = 0;
+      victim_wrong[victim] = 0;
+      victim_wrong_last[victim] = -1;
+    end
+    send_beats(0, symbol, from, to, check, label, from);
+  endtask
+
+  // the victim's counted beats are all right from edge reference+due on
+  function automatic void counted_due(string label, int victim, string what, string wrong_word, longint reference,
+                                      int due);
+    if (victim_wrong[victim] == 0)
+      $display("%s: victim %0d, %0d beats %s, all right; right from +%0d", label, victim, victim_beats[victim], what,
+               due);
+    else
+      $display("%s: victim %0d, %0d beats %s, %0d read %s, the last sampled at edge +%0d; right from +%0d", label,
+               victim, victim_beats[victim], what, victim_wrong[victim], wrong_word,
+               victim_wrong_last[victim] - reference, due);
+    if (victim_beats[victim] < 50)
+      fail(core_edge, $sformatf("%s: only %0d beats of victim %0d %s", label, victim_beats[victim], victim, what));
+    if (victim_wrong[victim] > 0 && victim_wrong_last[victim] >= reference + due)
+      fail(core_edge, $sformatf("%s: victim %0d, a beat %s sampled at edge +%0d reads %s, due from +%0d", label,
+                                victim, what, victim_wrong_last[victim] - reference, wrong_word, due));
+  endfunction
+
+  task automatic grid_step_all();
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    logic [31:0] target;
+    longint      shown;
+    longint      jump_edge;
+    int          step_due[3];
+    int          mark_from[3];
+    int          mark_tick;
+    int          search_wait;
+    int          search_wait_nr;
+    bit          stale;
+    int          sync_delay;
+    int          stale_id;
+    int          figure;
+    string       label;
+    label = "grid_step_all";
+    stale = $test$plusargs("stale");
+    sync_delay = 0;
+    void'($value$plusargs("sync_delay=%d", sync_delay));
+    search_wait = 0;
+    search_wait_nr = 0;
+    void'($value$plusargs("wait=%d", search_wait));
+    void'($value$plusargs("wait_nr=%d", search_wait_nr));
+    for (int victim = 0; victim < 3; victim++) begin
+      step_due[victim] = stale && victim == 1 ? 192 : 48;
+      mark_from[victim] = stale && victim == 1 ? 224 : 80;
+    end
+    if ($value$plusargs("due_step=%d", figure)) begin
+      step_due[0] = figure;
+      step_due[2] = figure;
+      if (!stale)
+        step_due[1] = figure;
+    end
+    if ($value$plusargs("mark_from=%d", figure)) begin
+      mark_from[0] = figure;
+      mark_from[2] = figure;
+      if (!stale)
+        mark_from[1] = figure;
+    end
+    for (int victim = 0; victim < 3; victim++) begin
+      step_due[victim] += victim == 0 ? search_wait_nr : search_wait;
+      mark_from[victim] += victim == 0 ? search_wait_nr : search_wait;
+    end
+    power_on();
+    start = 32'h3000_0000;
+    sync_now(start);
+    core_wait(4);
+    for (int victim = 0; victim < 3; victim++)
+      grid_configure(victim);
+    grid_start = counter_in(core_edge) + 32'd40 + 32'(6 * write_ticks);
+    for (int victim = 0; victim < 3; victim++)
+      register_write(grid_register(victim, 12'h04), grid_start);
+    for (int victim = 0; victim < 3; victim++)
+      register_write(grid_register(victim, 12'h00), 32'h1);
+    if (core_edge + 5 * TICK > counter_cycle(grid_start))
+      abort($sformatf("%s: the grids were enabled less than 5 ticks before B0", label));
+    $display("%s: B0 %h for the three grids, the last enabled %0d ticks ahead of it", label, grid_start,
+             (counter_cycle(grid_start) - core_edge) / TICK);
+    post_entry(0, entry(grid_start + 32'd10, 100, 15, 0));
+
+    // symbol 0 erased at every victim
+    source_all = 1'b1;
+    shown = counter_cycle(grid_start + 32'(SYMBOL_TICKS));
+    send_beats(0, 0, shown + 32, shown + 32 + 300, 2, {label, ", symbol 0 erased"}, shown);
+    beats_summary({label, ", symbol 0 erased"}, bad_beats, bad_first, bad_last, beats_checked, shown);
+
+    // landing marks from timeline v alone
+    for (int victim = 0; victim < 3; victim++)
+      register_write(grid_register(victim, 12'h10), 32'(1 << victim));
+
+    // one long jump for the three grids
+    if (stale) begin
+      register_write(grid_register(1, 12'h00), 32'h0);
+      register_write(grid_register(1, 12'h04), grid_start - 32'(STALE_BACK));
+    end
+    wait_cycle(counter_cycle(grid_start + 32'(2 * SYMBOL_TICKS + 3)));
+    if (stale) begin
+      stale_id = u_ring.post(2'd1, {4'h3, grid_register(1, 12'h00)}, 32'h1);
+      while (u_ring.taken_edge[stale_id] < 0)
+        @(negedge core_clk);
+      core_wait(sync_delay);
+      $display("%s: LTE enabled again with B0 %0d ticks back, the sync %0d cycles after the enable is taken", label,
+               counter_in(core_edge) - (grid_start - 32'(STALE_BACK)), sync_delay);
+    end
+    target = grid_start + 32'(SHARED_LANDING * SYMBOL_TICKS + 100);
+    sync_now(target);
+    jump_edge = sync_edge;
+    for (int victim = 0; victim < 3; victim++) begin
+      mark_tick = (mark_from[victim] - 1 + TICK - 1) / TICK;
+      post_entry(victim, entry(target + 32'(mark_tick), 1, 15, 0));
+      $display("%s: victim %0d, landing window of one tick at the sync's value +%0d, shown from edge n+%0d", label,
+               victim, mark_tick, 1 + TICK * mark_tick);
+    end
+    $display("%s: sync of B(%0d)+100 at edge n = %0d, a jump of %0d ticks", label, SHARED_LANDING, jump_edge,
+             target - (grid_start + 32'(2 * SYMBOL_TICKS + 3)));
+    send_counted(0, jump_edge + 4, jump_edge + 400, 3, label);
+    for (int victim = 0; victim < 3; victim++)
+      counted_due(label, victim, "of symbol number 0", "the erased word", jump_edge, step_due[victim]);
+
+    // the landing symbol erased at every victim
+    shown = counter_cycle(target + 32'(SYMBOL_TICKS - 100));
+    send_counted(int'(SHARED_LANDING % 512), shown + 32, shown + 332, 4, label);
+    for (int victim = 0; victim < 3; victim++)
+      counted_due(label, victim, "of the landing symbol", "a word other than the erased one", shown, 32);
+    source_all = 1'b0;
+    for (int victim = 0; victim < 3; victim++)
+      register_write(grid_register(victim, 12'h00), 32'h0);
+  endtask
+
   task automatic grids(bit again);
     int victim;
     grid_due = 32;
@@ -1194,6 +1364,7 @@ module repairs_tb #(
       "zero_windows": zero_windows();
       "forward_sync": forward_sync();
       "grid_step": grids(1'b0);
+      "grid_step_all": grid_step_all();
       "grid_reenable": grids(1'b1);
       "held_read": begin
         power_on();
