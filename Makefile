@@ -31,6 +31,7 @@ include flow/e0.mk
 include flow/e0_bench.mk
 include flow/e0_checks.mk
 include flow/e0_repairs.mk
+include flow/mend.mk
 include tools/e0.mk
 include flow/release.mk
 include flow/power.mk
