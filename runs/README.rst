@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28 and 31 and holds the figures of A0, of both A1
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28, 31 and 33 and holds the figures of A0, of both A1
 steps, of B0, of C0, of C1, of D0 and of E0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
@@ -57,6 +57,9 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 28  027_e0_repairs.rst (run 28)    SIGNOFF PASS  +3.1     0        +0.9     0        0     58,003 9,027
 31  031_e0_catchup.rst (first)     sign-off      +3.4     0        -1.2     n/a      0     n/a    13,818
 31  031_e0_catchup.rst (last)      SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
+32  032_mend_trial.rst (A0)       routed        +6.7     0        +7.7     n/a      n/a   n/a    n/a
+32  032_mend_trial.rst (C0)       routed        +7.6     0        +1.4     0        n/a   n/a    n/a
+33  033_e0_mutants.rst            SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -70,6 +73,8 @@ signs off. C1's layout is C0's with a metal change, whose router pass is increme
 given for it. Run 20's figures are the flow's own on the layout that run 21 signs off. Run 25's trial 0 and
 trial 2 figures are the flow's own; trial 1's are those of its sign-off, which failed on 0.46 ps of hold. Run
 31's first sign-off failed on crossings, hold and power; its record gives the layouts between that and the
-last, whose sign-off passed. Overflow is that of the
+last, whose sign-off passed. Run 32's figures are the router's own on trial layouts of the mended sources in a
+scratch clone, not signed off; the router found no DRC marker on either. Run 33 signs off run 31's layout
+again with a new bench. Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
