@@ -2,7 +2,8 @@
 # repairs/a0_mend.patch (readys gated by the synchronized reset, the tracker's pipelined take, one catch-up
 # search shared by the three grids, keep flags, and four pending slots shared by a store's banks with the
 # writer's word read as a fifth). None of this is in A0's build, its layout or CI; make mend runs the trial
-# benches at a tick of 12 and 28 lanes (record of run 32).
+# benches at a tick of 12 and 28 lanes, and checks that the rebased patches of B0 and E0 keep E0's sources
+# (record of run 32).
 
 MEND_DIR := build/mend
 MEND_TREE := $(MEND_DIR)/a0
@@ -70,7 +71,7 @@ $(MEND_DIR)/grid_catchup_tb.sv: tests/grid_catchup_tb.sv
 # the repair bench's runs at A0's core period
 mend-test mend-bad: REPAIRS_PERIOD := $(MEND_PERIOD)
 
-mend: mend-test mend-bad mend-cosim mend-cosim-bad
+mend: mend-test mend-bad mend-cosim mend-cosim-bad mend-chain mend-chain-bad
 
 mend-test: $(MEND_TREE)/.patched $(MEND_DIR)/grid_catchup_tb.sv
 	$(call mend_build,$(MEND_TREE),repairs_tb,$(MEND_DIR)/repairs,-GLANES=28 -GTICK=12,tests/repairs_tb.sv)
@@ -142,3 +143,44 @@ mend-cosim-bad: $(MEND_TREE)/.patched $(MEND_DIR)/symbol_timer_ref.sv
 	  grep -q '^SEARCH COSIM FAIL' $(MEND_DIR)/cosim_bad/seed1.log \
 	  || { echo "mend: the damaged search passed the co-simulation"; exit 1; }
 	@echo "damaged search fails the co-simulation as it must ($$(grep -m 1 '^SEARCH COSIM' $(MEND_DIR)/cosim_bad/seed1.log))"
+
+# Adoption, checked ahead: A0's sources with the mend, A1's patches, B0's patch rebased onto them
+# (repairs/b0_rtl.patch: its window tracker hunks merged with the mend's), C1's and D0's patches, and E0's
+# own RTL patch taken from D0 so mended to E0's sources (repairs/e0_rtl.patch), then E0's model, bench and
+# design patches and the bench hunks of its repair and catch-up patches, must give E0's sources, bench,
+# model and design file exactly, so that E0 keeps the layout that runs 31 and 33 sign off. Both rebased
+# patches are written by scripts/unified_diff.py: repairs/e0_rtl.patch as
+# "unified_diff.py MENDED_D0_TREE build/e0 rtl e0/rtl.patch".
+MEND_CHAIN_DIR := $(MEND_DIR)/chain
+MEND_B0_PATCHES := $(A1_PATCHES_change_2) repairs/b0_rtl.patch $(filter-out b0/rtl.patch,$(wildcard $(patsubst %,b0/%.patch,$(A1_KINDS))))
+MEND_D0_PATCHES := $(MEND_B0_PATCHES) $(wildcard $(patsubst %,c1/%.patch,$(A1_KINDS))) \
+  $(wildcard $(patsubst %,d0/%.patch,$(A1_KINDS)))
+MEND_E0_PATCHES := repairs/a0_mend.patch $(MEND_D0_PATCHES) repairs/e0_rtl.patch \
+  $(filter-out e0/rtl.patch,$(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))) \
+  $(MEND_DIR)/e0_repair_bench.patch $(MEND_DIR)/e0_catchup_bench.patch
+
+# the hunks of a patch that do not touch rtl/
+$(MEND_DIR)/e0_%_bench.patch: e0/%.patch
+	@mkdir -p $(MEND_DIR)
+	awk '/^--- (a\/|\/dev\/null)/ { getline next_line; keep = (next_line !~ /^\+\+\+ b\/rtl\//); \
+	  if (keep) { print; print next_line }; next } keep' $< > $@
+
+.PHONY: mend-chain
+
+mend-chain: $(E0_DIR)/.patched $(MEND_E0_PATCHES)
+	$(call e0_tree,$(MEND_CHAIN_DIR),$(MEND_E0_PATCHES))
+	@for part in rtl tb model tests design.json; do \
+	  diff -r -x __pycache__ -x .patched $(MEND_CHAIN_DIR)/$$part $(E0_DIR)/$$part > /dev/null \
+	    || { echo "mend-chain: $$part differs from E0's"; exit 1; }; done
+	@echo "mend-chain: A0 mended, then B0's, C1's, D0's and E0's patches as rebased, gives E0's sources exactly"
+
+# B0's released patch does not apply to A1's mended sources, so the chain needs the rebased one
+.PHONY: mend-chain-bad
+
+mend-chain-bad: $(MEND_E0_PATCHES)
+	@if $(MAKE) --no-print-directory $(MEND_DIR)/chain_bad/.patched > $(MEND_DIR)/chain_bad.log 2>&1; then \
+	  echo "mend-chain-bad: B0's released patch applied to the mended sources"; exit 1; fi
+	@echo "mend-chain-bad: B0's released patch on the mended sources fails as it must ($$(grep -m 1 'does not apply' $(MEND_DIR)/chain_bad.log))"
+
+$(MEND_DIR)/chain_bad/.patched: $(MEND_E0_PATCHES)
+	$(call e0_tree,$(MEND_DIR)/chain_bad,$(subst repairs/b0_rtl.patch,b0/rtl.patch,$(MEND_E0_PATCHES)))

@@ -84,10 +84,22 @@ figures the router's own at SS and FF after the routed repair. A0 with the same 
 Neither layout was signed off, and A0's pins were not held to its released DEF. C0's global route had no overflow;
 its tightest spot (163.0, 71.8) um held 119% of what the detailed router can fill.
 
+Adoption checked ahead
+----------------------
+
+B0's patch does not apply to A1's sources once A0 is mended (its four window-tracker hunks meet the mend's),
+so ``repairs/b0_rtl.patch`` is B0's patch rebased: applied after the mend, it gives B0's released sources with
+the mend in every file, and the window tracker with both merged. C1's and D0's patches apply unchanged. E0's
+own RTL patch is taken from D0 so mended to E0's sources of run 31 (``repairs/e0_rtl.patch``, by
+``scripts/unified_diff.py``), after which E0's repair and catch-up patches keep only their bench hunks. ``make
+mend-chain`` builds that chain and finds E0's sources, bench, model, cases and design file equal to those of
+``make e0-sources``, file for file; ``make mend-chain-bad`` shows B0's released patch failing on the mended
+sources. So adopting the mend keeps E0's layout and its sign-off.
+
 What this leaves
 ----------------
 
-The mend fits both slots. It is not in A0's build: adopting it means A0's sources with the patch, E0's
-patches rebased so that E0's sources stay those of run 31, the specification's rules for A0 to D0 (the
-figures of E0 plus the shared search's wait), new layouts of A0, B0, C0 and D0 with A0's pins kept, new metal
+The mend fits both slots. It is not in A0's build: adopting it means A0's sources with the patch, B0's and E0's
+patches replaced by the rebased ones, the specification's rules for A0 to D0 (the figures of E0 plus the shared
+search's wait), new layouts of A0, B0, C0 and D0 with A0's pins kept, new metal
 changes for A1 and C1, the sign-off of every revision and new release digests.
