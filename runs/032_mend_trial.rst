@@ -81,8 +81,15 @@ Cells and area are synthesis' own for B0 (area with the macros), placement the c
 use (for the released sources, B0's placed cells over C0's rows, computed rather than placed), and the routed
 figures the router's own at SS and FF after the routed repair. A0 with the same sources synthesized to 73,060 cells
 (no clock gates), placed at 76.5% and routed with 0 DRC markers, setup +6.7 ps and hold +7.7 ps by the router.
-Neither layout was signed off, and A0's pins were not held to its released DEF. C0's global route had no overflow;
-its tightest spot (163.0, 71.8) um held 119% of what the detailed router can fill.
+A0's pins were not held to its released DEF. C0's global route had no overflow; its tightest spot (163.0, 71.8) um
+held 119% of what the detailed router can fill.
+
+A partial sign-off of the trial C0 (``--only`` placement, grid, size, parasitics, electrical, slack, corners,
+routing, power, ir and drc, in the scratch clone with its C0 configuration) passed those eleven groups: setup
++14.0 ps and hold +2.7 ps over both modes and all corners, IR drop 2.28%, 73,952 placed cells of 11,627.8 um2.
+Its power on the locked workload is 64.22 mW, over C0's goal of 64.0 mW (released C0: 61.58 mW); the goals
+were not among the groups run. The extra flops and the pending slots' reads cost about 2.6 mW; E0 won back the
+like with held reads of the mask memories (run 31), which the trial mend does not carry.
 
 Adoption checked ahead
 ----------------------
