@@ -1,5 +1,5 @@
 Run 32: a leaner mend for A0 to D0, on trial
-===========================================
+============================================
 
 The three RTL repairs and E0's catch-up mend (run 31) were carried onto A0's sources, with B0's, C1's and D0's
 patches on top, in trial copies outside the repository. Their benches passed, but the mend did not fit the
