@@ -30,6 +30,7 @@ MEND_RUNS := \
   grid_step:+test=grid_step+due=32 \
   grid_reenable:+test=grid_reenable+due=32 \
   grid_reenable_past:+test=grid_reenable_past+due=32 \
+  held_read:+test=held_read \
   grid_step_all:+test=grid_step_all+wait=$(MEND_WAIT)+wait_nr=$(MEND_WAIT) \
   grid_step_all_stale:+test=grid_step_all+stale+wait=$(MEND_WAIT)+wait_nr=$(MEND_WAIT)
 
@@ -164,6 +165,15 @@ $(MEND_DIR)/e0_%_bench.patch: e0/%.patch
 	@mkdir -p $(MEND_DIR)
 	awk '/^--- (a\/|\/dev\/null)/ { getline next_line; keep = (next_line !~ /^\+\+\+ b\/rtl\//); \
 	  if (keep) { print; print next_line }; next } keep' $< > $@
+
+# D0 with the mend, from which E0's own RTL patch is written again when the mend changes (make mend-e0-patch)
+$(MEND_DIR)/d0/.patched: repairs/a0_mend.patch $(MEND_D0_PATCHES) $(A1_INPUTS) $(D0_MACRO_MODELS)
+	$(call e0_tree,$(MEND_DIR)/d0,repairs/a0_mend.patch $(MEND_D0_PATCHES))
+
+.PHONY: mend-e0-patch
+
+mend-e0-patch: $(MEND_DIR)/d0/.patched $(E0_DIR)/.patched
+	$(PYTHON) scripts/unified_diff.py $(MEND_DIR)/d0 $(E0_DIR) rtl e0/rtl.patch > repairs/e0_rtl.patch
 
 .PHONY: mend-chain
 
