@@ -595,21 +595,22 @@ within four connectivity cycles and six core cycles, 11.8 ns at E0's clocks.
 For firmware nothing changes: every register, field and reset value is D0's, and the ID register reads as D0's,
 so software that must tell E0 from D0 takes the speed grade from the chip's own revision.
 
-Power on the same schedules at three LLR beat rates, by the project's own estimate (``make e0-beats`` on run 26's
-layout), at 1720.32 MHz:
+Power on the same schedules at three LLR beat rates, by the project's own estimate (``make e0-beats`` on the
+layout that runs 31 and 33 sign off, run 34), at 1720.32 MHz:
 
 ================================ ============ ============ ==========================
-LLR beats                        D0 (mW)      E0 (mW)      E0, sign-off (run 26)
+LLR beats                        D0 (mW)      E0 (mW)      E0, sign-off (run 31)
 ================================ ============ ============ ==========================
-none                             47.3         54.5
-locked workload, 82.9% of cycles 62.4         72.3         72.0 mW
-every cycle, 98.7%               64.5         74.6
+none                             47.3         58.5
+locked workload, 82.9% of cycles 62.4         71.5         71.3 mW
+every cycle, 98.7%               64.5         73.9
 ================================ ============ ============ ==========================
 
-D0's figures are at 1474.56 MHz. The estimate reads E0's locked workload 0.4% above the sign-off's figure, as
-for D0. Over the run, each 10% of beat share adds about 2.0 mW. The power goal of at most 74.6 mW is set on the
-locked workload, which E0 meets; a top that streams LLRs in every cycle should budget about 74.6 mW for the
-block.
+D0's figures are at 1474.56 MHz. The estimate reads E0's locked workload 0.2% above the sign-off's figure. Over
+the run, each 10% of beat share adds about 1.6 mW. The power goal of at most 74.6 mW is set on the locked
+workload, which E0 meets; a top that streams LLRs in every cycle should budget about 74 mW for the block. The
+workload's beats come in runs of one symbol, which the mask memories' held reads serve without a read; beats
+that change symbol on every beat would draw more.
 
 Scan is E0's own: 19 chains, shifted intact on E0's final netlist (``make e0-own-checks``); the test patterns
 are generated for E0's netlist.

@@ -12,7 +12,7 @@ decode, and three pending slots per bank. This run keeps the function and looks 
 Design
 ------
 
-Three changes, in ``repairs/a0_mend.patch`` (A0's sources to the mended ones):
+Four changes, in ``repairs/a0_mend.patch`` (A0's sources to the mended ones):
 
 - One search. The three symbol timers share one catch-up search (``rtl/grid_search.sv``), which serves them
   in turn, the lowest victim first. A timer asks from its search's start until the search is granted and
@@ -26,6 +26,10 @@ Three changes, in ``repairs/a0_mend.patch`` (A0's sources to the mended ones):
   in the range, hold its first address or hold its end, each of the last two with a mask of the low bits.
 - Pending words. A store's four pending slots serve both banks, each bank writing its lowest full slot, and the
   look-up also reads the word that waits in the writer, a fifth. E0 has three slots per bank.
+
+- Held reads. After the power check below, the mask store also takes E0's held reads: a look-up of the
+  address that a bank read last, with no write or clear since, takes the word at the memory's output and leaves
+  the memory's clock off (the repair bench's ``held_read`` run: one read of bank 0 for 91 beats of one symbol).
 
 A trial with two slots per bank and the writer's word failed the catch-up bench (seed 2: a symbol read another
 word 383 cycles after it was final, behind two catch-ups 16,788 cycles apart), and was dropped.

@@ -60,6 +60,7 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 32  032_mend_trial.rst (A0)       routed        +6.7     0        +7.7     n/a      n/a   n/a    n/a
 32  032_mend_trial.rst (C0)       routed        +7.6     0        +1.4     0        n/a   n/a    n/a
 33  033_e0_mutants.rst            SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
+34  034_e0_beats.rst              estimate      n/a      n/a      n/a      n/a      n/a   n/a    n/a
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -75,6 +76,6 @@ trial 2 figures are the flow's own; trial 1's are those of its sign-off, which f
 31's first sign-off failed on crossings, hold and power; its record gives the layouts between that and the
 last, whose sign-off passed. Run 32's figures are the router's own on trial layouts of the mended sources in a
 scratch clone, not signed off; the router found no DRC marker on either. Run 33 signs off run 31's layout
-again with a new bench. Overflow is that of the
+again with a new bench. Run 34 is a power estimate on run 31's layout. Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
