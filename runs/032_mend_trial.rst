@@ -93,7 +93,13 @@ routing, power, ir and drc, in the scratch clone with its C0 configuration) pass
 +14.0 ps and hold +2.7 ps over both modes and all corners, IR drop 2.28%, 73,952 placed cells of 11,627.8 um2.
 Its power on the locked workload is 64.22 mW, over C0's goal of 64.0 mW (released C0: 61.58 mW); the goals
 were not among the groups run. The extra flops and the pending slots' reads cost about 2.6 mW; E0 won back the
-like with held reads of the mask memories (run 31), which the trial mend does not carry.
+like with held reads of the mask memories (run 31). With the held reads in the mend, the trial C0 laid out
+again from synthesis passed the same eleven groups: 59.91 mW (clock tree 7.49 mW), setup +8.6 ps, hold +4.3 ps,
+IR drop 1.34%, 75,340 placed cells of 11,719.9 um2.
+
+D0 from the mended sources (before the held reads), laid out by the repository's own scripts in a clone of
+commit 665d38f with the rebased B0 patch, placed at 89.4% and routed with no DRC marker, setup +11.6 ps and
+hold +4.1 ps by the router; it was not signed off.
 
 Adoption checked ahead
 ----------------------
