@@ -609,3 +609,62 @@ corrected for each. E0's layout trials are run 25 of the run records and its sig
      - lesser
      - The plan gives the period as 581.287 ps for the constraints and the bench.
      - Run 26: 1.72032 G LLR/s a lane (48.169 G LLR/s at 28 lanes) with the bench's period of 581.287 ps.
+
+E0 input hold review
+--------------------
+
+The input hold of E0's mask stores (plan, section Repairs in E0) was reviewed before its layout, by a reviewer
+who had no part in it and read only the requirements, the plan's E0 repairs and the interface specification.
+Its capacity, the several victims, the seven-cycle latency, the AXI4-Stream rules, the resets and test mode, the
+held reads and the keep flags were found sound. The five findings below were worked through against the RTL,
+and the last column gives what covers each, or that it is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-H1
+     - A sync lands one tick before the landing symbol's end, whose word is final 32 cycles after that end by
+       the single catch-up's rule. A second sync under 96 cycles after the first forms a group, whose rule then
+       makes every symbol ended before n+128 final only at n+192, so a beat that the first rule allowed may read
+       other codes than a later one.
+     - serious
+     - None yet. The specification states the group's rule, and a demapper that must not see a symbol's codes
+       change after a sync has to wait n+192 after any sync that moves the counter forward.
+     - Open, listed in the README. No directed run places a second sync after a landing symbol has ended.
+   * - DR-H2
+     - Syncs inside symbols on every other tick end a word of one parity every two ticks, so the held victim's
+       beats can lose about a tenth of the input cycles to holds, and ``llr_in_tready``, which B0 holds high
+       outside resets and the clear, now falls in E0.
+     - serious
+     - The interface specification states the hold's edges, its rate (one hold per word that fills a bank) and
+       the loss, and lists it under Revisions and Where requests meet; the integration notes tell the demapper
+       to honour the ready at any time. Between syncs the input is never held.
+     - Repair runs ``close_catchups`` and ``inner_syncs``; the sign-off bench's ``tick`` run fails on a ready low
+       for more than three cycles and counts the held cycles.
+   * - DR-H3
+     - The plan's E0 floorplan still gave D0's cells at 57% of the open rows, while the repairs take synthesis
+       from 47,712 to 74,895 cells.
+     - lesser
+     - The plan now gives the measured fill of run 31 (92.3% of the open rows) beside the derivation.
+     - Run 35's layout and sign-off of E0 with the hold.
+   * - DR-H4
+     - The draft specification gave the ready low for exactly three cycles with the write at e+3, but a bank
+       whose look-ups stop sooner writes at e+1 or e+2, and the ready returns earlier.
+     - lesser
+     - The specification gives the write at the first edge from e+1 that ends a cycle without a look-up of the
+       bank, e+3 at the latest, and the ready low for one to three cycles. The ready stays a register, so the
+       hold cannot be shorter than its two edges of latency.
+     - Repair bench and ``tick`` run: no ready low for more than three cycles outside resets and the clear.
+   * - DR-H5
+     - A grid enabled within the 256 cycles after a core reset's release, with syncs inside symbols, finishes
+       words while the mask stores are still cleared. The stores take no word until the clear ends, so the
+       first waits in the writer, the grid's next step waits for it, and later symbols can be final late.
+     - lesser
+     - None yet. Found by reading the rules and the RTL, not simulated. The same holds in every revision.
+     - Open, listed in the README.

@@ -630,7 +630,10 @@ and resets, Window tracker, Symbol grids and Marks):
   sync's value plus one, ten for plus two) are in the interface specification, section Window tracker.
 - After a forward sync or an enable with B\ :sub:`0` in the past, E0's grid finds the counter's symbol by a
   search and flags the symbols that it steps over as keep. Every symbol whose end the counter shows is final 32
-  cycles after its end, as without a catch-up, so the demapper needs no wait of its own, as long as such syncs
-  come 16,384 or more cycles apart (or less than 128 apart, as one group); the symbols stepped over are final
-  48 cycles after the sync (interface specification, section Marks).
+  cycles after its end, as without a catch-up, so the demapper needs no wait of its own; the symbols stepped
+  over are final 48 cycles after the sync (interface specification, section Marks).
+- The demapper must honour ``llr_in_tready`` outside resets too. When syncs end symbols early, or catch-ups come
+  close, a mask store whose pending slots for one parity are full holds the input for up to three cycles to
+  write a word (interface specification, section Marks). Between syncs, with the LLR input's free cycle in every
+  4,096, the input is never held.
 

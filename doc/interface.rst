@@ -381,8 +381,18 @@ The symbol's codes and scales are final 32 core cycles after the counter first s
 D0 this can be later after a catch-up, and in E0 it also holds after a catch-up, as below. Each finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
 that symbol read it from the pending word. The LLR input must leave at least one cycle in every 4,096 without a
 beat of a given victim and symbol parity, so that the pending word is written before the next symbol of the
-same parity is finished. When the rule is broken, words of that victim may be late or lost, ticks of the next symbol
+same parity is finished. In A0 to D0, when the rule is broken, words of that victim may be late or lost, ticks of the next symbol
 may be left unmarked, and beats read the codes that the store holds.
+
+In E0 each bank of a mask store holds three pending words. When syncs end symbols early, or catch-ups come
+close, more words of one parity can finish before a cycle without a beat of that bank, also when the input
+keeps the rule. When all three slots of a bank are full after edge e, the store holds the LLR input. The
+bank writes a word at edge w, the first edge from e+1 on that ends a cycle without a look-up of that bank,
+and w is e+3 at the latest. ``llr_in_tready`` is low in the cycles after edges e+1 to w, one to three cycles,
+and high in the cycle after edge w+1 at least. A hold follows only a word that fills a bank's third slot, so
+there is at most one hold per word finished. No word is lost or late, so the finality rules below hold for any
+beats. With syncs inside symbols in every other tick, the held victim's beats can lose about a tenth of the
+input's cycles to holds.
 
 Finality after a catch-up
 "
@@ -394,7 +404,7 @@ an earlier one.
 
 In E0, let n be the edge that samples a sync that moves the counter past the end of the current symbol, or the
 edge at which ``GRID_CONTROL.enable`` turns 1 (within 16 core cycles of the ring edge that takes the write) with
-B\ :sub:`0` in the past. When n is 16,384 or more cycles after the previous such edge:
+B\ :sub:`0` in the past. Then:
 
 - every symbol whose end the counter shows is final 32 core cycles after the counter first shows
   B\ :sub:`k+1`, as without a catch-up;
@@ -408,11 +418,8 @@ When such edges come less than 96 cycles apart, they form a group (at 96 to 159 
 not), with n the last of them: the symbol that the grid entered at the end of an earlier catch-up of the group
 is stepped over as well; every symbol whose end the counter shows, or that the grid steps over, before cycle
 n+128 is final for beats sampled at edge n+192 or later; ticks shown before cycle n+224 may be left unmarked;
-and the rules above hold for later symbols as after a single edge n. After such edges or groups 160 to 16,383
-cycles apart, each still finalizes the symbols that it steps over as above, but
-a symbol whose end the counter shows within 16,384 cycles of the later one may be final later than 32 cycles
-after its end: its word waits for the words of its parity ahead of it, each written in a cycle that beats of
-the victim leave free. Before a symbol is final, its beats read the codes that the store holds.
+and the rules above hold for later symbols as after a single edge n. Edges or groups 160 or more cycles apart
+each follow the rules above. Before a symbol is final, its beats read the codes that the store holds.
 
 Codes
 ^^^^^
@@ -441,11 +448,12 @@ Bits        ``llr_in_tuser`` field
 15+5i:11+5i subband of lane i, 0 to 31
 =========== ============================================================
 
-Lane i carries the LLR on ``llr_in_tdata[8i+7:8i]``. A beat sampled at edge n appears on the outputs in cycle
-n+6, sampled by the decoder at edge n+7: the latency is seven cycles, always. ``llr_out_tuser`` is the beat's
-``llr_in_tuser``. While ``llr_out_tvalid`` is low, ``llr_out_tdata`` and ``llr_out_tuser`` hold the last
-beat's values. Before the first beat after a core reset they are undefined. ``llr_in_tready`` is low only in a core reset and while the mask stores are cleared after it.
-The decoder takes every beat.
+Lane i carries the LLR on ``llr_in_tdata[8i+7:8i]``. A beat sampled at edge n appears on the outputs in cycle n+6,
+sampled by the decoder at edge n+7: the latency is seven cycles, always. ``llr_out_tuser`` is the beat's
+``llr_in_tuser``. While ``llr_out_tvalid`` is low, ``llr_out_tdata`` and ``llr_out_tuser`` hold the last beat's
+values. Before the first beat after a core reset they are undefined. ``llr_in_tready`` is low only in a core
+reset, while the mask stores are cleared after it and, in E0, for up to three cycles at a time while a mask store
+holds the input to write a pending word (section Marks). The decoder takes every beat.
 
 Each lane reads the code of its subband from the beat's victim and symbol, and the scale of the subband's
 quarter band. A victim whose grid is disabled when the beat is looked up, one cycle after it is sampled, reads keep for
@@ -614,7 +622,8 @@ Case                                       Outcome
 ========================================== ===================================================================
 Mask writer and LLR look-up on one bank    The look-up wins. The writer waits for a cycle in which the
                                            look-up does not read that victim's bank. Beats read the pending
-                                           word meanwhile.
+                                           word meanwhile. In E0 a bank whose three pending slots are full
+                                           holds the LLR input until it has written one (section Marks).
 Schedule entry for a full timeline         Ready is low and the entry waits at the port. In A1 the waiting
                                            entry sets ``STATUS.late_schedule``.
 Schedule entry and a take on one timeline  In A0 to C1 the take wins and the entry waits one cycle. In D0
@@ -705,8 +714,8 @@ duration = B\ :sub:`k+1`                                   unmarked             
 =================================== ====================== ====================== ======================
 
 D0 differs from C1 only at the timelines' write side, and E0 from D0 in the core clock, the tick length and its
-repairs: the readys at a reset's assertion, the tracker's take, and the grid's catch-up, whose rules the
-sections above give per revision. Otherwise every behaviour of E0 counted in ticks, symbols, entries or beats
+repairs: the readys at a reset's assertion, the tracker's take, the grid's catch-up and the mask store's hold
+of the LLR input, whose rules the sections above give per revision. Otherwise every behaviour of E0 counted in ticks, symbols, entries or beats
 is D0's, and every figure given in core cycles keeps its value, the LLR latency of seven cycles with a spread
 of 0 included; the figures that the sections above give in terms of T change with it.
 
@@ -725,4 +734,8 @@ grid catch-up after a forward sync  one symbol at a time,   one symbol at a time
                                     keep words; final when  keep words; final when  final 32 cycles after
                                     written                 written                 the end, stepped over
                                                                                     from n+48
+``llr_in_tready`` outside a reset   high                    high                    low for one to three
+and the clear                                                                       cycles when a bank's
+                                                                                    three pending slots
+                                                                                    are full
 =================================== ======================= ======================= =======================

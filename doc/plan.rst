@@ -605,8 +605,9 @@ one LLR per lane per clock: 1.72032 G LLR/s a lane, 48.17 G LLR/s at 28 lanes. E
 replaces B0 in A0's slot. It keeps B0's abstract (A0's outline, ports, pins and their order, M7 reservation,
 straps and bumps) and carries D0's function and memories. Its RTL is D0's with one more patch
 (``e0/rtl.patch``), which sets the tick length ``idc_pkg::TICK_CYCLES`` to 14 and re-times what the faster clock
-needs. At the ports only the tick length changes (interface specification, section Revisions). A0, A1, B0, C0,
-C1 and D0 stay as released.
+needs. At the ports the tick length changes, and with the repairs below the readys' timing at a reset and
+the mask stores' hold of the LLR input (interface specification, section Revisions). A0, A1, B0, C0, C1 and D0
+stay as released.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,7 +718,9 @@ A0's slot is 15.12 um taller than D0's, so the middle band under the pairs is ab
 row's extra 12 um) instead of 41 um. The open rows are about 15,000 um2 (B0's 14,933 um2 and the 78 um2 that the
 pairs give back), and D0's routed cells (72.5% of 11,777 um2, about 8,540 um2) would fill about 57% of them,
 which leaves room for upsizing, buffering and added flops. The cell density in the rows at the west end of the
-north row is held no higher than the open rows' mean.
+north row is held no higher than the open rows' mean. These figures are D0's. The repairs below then grew
+synthesis from 47,712 to 74,895 cells, and the layout of run 31 fills 92.3% of the open rows (78.3% of the
+core), which E0's floorplan check allows (record of run 31).
 
 Flow and sign-off
 ~~~~~~~~~~~~~~~~~
@@ -742,9 +745,9 @@ clean clone alone.
 Repairs in E0
 ~~~~~~~~~~~~~
 
-E0's sources end with two repair patches (``e0/repair.patch``, then ``e0/catchup.patch`` for the grid's search
-and the keep flags) that A0 to D0 do not carry. They change four things that the interface specification
-describes per revision:
+E0's sources end with three repair patches (``e0/repair.patch``, then ``e0/catchup.patch`` for the grid's search
+and the keep flags, then ``e0/store_hold.patch`` for the input hold) that A0 to D0 do not carry. The interface
+specification describes what they change per revision:
 
 - Readys. ``llr_in_tready``, ``cellular_schedule_ready`` and the connectivity write readys are their registers
   gated by the port's synchronized reset, one AND each. In E0 the core readys are gated by the reset pin
@@ -785,8 +788,16 @@ describes per revision:
   one of the same parity that beats still hold back can meet in one bank, so each bank holds three pending
   words. A word accepted for an address drops an older one of that address, and a flagged range drops the
   pending words in it. Catch-ups less than 128 cycles apart (a group) step over the symbol that the earlier one
-  entered, so a group adds one word, not one per sync; catch-ups 160 to 16,383 cycles apart can still queue more
-  words than three slots, which the interface specification states as a limit on finality.
+  entered, so a group adds one word, not one per sync.
+- Input hold. Syncs inside symbols and catch-ups that come close can finish any number of words of one parity
+  while beats keep the bank busy, so no number of slots is enough. A bank whose three slots are full holds the
+  LLR input: the store's full flag, an AND of the slots' valid flops, clears the look-up's ready register, and
+  the bank writes its oldest word at the first edge that ends a cycle without a look-up of that bank, two
+  edges after the ready falls at the latest. The ready returns at the edge after, so it is low for one to three
+  cycles. A word is thus never more than a few cycles from a slot, and the look-up reads every slot, so every
+  ended symbol is final 32 cycles after its end. The flag reaches the ready register in one cycle across the
+  block, as the clearing flag already does. A word that finishes while its bank holds the input waits in the
+  writer until the write, which the 32 cycles allow for.
 - Held reads. Each bank keeps the address that it read last and whether a write or the clear has come since.
   A look-up of that address takes the word that the memory still holds at its output and leaves the memory's
   gated clock off. The workload's beats come in runs of one symbol, and the memories' clocks had taken 7.5 mW

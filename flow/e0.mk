@@ -4,7 +4,8 @@ E0_DIR := build/e0
 E0_CONFIG := signoff/mudanjiang_idc_e0.toml
 E0_FIRST_PATCHES := $(D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
 E0_REPAIRED_PATCHES := $(E0_FIRST_PATCHES) e0/repair.patch
-E0_PATCHES := $(E0_REPAIRED_PATCHES) e0/catchup.patch
+E0_CAUGHT_UP_PATCHES := $(E0_REPAIRED_PATCHES) e0/catchup.patch
+E0_PATCHES := $(E0_CAUGHT_UP_PATCHES) e0/store_hold.patch
 E0_MACROS := $(D0_MACROS)
 E0_FINAL = $(E0_DIR)/final/$(DESIGN_TOP)
 
@@ -40,6 +41,13 @@ E0_CATCHUP_BEFORE_DIR := build/e0_catchup_before
 
 $(E0_CATCHUP_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_REPAIRED_PATCHES) $(D0_MACRO_MODELS)
 	$(call e0_tree,$(E0_CATCHUP_BEFORE_DIR),$(E0_REPAIRED_PATCHES))
+
+# E0's sources without the mask stores' hold of the LLR input, on which the runs with more words of one
+# parity than a bank's slots must fail
+E0_HOLD_BEFORE_DIR := build/e0_hold_before
+
+$(E0_HOLD_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_CAUGHT_UP_PATCHES) $(D0_MACRO_MODELS)
+	$(call e0_tree,$(E0_HOLD_BEFORE_DIR),$(E0_CAUGHT_UP_PATCHES))
 
 .PHONY: e0-sources
 
