@@ -1,5 +1,7 @@
-# repair bench: ready at reset assertion, windows behind dropped entries, marks after the grid steps
-# Its runs pass on E0's sources and fail on them without e0/repair.patch.
+# repair bench: ready at reset assertion, windows behind dropped entries, marks after the grid steps, and
+# more words of one parity than a bank's pending slots hold
+# Its runs pass on E0's sources and fail on them without e0/repair.patch, e0/catchup.patch or
+# e0/store_hold.patch, the one that each needs.
 
 REPAIRS_BENCH := tests/repairs_tb.sv
 REPAIRS_DIR := build/e0_repairs
@@ -22,6 +24,12 @@ REPAIRS_CATCHUP_RUNS := \
   grid_reenable_past:+test=grid_reenable_past+due=$(REPAIRS_REENABLE_DUE) \
   held_read:+test=held_read
 
+# Syncs that end even symbols early while beats of the victim name them in every cycle but one in 4,000: the
+# mask store must hold the LLR input to write its pending words, three cycles in a row at most.
+REPAIRS_HOLD_RUNS := \
+  close_catchups:+test=close_catchups \
+  inner_syncs:+test=inner_syncs
+
 # name, then plusargs; the runs on E0's sources
 REPAIRS_RUNS := \
   ready_reset:+test=ready_reset \
@@ -31,7 +39,8 @@ REPAIRS_RUNS := \
   forward_sync_later:+test=forward_sync+nmax=$(REPAIRS_NMAX_LATER)+w_start=2 \
   grid_step:+test=grid_step+due=$(REPAIRS_GRID_DUE) \
   grid_reenable:+test=grid_reenable+due=$(REPAIRS_REENABLE_DUE) \
-  $(REPAIRS_CATCHUP_RUNS)
+  $(REPAIRS_CATCHUP_RUNS) \
+  $(REPAIRS_HOLD_RUNS)
 
 # the same inputs past each fault's threshold before the repair
 REPAIRS_BAD_RUNS := \
@@ -71,17 +80,17 @@ define repairs_fail
 	  else echo "repairs $$name: no failure before the repair, see $(1)/$$name.log"; exit 1; fi; done
 endef
 
-.PHONY: e0-repairs e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad e0-catchup-bad
+.PHONY: e0-repairs e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad e0-catchup-bad e0-hold-bad
 
 # every repair bench run and its bad input
-e0-repairs: e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad e0-catchup-bad
+e0-repairs: e0-repairs-test e0-repairs-bad e0-grid-catchup e0-grid-catchup-bad e0-catchup-bad e0-hold-bad
 
-# every run at 28 lanes, and the ready and window runs at 4
+# every run at 28 lanes, and the ready, window, catch-up and hold runs at 4
 e0-repairs-test: $(E0_DIR)/.patched
 	$(call repairs_build,$(E0_DIR),$(REPAIRS_DIR)/lanes28,28)
 	$(call repairs_pass,$(REPAIRS_DIR)/lanes28,$(REPAIRS_RUNS))
 	$(call repairs_build,$(E0_DIR),$(REPAIRS_DIR)/lanes4,4)
-	$(call repairs_pass,$(REPAIRS_DIR)/lanes4,$(wordlist 1,4,$(REPAIRS_RUNS)) $(REPAIRS_CATCHUP_RUNS))
+	$(call repairs_pass,$(REPAIRS_DIR)/lanes4,$(wordlist 1,4,$(REPAIRS_RUNS)) $(REPAIRS_CATCHUP_RUNS) $(REPAIRS_HOLD_RUNS))
 
 e0-repairs-bad: $(E0_BEFORE_DIR)/.patched
 	$(call repairs_build,$(E0_BEFORE_DIR),$(REPAIRS_BEFORE_DIR),28)
@@ -89,14 +98,16 @@ e0-repairs-bad: $(E0_BEFORE_DIR)/.patched
 
 # The catch-up rule of the interface specification, section Marks: each seed runs 30 episodes on each of six
 # grids (L=256 and the table's NR, LTE and Wi-Fi grids): short and long jumps, groups of syncs under 96 cycles
-# apart and enables with B0 in the past, each 16,384 or more cycles after the edge before, and pairs of
-# catch-ups 160 to 16,383 cycles apart. Every beat sampled after its symbol's finality is checked. Stepped-over
-# symbols read keep from n+48 (n+192 after a group), ended symbols their own codes from 32 cycles after their
-# end, the symbol that held the counter its own marks from n+48, and ticks shown from n+80 (n+224) on are
-# marked. Ended symbols after the second catch-up of a pair have no bound and are only counted.
+# apart and enables with B0 in the past, each 16,384 or more cycles after the edge before, pairs of catch-ups
+# 160 to 16,383 cycles apart, and chains of four to six catch-ups 160 or more cycles apart that leave symbols
+# of one parity. Every beat sampled after its symbol's finality is checked, after every catch-up alike.
+# Stepped-over symbols read keep from n+48 (n+192 after a group), ended symbols their own codes from 32 cycles
+# after their end, the symbol that held the counter its own marks from n+48, and ticks shown from n+80 (n+224)
+# on are marked. Beats wait while llr_in_tready is low, which may last three cycles at most.
 # CATCHUP_FLAGS=+light leaves out the dense stretches (a beat of the victim in every cycle but one in 4,096)
 # and aimed beats. With stepped-over symbols checked from n+20 the mended tree must fail, and without the mend
-# the bench and two repair runs must fail.
+# the bench and two repair runs must fail. Without the mask stores' hold the chains finish more words of one
+# parity than a bank's slots hold, and the bench and the hold runs must fail.
 CATCHUP_BENCH := tests/grid_catchup_tb.sv
 CATCHUP_DIR := build/e0_repairs/catchup
 CATCHUP_BEFORE_DIR := build/e0_repairs/catchup_before
@@ -130,3 +141,16 @@ e0-catchup-bad: $(E0_CATCHUP_BEFORE_DIR)/.patched
 	  grep -q '^CATCHUP FAIL' $(CATCHUP_BEFORE_DIR)/seed1.log \
 	  || { echo "catch-up bench without the mend: no failure, see $(CATCHUP_BEFORE_DIR)/seed1.log"; exit 1; }
 	@echo "catch-up bench without the mend fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(CATCHUP_BEFORE_DIR)/seed1.log))"
+
+# E0 without the mask stores' hold of the LLR input: the hold runs and the catch-up bench must fail
+REPAIRS_HOLD_BEFORE_DIR := build/e0_repairs/hold_before
+CATCHUP_HOLD_BEFORE_DIR := build/e0_repairs/catchup_hold_before
+
+e0-hold-bad: $(E0_HOLD_BEFORE_DIR)/.patched
+	$(call repairs_build,$(E0_HOLD_BEFORE_DIR),$(REPAIRS_HOLD_BEFORE_DIR),28)
+	$(call repairs_fail,$(REPAIRS_HOLD_BEFORE_DIR),$(REPAIRS_HOLD_RUNS))
+	$(call repairs_build,$(E0_HOLD_BEFORE_DIR),$(CATCHUP_HOLD_BEFORE_DIR),,grid_catchup_tb,$(CATCHUP_BENCH))
+	@$(CATCHUP_HOLD_BEFORE_DIR)/obj/repairs +seed=1 $(REPAIRS_PERIOD) > $(CATCHUP_HOLD_BEFORE_DIR)/seed1.log 2>&1; \
+	  grep -q '^CATCHUP FAIL' $(CATCHUP_HOLD_BEFORE_DIR)/seed1.log \
+	  || { echo "catch-up bench without the hold: no failure, see $(CATCHUP_HOLD_BEFORE_DIR)/seed1.log"; exit 1; }
+	@echo "catch-up bench without the hold fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(CATCHUP_HOLD_BEFORE_DIR)/seed1.log))"

@@ -13,8 +13,7 @@ module grid_catchup_tb #(
   localparam int EVENT_ENABLE = 1;
   localparam int CHECK_MARKS = 0;
   localparam int CHECK_KEEP = 1;
-  localparam int CHECK_INFO = 2;
-  localparam int CHECK_SKIP = 3;
+  localparam int CHECK_SKIP = 2;
 
   logic core_clk = 0;
   logic connectivity_clk = 0;
@@ -296,7 +295,7 @@ module grid_catchup_tb #(
     int     window_count;
     bit     measured;
     int     mode;
-    bit     heavy;
+    bit     close;
     longint shown_due;
   } record_t;
 
@@ -337,17 +336,15 @@ module grid_catchup_tb #(
   int          unsure_run = -1;
 
   // statistics
-  int     catchups[5] = '{0, 0, 0, 0, 0};
+  int     catchups[6] = '{0, 0, 0, 0, 0, 0};
   int     checked_stepped = 0;
   int     checked_shown_catchup = 0;
   int     checked_shown = 0;
   int     checked_burst = 0;
   int     checked_as_well = 0;
   int     checked_cut = 0;
+  int     checked_close[2] = '{0, 0};
   int     skipped_ambiguous = 0;
-  int     info_checked[2][2] = '{'{0, 0}, '{0, 0}};
-  int     info_wrong[2][2] = '{'{0, 0}, '{0, 0}};
-  longint info_late[2][2] = '{'{-1, -1}, '{-1, -1}};
   longint late_cut[3] = '{-1, -1, -1};
   int     checked_keep = 0;
   int     checked_other = 0;
@@ -416,7 +413,7 @@ module grid_catchup_tb #(
     item.window_count = 0;
     item.measured = 0;
     item.mode = CHECK_MARKS;
-    item.heavy = dense || aimed;
+    item.close = 0;
     item.shown_due = finish + due_end;
     records.push_back(item);
     index = records.size() - 1;
@@ -794,10 +791,8 @@ module grid_catchup_tb #(
             item.nearby = i;
           end
         end
-        // ends shown within 16,384 cycles of an edge that came too soon after the one before have no bound
-        if (!burst_strict[burst] && item.finish >= burst_first[burst] && item.finish < burst_last[burst] + spacing
-            && item.mode != CHECK_KEEP)
-          item.mode = CHECK_INFO;
+        if (!burst_strict[burst] && item.finish >= burst_first[burst] && item.finish < burst_last[burst] + spacing)
+          item.close = 1;
         if (burst_ambiguous[burst] && item.finish + due_end > burst_first[burst]
             && item.finish < burst_last[burst] + spacing)
           item.mode = CHECK_SKIP;
@@ -814,8 +809,7 @@ module grid_catchup_tb #(
       for (int i = item.event_index - 1; i >= 0 && events[i].burst == burst; i--)
         if (events[i].to_symbol == item.first)
           item.mode = CHECK_KEEP;
-      if (item.mode == CHECK_MARKS && !burst_strict[burst])
-        item.mode = CHECK_INFO;
+      item.close = !burst_strict[burst];
       if (burst_ambiguous[burst])
         item.mode = CHECK_SKIP;
     end
@@ -904,12 +898,30 @@ module grid_catchup_tb #(
   int     dense_parity = 0;
   int     tag_list[$];
 
+  // A beat stays on the port until it is taken, and is recorded at the edge that takes it.
+  beat_t  offered;
+  bit     offer_dense = 0;
+  bit     offer_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (llr_in_tvalid && llr_in_tready) begin
+      offered.sampled = core_edge + 1;
+      flight.push_back(offered);
+      beats_sent++;
+      dense_cycles += offer_dense;
+      offer_taken = 1;
+    end
+  end
+
   always @(negedge core_clk) begin
     longint e;
     beat_t  item;
     e = core_edge + 1;
-    llr_in_tvalid = 0;
-    if (beats_on && llr_in_tready && tag_list.size() > 0 && e % 4096 != 0
+    if (offer_taken) begin
+      llr_in_tvalid = 0;
+      offer_taken = 0;
+    end
+    if (!llr_in_tvalid && beats_on && tag_list.size() > 0 && e % 4096 != 0
         && (dense || below(100) < beat_percent)) begin
       int parity;
       item.sampled = e;
@@ -935,9 +947,31 @@ module grid_catchup_tb #(
       llr_in_tvalid = 1;
       llr_in_tdata = item.data;
       llr_in_tuser = item.user;
-      flight.push_back(item);
-      beats_sent++;
-      dense_cycles += dense;
+      offered = item;
+      offer_dense = dense;
+    end
+  end
+
+  // llr_in_tready low for three cycles at most, while a mask store writes a pending word
+  bit     ready_watch = 0;
+  int     ready_low_run = 0;
+  int     ready_low_longest = 0;
+  int     ready_holds = 0;
+  int     ready_low_max = 3;
+
+  always @(posedge core_clk) begin
+    if (ready_watch) begin
+      if (llr_in_tready !== 1'b1) begin
+        ready_low_run++;
+        if (ready_low_run > ready_low_longest)
+          ready_low_longest = ready_low_run;
+        if (ready_low_run == ready_low_max + 1)
+          complain($sformatf("cycle %0d: llr_in_tready low for more than %0d cycles in a row", core_edge,
+                             ready_low_max));
+      end else begin
+        ready_holds += ready_low_run > 0;
+        ready_low_run = 0;
+      end
     end
   end
 
@@ -1125,17 +1159,6 @@ module grid_catchup_tb #(
       return;
     end
     matched = subsets_matched(item, rec);
-    if (rec.mode == CHECK_INFO) begin
-      int cut;
-      cut = rec.kind == KIND_CUT;
-      if (e >= rec.final_at) begin
-        info_checked[cut][rec.heavy]++;
-        info_wrong[cut][rec.heavy] += matched == 0;
-      end
-      if (matched == 0 && e - rec.finish > info_late[cut][rec.heavy])
-        info_late[cut][rec.heavy] = e - rec.finish;
-      return;
-    end
     if (rec.kind == KIND_CUT) begin
       int     burst;
       longint reference;
@@ -1143,6 +1166,7 @@ module grid_catchup_tb #(
       reference = burst_count[burst] > 1 ? burst_last[burst] : events[rec.event_index].low;
       if (e >= rec.final_at) begin
         checked_cut++;
+        checked_close[1] += rec.close;
         if (matched == 0) begin
           complain($sformatf("seed %0d, %s: beat at edge %0d of tag %0d reads a word other than symbol %0d's, which held the counter before the sync, final from edge %0d (lane 0 %0d, input %0d); %s",
                              seed, grid_names[grid_index], e, item.tag, rec.first, rec.final_at,
@@ -1164,6 +1188,7 @@ module grid_catchup_tb #(
           checked_shown_catchup++;
         else
           checked_shown++;
+        checked_close[0] += rec.close;
         if (matched == 0) begin
           int close;
           close = crowded(index);
@@ -1489,7 +1514,7 @@ module grid_catchup_tb #(
     finish_catchup(n);
   endtask
 
-  // two catch-ups 160 to 16,383 cycles apart; the second one's ended symbols have no finality bound
+  // two catch-ups 160 to 16,383 cycles apart, each under the rule for a single edge
   task automatic pair_episode(int number);
     longint marked_symbols[$];
     longint g;
@@ -1548,6 +1573,71 @@ module grid_catchup_tb #(
              number, grid_names[grid_index], first_symbol, sync_edge - n, g, c,
              dense ? "dense" : $sformatf("%0d%%%s", beat_percent, aimed ? " aimed" : ""));
     finish_catchup(sync_edge);
+  endtask
+
+  // Four to six catch-ups 160 or more cycles apart, each two or four symbols on, so that the symbols that
+  // they leave share one parity. With dense beats of that parity more of its words finish than a bank's
+  // pending slots hold.
+  task automatic chain_episode(int number);
+    longint marked_symbols[$];
+    longint g;
+    longint c;
+    longint n;
+    longint targets[$];
+    longint distances[$];
+    longint symbols[$];
+    int     count;
+    int     own;
+    int     mark_ticks;
+    beat_mode();
+    dense = !light;
+    premark(1, marked_symbols);
+    g = current;
+    dense_parity = int'(g % 2);
+    count = 4 + below(3);
+    mark_ticks = (mark_from + T - 1) / T + 1;
+    c = g;
+    for (int i = 0; i < count; i++) begin
+      longint length;
+      distances.push_back(figure_base[4] + contend_margin + below(240));
+      c += 2 + 2 * below(2);
+      length = offset_of(c + 1) - offset_of(c);
+      symbols.push_back(c);
+      targets.push_back(boundary(c) + below_long(length - distances[i] / T - 8));
+    end
+    set_tags(g, c, marked_symbols);
+    foreach (symbols[i])
+      tag_list.push_back(int'(symbols[i] % 512));
+    contend_prepare(targets[$] - tick_now);
+
+    // a window in g, one in each landing symbol from n+mark_from on, and the last landing's windows
+    own = add_window(tick_now + 4, 2, below(16), random_group(), 1);
+    for (int i = 0; i + 1 < count; i++)
+      if (T * (mark_ticks + 2) < distances[i + 1])
+        void'(add_window(targets[i] + mark_ticks, 1 + below(2), below(16), random_group(), i % 2));
+    landing_windows(c, targets[$]);
+    entries_taken();
+    until_tick(windows[own].stop + 1);
+    contend_release(1);
+    if (current != g || tick_now + 2 >= boundary(g + 1)) begin
+      complain($sformatf("bench: episode %0d left symbol %0d before its sync", number, g));
+      return;
+    end
+    sync_to(targets[0]);
+    n = sync_edge;
+    for (int i = 1; i < count; i++) begin
+      if (current != symbols[i - 1]) begin
+        complain($sformatf("bench: episode %0d left symbol %0d before its sync", number, symbols[i - 1]));
+        return;
+      end
+      until_cycle(n + distances[i] - 2);
+      sync_to(targets[i]);
+      n = sync_edge;
+    end
+    catchups[5]++;
+    $display("episode %0d: %s, %0d catch-ups 160 or more cycles apart from symbol %0d to %0d, beats %s", number,
+             grid_names[grid_index], count, g, c, dense ? "dense" : $sformatf("%0d%%%s", beat_percent, aimed ? " aimed" : ""));
+    finish_catchup(n);
   endtask
 
   task automatic enable_episode(int number);
@@ -1642,6 +1732,7 @@ module grid_catchup_tb #(
     void'($value$plusargs("burst_due=%d", burst_due));
     void'($value$plusargs("burst_mark=%d", burst_mark));
     void'($value$plusargs("spacing=%d", spacing));
+    void'($value$plusargs("ready_low_max=%d", ready_low_max));
     figure_base = '{due_step, mark_from, burst_gap, burst_shown, apart, burst_due, burst_mark};
     contend = $test$plusargs("contend") ? 2 : 0;
     void'($value$plusargs("contend=%d", contend));
@@ -1650,12 +1741,13 @@ module grid_catchup_tb #(
     void'($value$plusargs("wait_nr=%d", search_wait_nr));
     contend_margin = contend > 0 ? 104 : 0;
     void'($value$plusargs("wait_margin=%d", contend_margin));
-    $display("catch-up: seed %0d, %0d lanes, bounds %0d after an end, %0d after a step, ticks marked from %0d, groups under %0d cycles final at %0d, marked from %0d, edges %0d apart for the bound after an end",
+    $display("catch-up: seed %0d, %0d lanes, bounds %0d after an end, %0d after a step, ticks marked from %0d, groups under %0d cycles final at %0d, marked from %0d, episodes %0d cycles apart",
              seed, LANES, due_end, due_step, mark_from, burst_gap, burst_due, burst_mark, spacing);
     if (contend > 0 || search_wait > 0 || search_wait_nr > 0)
       $display("catch-up: contention level %0d, the other grids at L=256; figures after an edge and ends shown near one later by %0d cycles for LTE and Wi-Fi and %0d for NR; stimulus spaced for waits of %0d",
                contend, search_wait, search_wait_nr, contend_margin);
     reset_all();
+    ready_watch = 1;
     sync_to(longint'(next_random() % 64'h1_0000_0000) & 64'h7FFF_FFFF);
     negedges(20);
     for (int v = 0; v < 3; v++) begin
@@ -1684,8 +1776,10 @@ module grid_catchup_tb #(
           sync_episode(index * episodes + number, 3);
         else if (kind < 16)
           enable_episode(index * episodes + number);
-        else
+        else if (kind < 18)
           pair_episode(index * episodes + number);
+        else
+          chain_episode(index * episodes + number);
         evaluate();
       end
     end
@@ -1713,13 +1807,14 @@ module grid_catchup_tb #(
         else
           singles++;
       end
-      $display("catch-up: %0d catch-ups: %0d short jumps, %0d long jumps, %0d bursts, %0d enables with B0 in the past, %0d pairs 160 to 16,383 cycles apart",
-               catchups[0] + catchups[1] + catchups[2] + catchups[3] + catchups[4], catchups[0], catchups[1], catchups[2],
-               catchups[3], catchups[4]);
+      $display("catch-up: %0d episodes: %0d short jumps, %0d long jumps, %0d bursts, %0d enables with B0 in the past, %0d pairs 160 to 16,383 cycles apart, %0d chains of catch-ups 160 or more cycles apart",
+               catchups[0] + catchups[1] + catchups[2] + catchups[3] + catchups[4] + catchups[5], catchups[0], catchups[1],
+               catchups[2], catchups[3], catchups[4], catchups[5]);
       $display("catch-up: edges as seen: %0d alone and %0d groups 16,384 or more cycles after the one before, %0d edges or groups 160 to 16,383 cycles after, %0d at 96 to 159 (not checked)",
                singles, groups, weak_count, ambiguous);
     end
     $display("catch-up: %0d beats in dense stretches, one free cycle in 4,096", dense_cycles);
+    $display("catch-up: llr_in_tready low in %0d runs, the longest %0d cycles", ready_holds, ready_low_longest);
     $display("catch-up: %0d beats sent; beats checked after finality: %0d of stepped-over symbols (%0d after groups), %0d of group landings stepped over, %0d of symbols that held the counter at the sync, %0d of symbols ended near a catch-up, %0d of other symbols, %0d with the grid disabled, %0d of other victims",
              beats_sent, checked_stepped, checked_burst, checked_as_well, checked_cut, checked_shown_catchup, checked_shown,
              checked_keep, checked_other);
@@ -1731,10 +1826,8 @@ module grid_catchup_tb #(
              late_shown, late_shown_catchup, late_burst_shown);
     $display("catch-up: %0d windows proven unmarked; latest unmarked tick shown from sync n+%0d, enable ring take+%0d, group last n+%0d; %0d windows certain",
              windows_unmarked, unmarked_latest[0], unmarked_latest[1], unmarked_latest[2], windows_certain);
-    $display("catch-up: without a bound (edges 160 to 16,383 cycles apart), after 32 cycles: ended symbols %0d beats light, %0d wrong, %0d beats dense or aimed, %0d wrong; latest wrong %0d and %0d after the end",
-             info_checked[0][0], info_wrong[0][0], info_checked[0][1], info_wrong[0][1], info_late[0][0], info_late[0][1]);
-    $display("catch-up: without a bound, symbol that held the counter, after n+%0d: %0d beats light, %0d wrong, %0d beats dense or aimed, %0d wrong; latest wrong n+%0d and n+%0d",
-             due_step, info_checked[1][0], info_wrong[1][0], info_checked[1][1], info_wrong[1][1], info_late[1][0], info_late[1][1]);
+    $display("catch-up: beats checked after finality of symbols ended or left within 16,384 cycles of an edge 160 to 16,383 cycles after the one before: %0d of ended symbols, %0d of symbols that held the counter",
+             checked_close[0], checked_close[1]);
     $display("catch-up: %0d beats of symbols near edges 96 to 159 cycles apart not checked; %0d enables near a boundary skipped",
              skipped_ambiguous, unsure_skipped);
     $display("catch-up: %0d errors, %0d of them beats of an ended symbol that followed two or more words of its parity within 12,288 cycles",
@@ -1747,7 +1840,8 @@ module grid_catchup_tb #(
       $display("catch-up: errors by victim: NR %0d, LTE %0d, Wi-Fi %0d; %0d beats of the other grids not checked",
                errors_by_victim[0], errors_by_victim[1], errors_by_victim[2], unchecked_other);
     end
-    if (errors == 0 && checked_stepped > 0 && checked_shown_catchup > 0 && checked_cut > 0)
+    if (errors == 0 && checked_stepped > 0 && checked_shown_catchup > 0 && checked_cut > 0 && checked_close[0] > 0
+        && checked_close[1] > 0)
       $display("CATCHUP PASS");
     else
       $display("CATCHUP FAIL, %0d errors", errors);

@@ -263,6 +263,7 @@ module repairs_tb #(
     logic [TUSER_WIDTH-1:0] user;
     logic [DATA_WIDTH-1:0]  expected;
     int                     check;
+    longint                 due;
   } flight_t;
 
   flight_t flights[$];
@@ -272,11 +273,20 @@ module repairs_tb #(
   int      source_symbol;
   longint  source_from;
   longint  source_until;
-  // 0 no check, 1 every lane keeps its llr, 2 every lane erased, 3 and 4 as 1 and 2 but only counted by victim
+  // 0 no check, 1 every lane keeps its llr, 2 every lane erased, 3 and 4 as 1 and 2 but only counted by victim,
+  // 5 every lane erased, counted by symbol
   int      source_check;
   int      beat_count;
   // beats of victims 0 to 2 in turn, one in every cycle
   bit      source_all;
+  // beats of the hold runs, each held until it is taken
+  bit      stream_on;
+  bit      stream_waiting;
+  int      stream_victim;
+  longint  stream_until;
+  longint  stream_due;
+  longint  name_from[$];
+  int      name_symbol[$];
 
   initial begin
     flood_llr = 1'b0;
@@ -288,6 +298,11 @@ module repairs_tb #(
     source_check = 0;
     beat_count = 0;
     source_all = 1'b0;
+    stream_on = 1'b0;
+    stream_waiting = 1'b0;
+    stream_victim = 0;
+    stream_until = 0;
+    stream_due = 0;
   end
 
   // reset sampling, per edge
@@ -350,9 +365,11 @@ module repairs_tb #(
         flight.sampled = core_edge;
         flight.user = llr_in_tuser;
         flight.check = source_check;
-        flight.expected = source_check == 2 || source_check == 4 ? '0 : llr_in_tdata;
+        flight.expected = source_check == 2 || source_check == 4 || source_check == 5 ? '0 : llr_in_tdata;
+        flight.due = stream_due;
         flights.push_back(flight);
         beat_count++;
+        stream_waiting = 1'b0;
       end
     end
 
@@ -420,6 +437,27 @@ module repairs_tb #(
     end
   endfunction
 
+  // A beat of the hold runs stays on the port until it is taken. A new one names the symbol named last by
+  // the edge that samples it.
+  function automatic void stream_beat(longint sampling);
+    int symbol;
+    symbol = -1;
+    for (int index = 0; index < name_from.size(); index++)
+      if (name_from[index] <= sampling) begin
+        symbol = name_symbol[index];
+        stream_due = name_from[index];
+      end
+    llr_in_tvalid = 1'b1;
+    llr_in_tuser = '0;
+    llr_in_tuser[1:0] = 2'(stream_victim);
+    llr_in_tuser[10:2] = 9'(symbol);
+    for (int lane = 0; lane < LANES; lane++) begin
+      llr_in_tuser[11 + 5 * lane +: 5] = 5'(lane % 32);
+      llr_in_tdata[8 * lane +: 8] = LLR_VALUE;
+    end
+    stream_waiting = 1'b1;
+  endfunction
+
   always @(negedge core_clk) begin
     logic [63:0] noise;
     // the edge that samples what is driven now
@@ -430,6 +468,11 @@ module repairs_tb #(
     if (flood_llr && core_edge > 4) begin
       llr_in_tvalid = 1'b1;
       make_beat(3, int'(noise[20:12]), 1'b0);
+    end else if (stream_on && stream_waiting) begin
+      llr_in_tvalid = 1'b1;
+    end else if (stream_on && name_from.size() > 0 && sampling >= name_from[0] && sampling <= stream_until
+                 && sampling % 4000 != 0) begin
+      stream_beat(sampling);
     end else if (source_on && sampling >= source_from && sampling <= source_until && (noise[40] || source_all)) begin
       llr_in_tvalid = 1'b1;
       make_beat(source_all ? beat_count % 3 : source_victim, source_symbol, 1'b1);
@@ -501,6 +544,42 @@ module repairs_tb #(
     beats_checked = 0;
   end
 
+  // beats of the hold runs by symbol: count, wrong ones, and the first and last wrong sampled after the
+  // symbol was named
+  int     hold_beats[512];
+  int     hold_wrong[512];
+  longint hold_first_late[512];
+  longint hold_last_late[512];
+  int     hold_checked;
+
+  function automatic void hold_clear();
+    for (int symbol = 0; symbol < 512; symbol++) begin
+      hold_beats[symbol] = 0;
+      hold_wrong[symbol] = 0;
+      hold_first_late[symbol] = -1;
+      hold_last_late[symbol] = -1;
+    end
+    hold_checked = 0;
+  endfunction
+
+  function automatic void hold_beat(flight_t flight, bit wrong);
+    int symbol;
+    symbol = int'(flight.user[10:2]);
+    hold_checked++;
+    hold_beats[symbol]++;
+    if (!wrong)
+      return;
+    errors++;
+    if (hold_wrong[symbol] == 0) begin
+      hold_first_late[symbol] = flight.sampled - flight.due;
+      $display("ERROR cycle %0d: %s: beat of symbol %0d sampled at edge %0d, %0d cycles after the symbol was named, reads %0d on lane 0, expected 0",
+               flight.sampled + LATENCY - 1, run_label, symbol, flight.sampled, flight.sampled - flight.due,
+               $signed(llr_out_tdata[7:0]));
+    end
+    hold_wrong[symbol]++;
+    hold_last_late[symbol] = flight.sampled - flight.due;
+  endfunction
+
   // consecutive wrong beats are printed as one error line that names the edges of the first and the last;
   // each beat counts as an error
   function automatic void close_bad_run();
@@ -526,7 +605,9 @@ module repairs_tb #(
         flight = flights.pop_front();
         if (llr_out_tuser !== flight.user)
           fail(core_edge, $sformatf("llr_out_tuser %h, expected %h", llr_out_tuser, flight.user));
-        if (flight.check >= 3) begin
+        if (flight.check == 5) begin
+          hold_beat(flight, llr_out_tdata !== flight.expected);
+        end else if (flight.check >= 3) begin
           victim_beats[flight.user[1:0]]++;
           if (llr_out_tdata !== flight.expected) begin
             victim_wrong[flight.user[1:0]]++;
@@ -1331,6 +1412,201 @@ module repairs_tb #(
       register_write(grid_register(victim, 12'h00), 32'h0);
   endtask
 
+  // close_catchups and inner_syncs
+  //
+  // One grid at L = 256 to 275 (R = E = N = 0), B0 40 ticks ahead, and one window [B0, B0+60L) of class 15 that
+  // erases every subband of every symbol. From symbol 4 on a beat of victim v, LLR 100 on every lane and lane i
+  // on subband i, is offered in every cycle but those whose number is a multiple of 4,000, and each must read 0.
+  // A beat names an even symbol that is final: symbol 2 first, then each symbol below from the edge given.
+  // close_catchups: with the counter in symbol 4, syncs at edges n1, n1+300, ..., n1+2100. The first seven load
+  // the counter's value plus 2L, so each steps over an odd symbol and leaves an even one (4 to 16), named from
+  // n+48. The eighth loads B(21)-30, leaves 18 (named from n+48), steps over 19 and lands in 20, named from 32
+  // cycles after the counter first shows B(21).
+  // inner_syncs: in each of symbols 4 to 27, when the counter first shows B(k)+2, a sync loads B(k+1)-5, so the
+  // symbol ends about 7 ticks after it starts. Each even symbol is named from 32 cycles after the counter first
+  // shows B(k+1).
+  // Even symbols are all in bank 0, which the beats leave free for one cycle in 4,000, so more words of one
+  // parity finish than the bank's pending slots hold, and the store must hold the input to write them.
+  // llr_in_tready may then be low for three cycles in a row at most.
+
+  bit     ready_watch;
+  int     ready_low_run;
+  int     ready_low_longest;
+  int     ready_holds;
+  int     ready_low_max;
+
+  initial begin
+    ready_watch = 1'b0;
+    ready_low_run = 0;
+    ready_low_longest = 0;
+    ready_holds = 0;
+    ready_low_max = 3;
+    void'($value$plusargs("ready_low_max=%d", ready_low_max));
+  end
+
+  always @(posedge core_clk) begin
+    if (ready_watch && core_reset_n) begin
+      if (llr_in_tready !== 1'b1) begin
+        ready_low_run++;
+        if (ready_low_run > ready_low_longest)
+          ready_low_longest = ready_low_run;
+        if (ready_low_run == ready_low_max + 1)
+          fail(core_edge, $sformatf("llr_in_tready low for more than %0d cycles in a row, from cycle %0d",
+                                    ready_low_max, core_edge - ready_low_run));
+      end else begin
+        ready_holds += ready_low_run > 0;
+        ready_low_run = 0;
+      end
+    end
+  end
+
+  function automatic void name_symbol_from(int symbol, longint from, string label);
+    if (from <= core_edge + 1)
+      fail(core_edge, $sformatf("%s: symbol %0d named from edge %0d, which has passed", label, symbol, from));
+    name_from.push_back(from);
+    name_symbol.push_back(symbol);
+  endfunction
+
+  task automatic hold_sync(longint edge_number, logic [31:0] tick, string label);
+    if (core_edge + 1 > edge_number)
+      abort($sformatf("%s: sync due at edge %0d, which has passed", label, edge_number));
+    wait_cycle(edge_number - 1);
+    sync_now(tick);
+    if (sync_edge != edge_number)
+      abort($sformatf("%s: sync sampled at edge %0d, due at %0d", label, sync_edge, edge_number));
+  endtask
+
+  task automatic hold_case(int victim, bit inner, int length);
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    longint      first_edge;
+    longint      shown;
+    longint      stream_start;
+    longint      tail;
+    int          wrong_symbols;
+    string       label;
+    label = $sformatf("%s victim %0d, L=%0d", test_name, victim, length);
+    run_label = label;
+    tail = 6000;
+    void'($value$plusargs("tail=%d", tail));
+    start = case_base;
+    case_base += 32'h0010_0000;
+    sync_now(start);
+    core_wait(4);
+
+    // grid of victim v
+    register_write(grid_register(victim, 12'h00), 32'h0);
+    register_write(grid_register(victim, 12'h08), 32'(length));
+    register_write(grid_register(victim, 12'h0C), 32'h0);
+    register_write(grid_register(victim, 12'h10), 32'h0000_00FF);
+    for (int index = 0; index < 8; index++) begin
+      longint started;
+      started = core_edge;
+      register_write(grid_register(victim, 12'h40 + 4 * index), 32'h1F00_1F00);
+      write_ticks = int'((core_edge - started + TICK - 1) / TICK);
+    end
+    grid_start = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks);
+    register_write(grid_register(victim, 12'h04), grid_start);
+    register_write(grid_register(victim, 12'h00), 32'h1);
+    if (core_edge + 5 * TICK > counter_cycle(grid_start))
+      abort($sformatf("%s: the grid was enabled less than 5 ticks before B0", label));
+    post_entry(0, entry(grid_start, 60 * length, 15, 0));
+    $display("%s: B0 %h, enabled %0d ticks ahead of it, window [B0, B0+%0d) of class 15", label, grid_start,
+             (counter_cycle(grid_start) - core_edge) / TICK, 60 * length);
+
+    // beats from symbol 4 on, naming symbol 2
+    name_from.delete();
+    name_symbol.delete();
+    hold_clear();
+    stream_start = counter_cycle(grid_start + 32'(4 * length));
+    name_symbol_from(2, stream_start, label);
+    stream_victim = victim;
+    stream_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    source_check = 5;
+    outputs_checked = 1'b1;
+    stream_on = 1'b1;
+
+    if (!inner) begin
+      first_edge = counter_cycle(grid_start + 32'(4 * length + 20));
+      for (int index = 0; index < 8; index++) begin
+        logic [31:0] value;
+        logic [31:0] shown_value;
+        longint      edge_number;
+        edge_number = first_edge + 300 * index;
+        shown_value = counter_in(edge_number);
+        if (int'((shown_value - grid_start) / 32'(length)) != 4 + 2 * index)
+          abort($sformatf("%s: the counter is in symbol %0d at sync %0d, expected %0d", label,
+                          (shown_value - grid_start) / 32'(length), index + 1, 4 + 2 * index));
+        value = index < 7 ? shown_value + 32'(2 * length) : grid_start + 32'(21 * length - 30);
+        hold_sync(edge_number, value, label);
+        name_symbol_from(4 + 2 * index, sync_edge + 48, label);
+        $display("%s: sync %0d at edge %0d loads %0d ticks into symbol %0d, leaving symbol %0d, named from edge %0d",
+                 label, index + 1, sync_edge, (value - grid_start) % 32'(length), (value - grid_start) / 32'(length),
+                 4 + 2 * index, sync_edge + 48);
+      end
+      shown = counter_cycle(grid_start + 32'(21 * length));
+      name_symbol_from(20, shown + 32, label);
+      $display("%s: B(21) first shown in cycle %0d, symbol 20 named from edge %0d", label, shown, shown + 32);
+    end else begin
+      for (int symbol = 4; symbol <= 27; symbol++) begin
+        wait_cycle(counter_cycle(grid_start + 32'(symbol * length + 2)));
+        sync_now(grid_start + 32'((symbol + 1) * length - 5));
+        shown = counter_cycle(grid_start + 32'((symbol + 1) * length));
+        if (symbol % 2 == 0)
+          name_symbol_from(symbol, shown + 32, label);
+        if (symbol == 4 || symbol == 27)
+          $display("%s: symbol %0d, sync at edge %0d loads B(%0d)-5, B(%0d) first shown in cycle %0d", label, symbol,
+                   sync_edge, symbol + 1, symbol + 1, shown);
+      end
+    end
+
+    // the last symbol named for a while, across a free cycle of the bank
+    stream_until = name_from[$] + tail;
+    wait_cycle(stream_until);
+    while (stream_waiting)
+      @(negedge core_clk);
+    stream_on = 1'b0;
+    llr_in_tvalid = 1'b0;
+    core_wait(LATENCY + 4);
+    register_write(grid_register(victim, 12'h00), 32'h0);
+
+    wrong_symbols = 0;
+    foreach (name_symbol[index]) begin
+      int symbol;
+      symbol = name_symbol[index];
+      if (hold_wrong[symbol] > 0) begin
+        wrong_symbols++;
+        $display("%s: symbol %0d, named from edge %0d: %0d of %0d beats wrong, sampled from +%0d to +%0d after it was named",
+                 label, symbol, name_from[index], hold_wrong[symbol], hold_beats[symbol], hold_first_late[symbol],
+                 hold_last_late[symbol]);
+      end
+      if (hold_beats[symbol] < 20)
+        fail(core_edge, $sformatf("%s: only %0d beats of symbol %0d checked", label, hold_beats[symbol], symbol));
+    end
+    $display("%s: %0d beats checked, %0d symbols named, %0d with wrong beats; llr_in_tready low in %0d runs, the longest %0d cycles",
+             label, hold_checked, name_symbol.size(), wrong_symbols, ready_holds, ready_low_longest);
+    ready_holds = 0;
+    ready_low_longest = 0;
+  endtask
+
+  task automatic holds(bit inner);
+    int victim;
+    int length;
+    power_on();
+    ready_watch = 1'b1;
+    case_base = 32'h3000_0000;
+    for (int index = 0; index < 3; index++) begin
+      if ($value$plusargs("victim=%d", victim) && victim != index)
+        continue;
+      // L = 256, 265 and 275 for victims 0 to 2 unless +length sets it
+      length = index == 0 ? 256 : index == 1 ? 265 : 275;
+      void'($value$plusargs("length=%d", length));
+      if (length < 256 || length > 275)
+        abort($sformatf("length %0d is outside 256 to 275", length));
+      hold_case(index, inner, length);
+    end
+  endtask
+
   task automatic grids(bit again);
     int victim;
     grid_due = 32;
@@ -1372,6 +1648,8 @@ module repairs_tb #(
         for (int index = 0; index < 3; index++)
           held_read_case(index);
       end
+      "close_catchups": holds(1'b0);
+      "inner_syncs": holds(1'b1);
       "grid_reenable_past": begin
         reenable_past = 1'b1;
         grids(1'b1);
