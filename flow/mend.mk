@@ -20,6 +20,11 @@ MEND_WAIT ?= 160
 MEND_CONTEND := +contend +wait=$(MEND_WAIT) +wait_nr=$(MEND_WAIT) +wait_margin=$(MEND_WAIT)
 MEND_CONTEND_SEEDS ?= 1 2
 
+# more words of one parity than the store's pending slots hold, at A0's tick
+MEND_HOLD_RUNS := \
+  close_catchups:+test=close_catchups \
+  inner_syncs:+test=inner_syncs
+
 # the repair bench's runs that A0 takes: its connectivity window end is inclusive, so the windows of duration 0
 # and the forward syncs run on the cellular timelines
 MEND_RUNS := \
@@ -32,7 +37,8 @@ MEND_RUNS := \
   grid_reenable_past:+test=grid_reenable_past+due=32 \
   held_read:+test=held_read \
   grid_step_all:+test=grid_step_all+wait=$(MEND_WAIT)+wait_nr=$(MEND_WAIT) \
-  grid_step_all_stale:+test=grid_step_all+stale+wait=$(MEND_WAIT)+wait_nr=$(MEND_WAIT)
+  grid_step_all_stale:+test=grid_step_all+stale+wait=$(MEND_WAIT)+wait_nr=$(MEND_WAIT) \
+  $(MEND_HOLD_RUNS)
 
 # the faults of A0's released sources, past each threshold
 MEND_BAD_RUNS := \
@@ -67,10 +73,10 @@ $(MEND_DIR)/grid_catchup_tb.sv: tests/grid_catchup_tb.sv
 	grep -q 'localparam int T = TICK;' $@ && grep -q 'parameter int TICK = 12' $@ \
 	  || { echo "mend: the catch-up bench's tick was not taken from a parameter"; rm -f $@; exit 1; }
 
-.PHONY: mend mend-test mend-bad mend-cosim mend-cosim-bad
+.PHONY: mend mend-test mend-bad mend-hold-bad mend-cosim mend-cosim-bad
 
 # the repair bench's runs at A0's core period
-mend-test mend-bad: REPAIRS_PERIOD := $(MEND_PERIOD)
+mend-test mend-bad mend-hold-bad: REPAIRS_PERIOD := $(MEND_PERIOD)
 
 mend: mend-test mend-bad mend-cosim mend-cosim-bad mend-chain mend-chain-bad
 
@@ -99,7 +105,7 @@ mend-test: $(MEND_TREE)/.patched $(MEND_DIR)/grid_catchup_tb.sv
 	@echo "the three grids searching with no wait allowed fail as they must ($$(grep -m 1 '^CATCHUP FAIL' $(MEND_DIR)/catchup/contend_nowait.log))"
 
 # A0's released sources fail the same runs past each fault's threshold, and the catch-up bench
-mend-bad: $(MEND_DIR)/grid_catchup_tb.sv
+mend-bad: $(MEND_DIR)/grid_catchup_tb.sv mend-hold-bad
 	$(call mend_build,.,repairs_tb,$(MEND_DIR)/repairs_before,-GLANES=28 -GTICK=12,tests/repairs_tb.sv)
 	$(call repairs_fail,$(MEND_DIR)/repairs_before,$(MEND_BAD_RUNS))
 	$(call mend_build,.,grid_catchup_tb,$(MEND_DIR)/catchup_before,,$(MEND_DIR)/grid_catchup_tb.sv)
@@ -107,6 +113,26 @@ mend-bad: $(MEND_DIR)/grid_catchup_tb.sv
 	  grep -q '^CATCHUP FAIL' $(MEND_DIR)/catchup_before/seed1.log \
 	  || { echo "catch-up bench on A0's released sources: no failure"; exit 1; }
 	@echo "catch-up bench on A0's released sources fails as it must ($$(grep -m 1 '^CATCHUP FAIL' $(MEND_DIR)/catchup_before/seed1.log))"
+
+# The mended A0 without the store's hold of the LLR input, from the same sources: the ready ignores the
+# holding stores, and the hold runs must fail.
+MEND_NOHOLD_TREE := $(MEND_DIR)/nohold
+
+$(MEND_NOHOLD_TREE)/.patched: $(MEND_PATCH) $(wildcard rtl/*.sv) rtl/files.f
+	rm -rf $(MEND_NOHOLD_TREE)
+	mkdir -p $(MEND_NOHOLD_TREE)
+	cp -r rtl tb $(MEND_NOHOLD_TREE)/
+	patch -d $(MEND_NOHOLD_TREE) -p1 --fuzz=0 --no-backup-if-mismatch -s < $(MEND_PATCH)
+	sed -i -e 's/ready_q <= !(|store_clearing) && !(|store_holding);/ready_q <= !(|store_clearing);/' \
+	  $(MEND_NOHOLD_TREE)/rtl/llr_lookup.sv
+	grep -q 'ready_q <= !(|store_clearing);$$' $(MEND_NOHOLD_TREE)/rtl/llr_lookup.sv \
+	  && ! grep -q 'store_holding);' $(MEND_NOHOLD_TREE)/rtl/llr_lookup.sv \
+	  || { echo "mend: the hold was not taken off the ready"; exit 1; }
+	touch $@
+
+mend-hold-bad: $(MEND_NOHOLD_TREE)/.patched
+	$(call mend_build,$(MEND_NOHOLD_TREE),repairs_tb,$(MEND_DIR)/repairs_nohold,-GLANES=28 -GTICK=12,tests/repairs_tb.sv)
+	$(call repairs_fail,$(MEND_DIR)/repairs_nohold,$(MEND_HOLD_RUNS))
 
 # The shared search against E0's own, on one grid (tests/search_cosim_tb.sv): E0's symbol timer, renamed.
 $(MEND_DIR)/symbol_timer_ref.sv: $(E0_DIR)/.patched
@@ -148,8 +174,8 @@ mend-cosim-bad: $(MEND_TREE)/.patched $(MEND_DIR)/symbol_timer_ref.sv
 # Adoption, checked ahead: A0's sources with the mend, A1's patches, B0's patch rebased onto them
 # (repairs/b0_rtl.patch: its window tracker hunks merged with the mend's), C1's and D0's patches, and E0's
 # own RTL patch taken from D0 so mended to E0's sources (repairs/e0_rtl.patch), then E0's model, bench and
-# design patches and the bench hunks of its repair and catch-up patches, must give E0's sources, bench,
-# model and design file exactly, so that E0 keeps the layout that runs 31 and 33 sign off. Both rebased
+# design patches and the bench hunks of its repair, catch-up and input hold patches, must give E0's sources,
+# bench, model and design file exactly, so that E0 keeps the layout that run 35 signs off. Both rebased
 # patches are written by scripts/unified_diff.py: repairs/e0_rtl.patch as
 # "unified_diff.py MENDED_D0_TREE build/e0 rtl e0/rtl.patch".
 MEND_CHAIN_DIR := $(MEND_DIR)/chain
@@ -158,7 +184,7 @@ MEND_D0_PATCHES := $(MEND_B0_PATCHES) $(wildcard $(patsubst %,c1/%.patch,$(A1_KI
   $(wildcard $(patsubst %,d0/%.patch,$(A1_KINDS)))
 MEND_E0_PATCHES := repairs/a0_mend.patch $(MEND_D0_PATCHES) repairs/e0_rtl.patch \
   $(filter-out e0/rtl.patch,$(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))) \
-  $(MEND_DIR)/e0_repair_bench.patch $(MEND_DIR)/e0_catchup_bench.patch
+  $(MEND_DIR)/e0_repair_bench.patch $(MEND_DIR)/e0_catchup_bench.patch $(MEND_DIR)/e0_store_hold_bench.patch
 
 # the hunks of a patch that do not touch rtl/
 $(MEND_DIR)/e0_%_bench.patch: e0/%.patch
