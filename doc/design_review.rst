@@ -1,9 +1,9 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who had only the requirements and the
-plan, once more later by reading the plan and the requirements, and its revision A1, B0, C0, C1, D0 and E0
-sections by reviewers who had no part in them. Each finding below was worked through
+The implementation plan was reviewed before design work against the requirements alone, once more later by
+reading the plan and the requirements, and its revision A1, B0, C0, C1, D0 and E0 sections each against the
+requirements, the plan and the interface specification alone. Each finding below was worked through
 against the plan. The last column names the bench run (``+test=NAME`` of the sign-off bench) or the layout run
 that covers it, and says where that is still open.
 
@@ -210,9 +210,8 @@ Revision B0 review
 ------------------
 
 The B0 section of the plan was reviewed twice: against the requirements and the released A0 and A1 before the
-B0 work (R4-1 to R4-4), and, while the first B0 layout ran, by a reviewer who had no part in it and read only the
-requirements, the plan and the interface specification, and who gave each finding a failing case (R4-5 to
-R4-14). Runs 10 to 12 are in the run records.
+B0 work (R4-1 to R4-4), and, while the first B0 layout ran, against the requirements, the plan and the
+interface specification alone, with a failing case for each finding (R4-5 to R4-14). Runs 10 to 12 are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +612,8 @@ corrected for each. E0's layout trials are run 25 of the run records and its sig
 E0 input hold review
 --------------------
 
-The input hold of E0's mask stores (plan, section Repairs in E0) was reviewed before its layout, by a reviewer
-who had no part in it and read only the requirements, the plan's E0 repairs and the interface specification.
+The input hold of E0's mask stores (plan, section Repairs in E0) was reviewed before its layout against the
+requirements, the plan's E0 repairs and the interface specification alone.
 Its capacity, the several victims, the seven-cycle latency, the AXI4-Stream rules, the resets and test mode, the
 held reads and the keep flags were found sound. The five findings below were worked through against the RTL,
 and the last column gives what covers each, or that it is still open.

@@ -160,18 +160,18 @@ mudanjiang_idc_e0,bench_llr_latency_cycles,7
 mudanjiang_idc_e0,bench_workload_beats,17023
 mudanjiang_idc_e0,bench_workload_end_ns,11933.8
 mudanjiang_idc_e0,bench_workload_start_ns,2039.2
-mudanjiang_idc_e0,cell_area_um2,13686.2
+mudanjiang_idc_e0,cell_area_um2,13680.8
 mudanjiang_idc_e0,core_area_um2,28637.5
 mudanjiang_idc_e0,die_area_um2,30158.4
 mudanjiang_idc_e0,excepted_endpoints,1614
 mudanjiang_idc_e0,exceptions,21
-mudanjiang_idc_e0,hold_slack_ns,0.002578
+mudanjiang_idc_e0,hold_slack_ns,0.005653
 mudanjiang_idc_e0,llr_gsps_per_lane,1.72032
 mudanjiang_idc_e0,llr_latency_spread_cycles,0
 mudanjiang_idc_e0,max_delays_ns,0.581
 mudanjiang_idc_e0,period_ns,0.581287
-mudanjiang_idc_e0,power_mw,71.3133
-mudanjiang_idc_e0,setup_slack_ns,0.003274
-mudanjiang_idc_e0,synth_cells,74500
-mudanjiang_idc_e0,timed_endpoints,91344
-mudanjiang_idc_e0,wire_length_um,623261
+mudanjiang_idc_e0,power_mw,70.9067
+mudanjiang_idc_e0,setup_slack_ns,0.000298
+mudanjiang_idc_e0,synth_cells,74839
+mudanjiang_idc_e0,timed_endpoints,91377
+mudanjiang_idc_e0,wire_length_um,629921
