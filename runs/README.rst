@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28, 31 and 33 and holds the figures of A0, of both A1
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28, 31, 33 and 35 and holds the figures of A0, of both A1
 steps, of B0, of C0, of C1, of D0 and of E0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
@@ -57,10 +57,15 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 28  027_e0_repairs.rst (run 28)    SIGNOFF PASS  +3.1     0        +0.9     0        0     58,003 9,027
 31  031_e0_catchup.rst (first)     sign-off      +3.4     0        -1.2     n/a      0     n/a    13,818
 31  031_e0_catchup.rst (last)      SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
-32  032_mend_trial.rst (A0)       routed        +6.7     0        +7.7     n/a      n/a   n/a    n/a
-32  032_mend_trial.rst (C0)       routed        +7.6     0        +1.4     0        n/a   n/a    n/a
-33  033_e0_mutants.rst            SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
-34  034_e0_beats.rst              estimate      n/a      n/a      n/a      n/a      n/a   n/a    n/a
+32  032_mend_trial.rst (A0)        routed        +6.7     0        +7.7     n/a      n/a   n/a    n/a
+32  032_mend_trial.rst (C0)        routed        +7.6     0        +1.4     0        n/a   n/a    n/a
+33  033_e0_mutants.rst             SIGNOFF PASS  +3.3     0        +2.6     1        0     89,514 13,686
+34  034_e0_beats.rst               estimate      n/a      n/a      n/a      n/a      n/a   n/a    n/a
+35  035_e0_store_hold.rst          SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
+36  036_mend_adoption_probe.rst    routed        +9.5     0        +23.3    n/a      n/a   n/a    n/a
+37  037_mend_adoption.rst (A0)     sign-off      +12.7    0        +5.3     n/a      0     89,989 13,195
+37  037_mend_adoption.rst (C0)     routed        -9.2     -12.9    +2.1     n/a      n/a   n/a    n/a
+37  037_mend_adoption.rst (D0)     routed        -4.0     -6.4     +4.2     n/a      n/a   n/a    n/a
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -76,6 +81,8 @@ trial 2 figures are the flow's own; trial 1's are those of its sign-off, which f
 31's first sign-off failed on crossings, hold and power; its record gives the layouts between that and the
 last, whose sign-off passed. Run 32's figures are the router's own on trial layouts of the mended sources in a
 scratch clone, not signed off; the router found no DRC marker on either. Run 33 signs off run 31's layout
-again with a new bench. Run 34 is a power estimate on run 31's layout. Overflow is that of the
+again with a new bench. Run 34 is a power estimate on run 31's layout. Run 36's figures are the flow's own on a trial layout of the
+mended A0 in a scratch clone. Run 37's A0 sign-off passed 24 groups and
+ran out of time in its shift-mode audit on a loaded machine; its C0 and D0 figures are the flow's own. Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
