@@ -17,6 +17,7 @@ FORMAL_MUTATE = $(PYTHON) tests/formal/mutate.py
 FORMAL_JOB_timeline := tests/formal/timeline_write_enable.sby proof
 FORMAL_JOB_tracker_cellular := tests/formal/tracker_taken_data.sby cellular
 FORMAL_JOB_tracker_connectivity := tests/formal/tracker_taken_data.sby connectivity
+FORMAL_JOB_tracker_a1_connectivity := tests/formal/tracker_taken_data.sby a1_connectivity
 FORMAL_JOB_reset_bypass := tests/formal/reset_bypass.sby proof
 FORMAL_JOB_timeline_bad := tests/formal/timeline_write_enable.sby bad
 FORMAL_JOB_tracker_bad := tests/formal/tracker_taken_data.sby bad
@@ -26,6 +27,7 @@ FORMAL_JOB_late_schedule_bad := tests/formal/late_schedule.sby bad
 FORMAL_JOB_late_schedule_b0 := tests/formal/late_schedule.sby b0
 FORMAL_JOB_window_pair_cellular := tests/formal/window_pair.sby cellular
 FORMAL_JOB_window_pair_connectivity := tests/formal/window_pair.sby connectivity
+FORMAL_JOB_window_pair_a0_connectivity := tests/formal/window_pair.sby a0_connectivity
 FORMAL_JOB_window_pair_bad := tests/formal/window_pair.sby bad
 FORMAL_JOB_window_pair_b0_cellular := tests/formal/window_pair.sby b0_cellular
 FORMAL_JOB_window_pair_b0_connectivity := tests/formal/window_pair.sby b0_connectivity
@@ -40,9 +42,10 @@ FORMAL_JOB_window_pair_e0_cellular := tests/formal/window_pair_e0.sby cellular
 FORMAL_JOB_window_pair_e0_connectivity := tests/formal/window_pair_e0.sby connectivity
 FORMAL_JOB_window_pair_e0_bad := tests/formal/window_pair_e0.sby bad
 
-FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity reset_bypass late_schedule late_schedule_b0 window_pair_cellular \
-  window_pair_connectivity window_pair_b0_cellular window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity \
-  gnss_tail_held timeline_d0 timeline_d0_c1 window_pair_e0_cellular window_pair_e0_connectivity
+FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity tracker_a1_connectivity reset_bypass late_schedule \
+  late_schedule_b0 window_pair_cellular window_pair_connectivity window_pair_a0_connectivity window_pair_b0_cellular \
+  window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity gnss_tail_held timeline_d0 timeline_d0_c1 \
+  window_pair_e0_cellular window_pair_e0_connectivity
 FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad timeline_d0_bad \
   window_pair_e0_bad
 
@@ -74,14 +77,14 @@ $(FORMAL_DIR)/reset_sync_bypass_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.
 	  '.B1 (functional_mode),' ".B1 (1'b1),"
 
 # Bad inputs, each a change that the ports show: a memory that returns the word being written, a tracker
-# that loads taken_data without taken_valid, and a bypass select held in functional mode.
+# whose capture stage loads taken_data without taken_valid, and a bypass select held in functional mode.
 $(FORMAL_DIR)/fakeram7_128x64_write_first.sv: tb/macros/fakeram7_128x64.sv tests/formal/mutate.py
 	@mkdir -p $(dir $@)
 	@$(FORMAL_MUTATE) $< $@ 'rd_out <= words[addr_in];' 'rd_out <= we_in ? wd_in : words[addr_in];'
 
 $(FORMAL_DIR)/window_tracker_unqualified.sv: rtl/window_tracker.sv tests/formal/mutate.py
 	@mkdir -p $(dir $@)
-	@$(FORMAL_MUTATE) $< $@ 'if (taken_valid && (take_slot == s[0])) begin' 'if (take_slot == s[0]) begin'
+	@$(FORMAL_MUTATE) $< $@ 'if (taken_valid) begin' 'begin'
 
 $(FORMAL_DIR)/reset_sync_select_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.py
 	@mkdir -p $(dir $@)
@@ -94,8 +97,9 @@ FORMAL_A1_DIR := build/a1/change_2
 formal-job-late_schedule: $(FORMAL_A1_DIR)/.patched
 formal-job-late_schedule_b0: build/b0/.patched $(FORMAL_A1_DIR)/.patched
 formal-job-late_schedule_bad: $(FORMAL_DIR)/register_bridge_clear_first.sv
-formal-job-window_pair_cellular formal-job-window_pair_connectivity formal-job-window_pair_bad: $(FORMAL_A1_DIR)/.patched
-formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched $(FORMAL_A1_DIR)/.patched
+formal-job-window_pair_cellular formal-job-window_pair_connectivity: $(FORMAL_A1_DIR)/.patched
+formal-job-tracker_a1_connectivity: $(FORMAL_A1_DIR)/.patched
+formal-job-window_pair_b0_cellular formal-job-window_pair_b0_connectivity: build/b0/.patched
 formal-job-tracker_b0_cellular formal-job-tracker_b0_connectivity: build/b0/.patched
 formal-job-gnss_tail_held formal-job-gnss_tail_held_bad: build/c1/.patched
 

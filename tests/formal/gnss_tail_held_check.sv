@@ -31,6 +31,8 @@ module gnss_tail_held_check #(
   logic [2:0]       step_valid;
   logic [2:0]       step_write;
   logic [2:0][8:0]  step_symbol;
+  logic [2:0]       skip_all;
+  logic [2:0][8:0]  skip_end;
 
   window_predictor predictor (
     .clock               (clock),
@@ -58,6 +60,8 @@ module gnss_tail_held_check #(
     .step_valid          (step_valid),
     .step_write          (step_write),
     .step_symbol         (step_symbol),
+    .skip_all            (skip_all),
+    .skip_end            (skip_end),
     .writer_idle         (writer_idle)
   );
 

@@ -1,5 +1,6 @@
 module tracker_miter #(
   parameter bit CONNECTIVITY = 1'b0,
+  parameter bit CARRY_REGISTER = 1'b1,
   parameter bit INVARIANT = 1'b1
 ) (
   input logic            clock,
@@ -85,6 +86,32 @@ module tracker_miter #(
       assume (original_taken_data == mutant_taken_data);
   end
 
+  // every register of the two copies
+  // B0's tracker has no registered end carry, so CARRY_REGISTER leaves it out there.
+  `define ALIKE(name) (original.name == mutant.name)
+
+  logic carry_alike;
+  logic state_alike;
+
+  if (CARRY_REGISTER) begin : g_carry_register
+    assign carry_alike = `ALIKE(inclusive_q);
+  end else begin : g_no_carry_register
+    assign carry_alike = 1'b1;
+  end
+
+  assign state_alike = carry_alike && `ALIKE(reset_n_q) && `ALIKE(sync_select) && `ALIKE(advance_select)
+    && `ALIKE(head_take) && `ALIKE(held) && `ALIKE(drop_mode)
+    && `ALIKE(capture_valid) && `ALIKE(capture_start) && `ALIKE(capture_duration) && `ALIKE(capture_class)
+    && `ALIKE(capture_group)
+    && `ALIKE(sum_valid) && `ALIKE(sum_empty) && `ALIKE(sum_start) && `ALIKE(sum_low) && `ALIKE(sum_low_carry)
+    && `ALIKE(sum_duration_high) && `ALIKE(sum_class) && `ALIKE(sum_group)
+    && `ALIKE(slot_valid) && `ALIKE(slot_loading) && `ALIKE(slot_first) && `ALIKE(slot_ended)
+    && `ALIKE(slot_empty) && `ALIKE(slot_start) && `ALIKE(slot_end) && `ALIKE(slot_wrap) && `ALIKE(slot_class)
+    && `ALIKE(slot_group) && `ALIKE(slot_gate)
+    && `ALIKE(start_reached) && `ALIKE(below_end_low) && `ALIKE(end_msb_differs);
+
+  `undef ALIKE
+
   // start alike
   logic first;
 
@@ -94,30 +121,7 @@ module tracker_miter #(
 
   always_comb begin
     if (first) begin
-      assume (original.reset_n_q == mutant.reset_n_q);
-      assume (original.sync_select == mutant.sync_select);
-      assume (original.advance_select == mutant.advance_select);
-      assume (original.slot_valid == mutant.slot_valid);
-      assume (original.slot_reserved == mutant.slot_reserved);
-      assume (original.slot_ended == mutant.slot_ended);
-      assume (original.slot_start == mutant.slot_start);
-      assume (original.slot_end == mutant.slot_end);
-      assume (original.slot_wrap == mutant.slot_wrap);
-      assume (original.slot_class == mutant.slot_class);
-      assume (original.slot_group == mutant.slot_group);
-      assume (original.slot_gate == mutant.slot_gate);
-      assume (original.start_reached == mutant.start_reached);
-      assume (original.below_end_low == mutant.below_end_low);
-      assume (original.end_msb_differs == mutant.end_msb_differs);
-      assume (original.head_take == mutant.head_take);
-      assume (original.take_busy == mutant.take_busy);
-      assume (original.take_slot == mutant.take_slot);
-      assume (original.capture_valid == mutant.capture_valid);
-      assume (original.capture_duration == mutant.capture_duration);
-      assume (original.sum_valid == mutant.sum_valid);
-      assume (original.sum_tick == mutant.sum_tick);
-      assume (original.sum_carry == mutant.sum_carry);
-      assume (original.end_valid == mutant.end_valid);
+      assume (state_alike);
     end
   end
 
@@ -130,35 +134,11 @@ module tracker_miter #(
     window_group_port: assert (original_window_group == mutant_window_group);
   end
 
-  // the induction's invariant: the end pipeline may differ only where its valid bit is low
+  // The induction's invariant is every register alike, because the tracker reads taken_data only into the
+  // capture stage and only with taken_valid.
   always_comb begin
     if (INVARIANT) begin
-      assert (original.reset_n_q == mutant.reset_n_q);
-      assert (original.sync_select == mutant.sync_select);
-      assert (original.advance_select == mutant.advance_select);
-      assert (original.slot_valid == mutant.slot_valid);
-      assert (original.slot_reserved == mutant.slot_reserved);
-      assert (original.slot_ended == mutant.slot_ended);
-      assert (original.slot_start == mutant.slot_start);
-      assert (original.slot_end == mutant.slot_end);
-      assert (original.slot_wrap == mutant.slot_wrap);
-      assert (original.slot_class == mutant.slot_class);
-      assert (original.slot_group == mutant.slot_group);
-      assert (original.slot_gate == mutant.slot_gate);
-      assert (original.start_reached == mutant.start_reached);
-      assert (original.below_end_low == mutant.below_end_low);
-      assert (original.end_msb_differs == mutant.end_msb_differs);
-      assert (original.take_busy == mutant.take_busy);
-      assert (original.take_slot == mutant.take_slot);
-      assert (original.capture_valid == mutant.capture_valid);
-      assert (original.sum_valid == mutant.sum_valid);
-      assert (original.end_valid == mutant.end_valid);
-      if (original.capture_valid)
-        assert (original.capture_duration == mutant.capture_duration);
-      if (original.sum_valid) begin
-        assert (original.sum_tick == mutant.sum_tick);
-        assert (original.sum_carry == mutant.sum_carry);
-      end
+      assert (state_alike);
     end
   end
 

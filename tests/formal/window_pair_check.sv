@@ -1,5 +1,6 @@
 module window_pair_check #(
   parameter bit CONNECTIVITY = 1'b0,
+  parameter bit INCLUSIVE = 1'b0,
   parameter bit INVARIANT = 1'b1
 ) (
   input logic            clock,
@@ -16,6 +17,11 @@ module window_pair_check #(
   input logic [3:0]      gate_enable,
   input logic [3:0][3:0] gate_class_min
 );
+
+  localparam int PLACES = 4;
+  localparam int CAPTURE = 0;
+  localparam int SUM = 1;
+  localparam int SLOT = 2;
 
   logic            head_valid;
   logic            head_take;
@@ -51,15 +57,40 @@ module window_pair_check #(
     .window_group        (window_group)
   );
 
-  // the timeline's head, which returns a taken entry one cycle after the take
-  logic timeline_reset_n_q;
+  // the tracker's own state, the only names read inside it
+  // An entry passes the capture stage and the sum stage into a slot, and each of these places holds one
+  // window. A place loads at the edge after its load bit, the capture stage with every arriving entry. A
+  // stage holds its entry while valid, and a slot from its load until it is free. A place is live while its
+  // window is on its way or still compared. The timeline's head shares the tracker's registered reset, because two
+  // copies would start apart in the induction.
+  logic                    reset_n_q;
+  logic [PLACES-1:0]       load;
+  logic [PLACES-1:0]       held;
+  logic [PLACES-1:0]       live;
+  logic [PLACES-1:0][31:0] held_start;
+  logic [PLACES-1:0][32:0] held_end;
 
-  always_ff @(posedge clock) begin
-    timeline_reset_n_q <= reset_n;
-    taken_valid <= timeline_reset_n_q && head_take && head_valid;
+  assign reset_n_q = tracker.reset_n_q;
+  assign load = {tracker.slot_land, tracker.capture_move, taken_valid};
+  assign held = {tracker.slot_loading | tracker.slot_valid, tracker.sum_valid, tracker.capture_valid};
+  assign live = {tracker.slot_loading | (tracker.slot_valid & ~tracker.slot_ended), tracker.sum_valid,
+                 tracker.capture_valid};
+  assign held_start = {tracker.slot_start, tracker.sum_start, tracker.capture_start};
+
+  always_comb begin
+    held_end[CAPTURE] = {1'b0, tracker.capture_start} + {13'd0, tracker.capture_duration} + {32'd0, INCLUSIVE};
+    held_end[SUM] = {tracker.end_carry, tracker.end_high, tracker.sum_low};
+    for (int s = 0; s < 2; s++) begin
+      held_end[SLOT + s] = {tracker.slot_wrap[s], tracker.slot_end[s]};
+    end
   end
 
-  assign head_valid = timeline_reset_n_q && entries_held;
+  // the timeline's head, which returns a taken entry one cycle after the take
+  always_ff @(posedge clock) begin
+    taken_valid <= reset_n_q && head_take && head_valid;
+  end
+
+  assign head_valid = reset_n_q && entries_held;
 
   // start in reset
   logic reset_done;
@@ -67,7 +98,7 @@ module window_pair_check #(
   initial reset_done = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (!tracker.reset_n_q)
+    if (!reset_n_q)
       reset_done <= 1'b1;
   end
 
@@ -76,35 +107,57 @@ module window_pair_check #(
       assume (!reset_n);
   end
 
-  // each slot's entry as the timeline gave it
-  logic             other;
-  logic [1:0][31:0] entry_start;
-  logic [1:0][19:0] entry_duration;
-
-  assign other = !tracker.take_slot;
+  // each place's entry as the timeline gave it
+  logic [PLACES-1:0][31:0] entry_start;
+  logic [PLACES-1:0][19:0] entry_duration;
+  logic [PLACES-1:0][32:0] entry_end;
 
   always_ff @(posedge clock) begin
-    if (taken_valid) begin
-      entry_start[tracker.take_slot] <= taken_data[31:0];
-      entry_duration[tracker.take_slot] <= taken_data[51:32];
+    if (load[CAPTURE]) begin
+      entry_start[CAPTURE] <= taken_data[31:0];
+      entry_duration[CAPTURE] <= taken_data[51:32];
+    end
+    if (load[SUM]) begin
+      entry_start[SUM] <= entry_start[CAPTURE];
+      entry_duration[SUM] <= entry_duration[CAPTURE];
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (load[SLOT + s]) begin
+        entry_start[SLOT + s] <= entry_start[SUM];
+        entry_duration[SLOT + s] <= entry_duration[SUM];
+      end
     end
   end
 
-  // Two windows share a tick when either start lies inside the other window, modulo 2^32.
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      entry_end[p] = {1'b0, entry_start[p]} + {13'd0, entry_duration[p]} + {32'd0, INCLUSIVE};
+    end
+  end
+
+  // Two windows share a tick when either start lies inside the other window, modulo 2^32. A window with the
+  // inclusive end (A0's connectivity timelines) also covers start + duration.
   function automatic logic disjoint(input logic [31:0] start_a, input logic [19:0] duration_a,
                                     input logic [31:0] start_b, input logic [19:0] duration_b);
     logic [31:0] a_after_b;
     logic [31:0] b_after_a;
+    logic [31:0] length_a;
+    logic [31:0] length_b;
     a_after_b = start_a - start_b;
     b_after_a = start_b - start_a;
-    return (a_after_b >= {12'd0, duration_b}) && (b_after_a >= {12'd0, duration_a});
+    length_a = {12'd0, duration_a} + {31'd0, INCLUSIVE};
+    length_b = {12'd0, duration_b} + {31'd0, INCLUSIVE};
+    return (a_after_b >= length_b) && (b_after_a >= length_a);
   endfunction
 
   // The schedule rule: entries of one timeline do not overlap, taking each window as start to start +
-  // duration. Only the window that the tracker still holds in its other slot is checked against.
+  // duration, with that tick too where the end is inclusive. An arriving entry is checked only against the
+  // live places.
   always_comb begin
-    if (taken_valid && tracker.slot_valid[other] && !tracker.slot_ended[other])
-      assume (disjoint(taken_data[31:0], taken_data[51:32], entry_start[other], entry_duration[other]));
+    for (int p = 0; p < PLACES; p++) begin
+      if (taken_valid && live[p])
+        assume (disjoint(taken_data[31:0], taken_data[51:32], entry_start[p], entry_duration[p]));
+    end
   end
 
   // the claim
@@ -114,48 +167,20 @@ module window_pair_check #(
   end
 
   // the induction's invariant
-  // Each valid slot holds its entry with the exclusive end, and its compare results belong to one tick.
-  logic [31:0] compare_tick;
-
-  always_ff @(posedge clock) compare_tick <= tracker.tick_next;
-
-  logic [1:0][32:0] entry_end;
-  logic             loading;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      entry_end[s] = {1'b0, entry_start[s]} + {13'd0, entry_duration[s]};
-    end
-    loading = tracker.capture_valid || tracker.sum_valid || tracker.end_valid;
-  end
-
+  // Each place holds its entry's window with the tracker's end, and the windows held are apart. The
+  // registered compares are left to the induction's depth.
   always_comb begin
     if (INVARIANT && reset_done) begin
-      for (int s = 0; s < 2; s++) begin
-        if (tracker.slot_valid[s]) begin
-          assert (tracker.slot_start[s] == entry_start[s]);
-          assert ({tracker.slot_wrap[s], tracker.slot_end[s]} == entry_end[s]);
-          assert (tracker.start_reached[s] == (compare_tick >= tracker.slot_start[s]));
-          assert (tracker.below_end_low[s] == (compare_tick[30:0] < tracker.slot_end[s][30:0]));
-          assert (tracker.end_msb_differs[s] == (compare_tick[31] ^ tracker.slot_end[s][31]));
+      for (int p = 0; p < PLACES; p++) begin
+        if (held[p]) begin
+          assert (held_start[p] == entry_start[p]);
+          assert (held_end[p] == entry_end[p]);
+        end
+        for (int q = p + 1; q < PLACES; q++) begin
+          if (held[p] && held[q])
+            assert (disjoint(entry_start[p], entry_duration[p], entry_start[q], entry_duration[q]));
         end
       end
-      if (tracker.slot_valid == 2'b11)
-        assert (disjoint(entry_start[0], entry_duration[0], entry_start[1], entry_duration[1]));
-      if (tracker.take_busy)
-        assert (!tracker.slot_valid[tracker.take_slot]);
-      if (loading) begin
-        assert (tracker.take_busy);
-        assert (tracker.slot_start[tracker.take_slot] == entry_start[tracker.take_slot]);
-        if (tracker.slot_valid[other])
-          assert (disjoint(entry_start[0], entry_duration[0], entry_start[1], entry_duration[1]));
-      end
-      if (tracker.capture_valid)
-        assert (tracker.capture_duration == entry_duration[tracker.take_slot]);
-      if (tracker.sum_valid)
-        assert ({tracker.sum_carry, tracker.sum_tick} == entry_end[tracker.take_slot]);
-      if (tracker.end_valid)
-        assert ({tracker.slot_wrap[tracker.take_slot], tracker.slot_end[tracker.take_slot]} == entry_end[tracker.take_slot]);
     end
   end
 
