@@ -16,6 +16,7 @@ include flow/views.mk
 include tools/views.mk
 include tb/bench.mk
 include eco/eco.mk
+include flow/a0.mk
 include tools/eco.mk
 include flow/a1.mk
 include flow/b0.mk
@@ -64,16 +65,17 @@ help:
 	@echo "                 e0-grid-catchup checks the catch-up rule under random beats"
 
 # lock, design, bench, coverage and mutants in the sign-off command
-signoff-function:
+signoff-function: $(A0_DIR)/.patched
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
 ci: model-test cases-check formal-ci signoff-function a0-ci bad-checks reset-x reset-x-bad scan-shift scan-shift-bad \
   after-a0-ci release-check release-check-bad-d0
 
 # The proofs, and each revision's checks once its layout is built, run side by side: each writes its own folder.
-# CI's time on a machine of its own is most of all the early sign-offs and equivalence runs.
+# CI's time on a machine of its own is most of all the early sign-offs and equivalence runs. The repair and
+# catch-up benches on A0's sources, and their failures on A0's sources as released, run beside the proofs.
 formal-ci:
-	$(MAKE) -j 8 -O formal formal-bad
+	$(MAKE) -j 8 -O formal formal-bad mend-test mend-bad mend-bench-bad mend-cosim mend-cosim-bad mend-chain mend-chain-bad
 
 # A0 in CI: the flow to the routed layout, then its own checks, equivalence and early sign-off
 a0-ci: synth route eco final
@@ -81,11 +83,11 @@ a0-ci: synth route eco final
 
 # revision A1 in CI: both steps' sources, bench and function checks, the metal changes on the routed A0, their
 # proofs, timing and the base-layer XOR
-a1-ci: a1-test a1-layout a1-timing a1-equiv a1-gds a1-xor xor-bad
+a1-ci: a1-test mend-a1 a1-layout a1-timing a1-equiv a1-gds a1-xor xor-bad
 
 # revision B0 in CI: its bench, its flow to the routed and checked layout, its equivalence and early sign-off
 b0-ci: b0-test b0-final
-	$(MAKE) -j 4 -O b0-equiv b0-early b0-own-checks b0-latency
+	$(MAKE) -j 5 -O b0-equiv b0-early b0-own-checks b0-latency mend-b0
 
 # revision C0 in CI: B0's netlist through its own layout to the routed and checked database, equivalence and
 # early sign-off
@@ -95,14 +97,14 @@ c0-ci: c0-final
 # revision C1 in CI: its bench, its synthesis, the metal change on the routed C0, then side by side its proofs,
 # timing, the base-layer XOR against C0, its own checks and early sign-off
 c1-ci: c1-test c1-synth c1-layout
-	$(MAKE) -j 7 -O c1-equiv c1-equiv-held c1-timing c1-paths c1-xor c1-own-checks c1-early
+	$(MAKE) -j 8 -O c1-equiv c1-equiv-held c1-timing c1-paths c1-xor c1-own-checks c1-early mend-c1
 
 # revision D0 in CI: its bench, the register-file model's bad inputs and its synthesis, which need no layout;
 # then its flow from C0's pins to the routed and checked layout and, side by side, its proof, early sign-off,
 # own checks and their bad inputs
 d0-ci: d0-sources-ci d0-layout-ci
 
-d0-sources-ci: d0-test regfile-model-bad regfile-sim-bad d0-synth
+d0-sources-ci: d0-test regfile-model-bad regfile-sim-bad d0-synth mend-d0
 
 # the early sign-off reads the placed layout while the later stages run
 d0-layout-ci: d0-place
@@ -142,7 +144,7 @@ b0-c0-row: b0-ci release-check-bad c0-ci
 c1-d0-ci: c0-final
 	$(MAKE) -j 2 -O c1-ci d0-layout-ci
 
-signoff-whole: final
+signoff-whole: final $(A0_DIR)/.patched
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
 
 # Each revision's targets in the order of a run on its own. The chains run their layout steps with four threads,

@@ -6,7 +6,7 @@ B0_PATCHES := $(A1_PATCHES_change_2) $(wildcard $(patsubst %,b0/%.patch,$(A1_KIN
 B0_PIN_SOURCE := $(FLOW_BUILD)/final/$(DESIGN_TOP).def
 
 # sources of the step change_2 of A1, then B0's patches; the cases are written again from the copy
-$(B0_DIR)/.patched: $(A1_INPUTS) $(B0_PATCHES)
+$(B0_DIR)/.patched: $(A1_INPUTS) $(B0_PATCHES) $(MEND_EXTRAS)
 	@rm -f $@
 	@mkdir -p $(B0_DIR)
 	@cd $(B0_DIR) && rm -rf $(A1_SOURCES)
@@ -17,6 +17,7 @@ $(B0_DIR)/.patched: $(A1_INPUTS) $(B0_PATCHES)
 	  patch -d $(B0_DIR) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	$(call mend_extras,$(B0_DIR))
 	@cd $(B0_DIR) && $(PYTHON) tests/generate_cases.py > /dev/null
 	@touch $@
 

@@ -6,7 +6,7 @@ C1_PATCHES := $(B0_PATCHES) $(wildcard $(patsubst %,c1/%.patch,$(A1_KINDS)))
 C1_FINAL = $(C1_DIR)/final/$(DESIGN_TOP)
 
 # B0's sources, then C1's patches; the cases are written again from the copy
-$(C1_DIR)/.patched: $(A1_INPUTS) $(C1_PATCHES)
+$(C1_DIR)/.patched: $(A1_INPUTS) $(C1_PATCHES) $(MEND_EXTRAS)
 	@rm -f $@
 	@mkdir -p $(C1_DIR)
 	@cd $(C1_DIR) && rm -rf $(A1_SOURCES)
@@ -17,6 +17,7 @@ $(C1_DIR)/.patched: $(A1_INPUTS) $(C1_PATCHES)
 	  patch -d $(C1_DIR) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	$(call mend_extras,$(C1_DIR),$(MEND_REPLACED_RUN))
 	@cd $(C1_DIR) && $(PYTHON) tests/generate_cases.py > /dev/null
 	@touch $@
 

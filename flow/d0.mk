@@ -11,7 +11,7 @@ D0_CHECK_ENV = FLOW_SETTINGS=flow/d0.tcl D0_PIN_SOURCE=$(D0_PIN_SOURCE)
 D0_FINAL = $(D0_DIR)/final/$(DESIGN_TOP)
 
 # B0's sources, C1's patches, then D0's; the register file's model joins the bench's macros
-$(D0_DIR)/.patched: $(A1_INPUTS) $(D0_PATCHES) $(D0_MACRO_MODELS)
+$(D0_DIR)/.patched: $(A1_INPUTS) $(D0_PATCHES) $(D0_MACRO_MODELS) $(MEND_EXTRAS)
 	@rm -f $@
 	@mkdir -p $(D0_DIR)
 	@cd $(D0_DIR) && rm -rf $(A1_SOURCES)
@@ -23,6 +23,7 @@ $(D0_DIR)/.patched: $(A1_INPUTS) $(D0_PATCHES) $(D0_MACRO_MODELS)
 	  patch -d $(D0_DIR) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	$(call mend_extras,$(D0_DIR),$(MEND_REPLACED_RUN))
 	@cd $(D0_DIR) && $(PYTHON) tests/generate_cases.py > /dev/null
 	@touch $@
 

@@ -2,14 +2,17 @@
 
 E0_DIR := build/e0
 E0_CONFIG := signoff/mudanjiang_idc_e0.toml
-E0_FIRST_PATCHES := $(D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
+E0_RELEASED_D0_PATCHES := $(subst b0/rtl.patch,repairs/b0_rtl_released.patch,$(D0_PATCHES))
+E0_FIRST_PATCHES := $(E0_RELEASED_D0_PATCHES) $(wildcard $(patsubst %,e0/%.patch,$(A1_KINDS)))
 E0_REPAIRED_PATCHES := $(E0_FIRST_PATCHES) e0/repair.patch
 E0_CAUGHT_UP_PATCHES := $(E0_REPAIRED_PATCHES) e0/catchup.patch
 E0_PATCHES := $(E0_CAUGHT_UP_PATCHES) e0/store_hold.patch
 E0_MACROS := $(D0_MACROS)
 E0_FINAL = $(E0_DIR)/final/$(DESIGN_TOP)
 
-# B0's sources, C1's and D0's patches, then E0's own and its repair patch
+# E0 keeps its own repairs of A0's sources as released, so its tree takes the mend off A0's sources first, then
+# applies A1's, B0's released, C1's and D0's patches, E0's own and its repair patches; a third argument of
+# "mended" keeps the mend
 define e0_tree
 	@rm -f $(1)/.patched
 	@mkdir -p $(1)
@@ -17,6 +20,10 @@ define e0_tree
 	@cp -r $(A1_SOURCES) $(1)/
 	@find $(1) -name __pycache__ -prune -exec rm -rf {} +
 	@cp $(D0_MACRO_MODELS) $(1)/tb/macros/
+	@if [ "$(3)" != mended ]; then \
+	  patch -d $(1) -p1 -R -s --fuzz=0 --no-backup-if-mismatch -r - < $(MEND_PATCH) \
+	    || { echo "$(MEND_PATCH) does not come off A0's sources"; exit 1; }; \
+	  test ! -e $(1)/rtl/grid_search.sv || { echo "e0: the mend's grid search is still in $(1)"; exit 1; }; fi
 	@for patch in $(2); do \
 	  echo "e0: $$patch"; \
 	  patch -d $(1) -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
@@ -26,27 +33,27 @@ define e0_tree
 	@touch $(1)/.patched
 endef
 
-$(E0_DIR)/.patched: $(A1_INPUTS) $(E0_PATCHES) $(D0_MACRO_MODELS)
+$(E0_DIR)/.patched: $(A1_INPUTS) $(E0_PATCHES) $(D0_MACRO_MODELS) $(MEND_PATCH)
 	$(call e0_tree,$(E0_DIR),$(E0_PATCHES))
 
 # E0's sources without the repair patch, on which the repair bench's runs must fail
 E0_BEFORE_DIR := build/e0_before
 
-$(E0_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_FIRST_PATCHES) $(D0_MACRO_MODELS)
+$(E0_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_FIRST_PATCHES) $(D0_MACRO_MODELS) $(MEND_PATCH)
 	$(call e0_tree,$(E0_BEFORE_DIR),$(E0_FIRST_PATCHES))
 
 # E0's sources with the repair patch but without the catch-up search and keep flags, on which the catch-up
 # checks must fail
 E0_CATCHUP_BEFORE_DIR := build/e0_catchup_before
 
-$(E0_CATCHUP_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_REPAIRED_PATCHES) $(D0_MACRO_MODELS)
+$(E0_CATCHUP_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_REPAIRED_PATCHES) $(D0_MACRO_MODELS) $(MEND_PATCH)
 	$(call e0_tree,$(E0_CATCHUP_BEFORE_DIR),$(E0_REPAIRED_PATCHES))
 
 # E0's sources without the mask stores' hold of the LLR input, on which the runs with more words of one
 # parity than a bank's slots must fail
 E0_HOLD_BEFORE_DIR := build/e0_hold_before
 
-$(E0_HOLD_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_CAUGHT_UP_PATCHES) $(D0_MACRO_MODELS)
+$(E0_HOLD_BEFORE_DIR)/.patched: $(A1_INPUTS) $(E0_CAUGHT_UP_PATCHES) $(D0_MACRO_MODELS) $(MEND_PATCH)
 	$(call e0_tree,$(E0_HOLD_BEFORE_DIR),$(E0_CAUGHT_UP_PATCHES))
 
 .PHONY: e0-sources

@@ -24,6 +24,7 @@ module cdc_fifo #(
   logic [WIDTH-1:0]         storage [DEPTH];
 
   logic                     write_reset_n_q;
+  logic                     write_ready_q;
   logic                     write_push;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer_next;
@@ -41,6 +42,8 @@ module cdc_fifo #(
   // write side
   always_ff @(posedge write_clock) write_reset_n_q <= write_reset_n;
 
+  // The synchronized reset falls at the assertion, so no word is taken once the reset is asserted.
+  assign write_ready = write_ready_q & write_reset_n;
   assign write_push = write_valid & write_ready;
   assign write_pointer_next = write_pointer + POINTER_WIDTH'(write_push);
   assign write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
@@ -49,11 +52,11 @@ module cdc_fifo #(
     if (!write_reset_n_q) begin
       write_pointer <= '0;
       write_gray <= '0;
-      write_ready <= 1'b0;
+      write_ready_q <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_gray_next;
-      write_ready <= write_gray_next != (read_gray_synced ^ FULL_FLIP);
+      write_ready_q <= write_gray_next != (read_gray_synced ^ FULL_FLIP);
     end
   end
 

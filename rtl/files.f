@@ -11,6 +11,7 @@ rtl/schedule_port.sv
 rtl/timeline.sv
 rtl/window_tracker.sv
 rtl/symbol_timer.sv
+rtl/grid_search.sv
 rtl/window_predictor.sv
 rtl/mask_writer.sv
 rtl/mask_store.sv

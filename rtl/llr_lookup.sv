@@ -3,6 +3,7 @@ module llr_lookup #(
 ) (
   input  logic                   clock,
   input  logic                   reset_n,
+  input  logic                   ready_reset_n,
 
   input  logic                   llr_in_tvalid,
   output logic                   llr_in_tready,
@@ -14,6 +15,8 @@ module llr_lookup #(
 
   input  logic [2:0]             grid_enable,
   input  logic [2:0]             store_clearing,
+  input  logic [2:0]             store_holding,
+  input  logic [2:0]             lookup_keep,
 
   output logic [2:0]             lookup_valid,
   output logic [8:0]             lookup_symbol,
@@ -37,17 +40,22 @@ module llr_lookup #(
   end
 
   // input ready
+  // The ready falls with the reset pin, so no beat is transferred once the reset is asserted. Inside, the
+  // take is gated by the synchronized reset, which also falls at the assertion: the raw pin may reach only
+  // its synchronizer's flops.
+  logic ready_q;
   logic ready;
 
   always_ff @(posedge clock) begin
     if (!reset_n_q) begin
-      ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      ready <= !(|store_clearing);
+      ready_q <= !(|store_clearing) && !(|store_holding);
     end
   end
 
-  assign llr_in_tready = ready;
+  assign ready = ready_q & reset_n;
+  assign llr_in_tready = ready_q & ready_reset_n;
 
   // beat valid per stage
   logic [7:1] beat_valid;
@@ -90,7 +98,7 @@ module llr_lookup #(
     if (beat_valid[1]) begin
       llr_stage2 <= llr_stage1;
       tags_stage2 <= tags_stage1;
-      memory_select <= {6{victim & grid_enable}};
+      memory_select <= {6{victim & grid_enable & ~lookup_keep}};
     end
   end
 
@@ -100,7 +108,7 @@ module llr_lookup #(
   logic [63:0]           selected_mask;
   logic [31:0]           selected_scale;
 
-  // victim 3 and a disabled grid select no store, which reads as keep
+  // victim 3, a disabled grid and a flagged address select no store, which reads as keep
   // (one copy of the select per 16 bits of the word, to limit its load)
   logic [2:0][95:0] store_word;
   logic [95:0]      selected_word;

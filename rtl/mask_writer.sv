@@ -18,7 +18,14 @@ module mask_writer #(
   input  logic            step_valid,
   input  logic            step_write,
   input  logic [8:0]      step_symbol,
+  input  logic            skip_all,
+  input  logic [8:0]      skip_end,
   output logic            writer_idle,
+
+  output logic            flag_valid,
+  output logic            flag_all,
+  output logic [8:0]      flag_first,
+  output logic [8:0]      flag_end,
 
   output logic            word_valid,
   input  logic            word_ready,
@@ -215,8 +222,41 @@ module mask_writer #(
     end
   end
 
+  // symbols stepped over
+  // They are not written: the store flags their addresses, which then read as keep until a
+  // word is written there. A word still held for the store at a flagged address is dropped.
+  logic       skip;
+  logic       skip_covers;
+  logic [8:0] skip_offset;
+  logic [8:0] skip_length;
+
+  // The range from step_symbol up to the one before skip_end; equal ends mean all 512.
+  always_comb begin
+    skip = !step_valid && step_write;
+    skip_offset = word_symbol - step_symbol;
+    skip_length = skip_end - step_symbol;
+    skip_covers = skip_all || (skip_length == 9'd0) || (skip_offset < skip_length);
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n_q) begin
+      flag_valid <= 1'b0;
+      flag_all <= 1'b0;
+    end else begin
+      flag_valid <= skip;
+      flag_all <= skip && skip_all;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (skip) begin
+      flag_first <= step_symbol;
+      flag_end <= skip_end;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n_q || (skip && skip_covers)) begin
       word_valid <= 1'b0;
     end else if (first_write) begin
       word_valid <= 1'b1;
@@ -238,7 +278,7 @@ module mask_writer #(
     if (!reset_n_q) begin
       writer_idle <= 1'b0;
     end else begin
-      writer_idle <= !step_valid && !first_write && !(word_valid && !word_ready);
+      writer_idle <= !step_valid && !step_write && !first_write && !(word_valid && !word_ready);
     end
   end
 

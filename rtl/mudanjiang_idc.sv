@@ -40,6 +40,12 @@ module mudanjiang_idc #(
 
   // reset synchronizers
   logic core_reset_sync_n;
+  logic core_ready_reset_n;
+
+  // The core readys fall with the reset pin itself: the registers behind them stay cleared until the
+  // synchronized reset has been released for two edges, so the pin's release never raises a ready, and
+  // no synchronizer lies on the readys' port paths.
+  assign core_ready_reset_n = core_reset_n;
   logic connectivity_reset_core_n;
   logic ring_reset_core_n;
   logic connectivity_reset_sync_n;
@@ -101,6 +107,7 @@ module mudanjiang_idc #(
 
   // schedule ports and timelines
   logic [2:0]       store_clearing;
+  logic [2:0]       store_holding;
   logic             clearing;
   logic [7:0]       entry_valid;
   logic [7:0]       entry_ready;
@@ -120,6 +127,7 @@ module mudanjiang_idc #(
     ) u_port (
       .core_clock          (core_clk),
       .core_reset_n        (core_reset_sync_n),
+      .ready_reset_n       (core_ready_reset_n),
       .clearing            (clearing),
       .source_clock        (core_clk),
       .source_reset_n      (core_reset_sync_n),
@@ -139,6 +147,7 @@ module mudanjiang_idc #(
     ) u_port (
       .core_clock          (core_clk),
       .core_reset_n        (core_reset_sync_n),
+      .ready_reset_n       (core_ready_reset_n),
       .clearing            (clearing),
       .source_clock        (connectivity_clk),
       .source_reset_n      (connectivity_reset_sync_n),
@@ -181,6 +190,13 @@ module mudanjiang_idc #(
   logic [2:0]       step_valid;
   logic [2:0]       step_write;
   logic [2:0][8:0]  step_symbol;
+  logic [2:0]       skip_all;
+  logic [2:0][8:0]  skip_end;
+  logic [2:0]       flag_valid;
+  logic [2:0]       lookup_keep;
+  logic [2:0]       flag_all;
+  logic [2:0][8:0]  flag_first;
+  logic [2:0][8:0]  flag_end;
   logic [2:0]       writer_idle;
   logic [2:0]       word_valid;
   logic [2:0]       word_ready;
@@ -218,6 +234,8 @@ module mudanjiang_idc #(
     .step_valid          (step_valid),
     .step_write          (step_write),
     .step_symbol         (step_symbol),
+    .skip_all            (skip_all),
+    .skip_end            (skip_end),
     .writer_idle         (writer_idle)
   );
 
@@ -240,7 +258,13 @@ module mudanjiang_idc #(
       .step_valid          (step_valid[victim]),
       .step_write          (step_write[victim]),
       .step_symbol         (step_symbol[victim]),
+      .skip_all            (skip_all[victim]),
+      .skip_end            (skip_end[victim]),
       .writer_idle         (writer_idle[victim]),
+      .flag_valid          (flag_valid[victim]),
+      .flag_all            (flag_all[victim]),
+      .flag_first          (flag_first[victim]),
+      .flag_end            (flag_end[victim]),
       .word_valid          (word_valid[victim]),
       .word_ready          (word_ready[victim]),
       .word_symbol         (word_symbol[victim]),
@@ -257,11 +281,17 @@ module mudanjiang_idc #(
       .word_symbol   (word_symbol[victim]),
       .word_mask     (word_mask[victim]),
       .word_scale    (word_scale[victim]),
+      .flag_valid    (flag_valid[victim]),
+      .flag_all      (flag_all[victim]),
+      .flag_first    (flag_first[victim]),
+      .flag_end      (flag_end[victim]),
       .lookup_valid  (lookup_valid[victim]),
       .lookup_symbol (lookup_symbol),
       .read_mask     (read_mask[victim]),
       .read_scale    (read_scale[victim]),
-      .clearing      (store_clearing[victim])
+      .lookup_keep   (lookup_keep[victim]),
+      .clearing      (store_clearing[victim]),
+      .holding       (store_holding[victim])
     );
   end
 
@@ -277,6 +307,7 @@ module mudanjiang_idc #(
   ) u_lookup (
     .clock          (core_clk),
     .reset_n        (core_reset_sync_n),
+    .ready_reset_n  (core_ready_reset_n),
     .llr_in_tvalid  (llr_in_tvalid),
     .llr_in_tready  (llr_in_tready),
     .llr_in_tdata   (llr_in_tdata),
@@ -285,6 +316,8 @@ module mudanjiang_idc #(
     .llr_out_tuser  (llr_out_tuser),
     .grid_enable    (grid_enable),
     .store_clearing (store_clearing),
+    .store_holding  (store_holding),
+    .lookup_keep    (lookup_keep),
     .lookup_valid   (lookup_valid),
     .lookup_symbol  (lookup_symbol),
     .read_mask      (read_mask),

@@ -4,6 +4,7 @@ module schedule_port #(
   input  logic        core_clock,
   // verilator lint_off UNUSEDSIGNAL
   input  logic        core_reset_n,
+  input  logic        ready_reset_n,
   input  logic        clearing,
   input  logic        source_clock,
   input  logic        source_reset_n,
@@ -48,10 +49,16 @@ module schedule_port #(
     logic        port_take;
     logic        main_free;
     logic        skid_valid_next;
+    logic        ready_q;
 
     always_ff @(posedge core_clock) reset_n_q <= core_reset_n;
 
-    assign port_take = port_valid & port_ready;
+    // The ready falls with the reset pin, so no entry is transferred once the reset is asserted. Inside,
+    // the take is gated by the synchronized reset, which also falls at the assertion: the raw pin may reach
+    // only its synchronizer's flops.
+    assign port_ready = ready_q & ready_reset_n;
+
+    assign port_take = port_valid & ready_q & core_reset_n;
     assign main_free = ~main_valid | entry_ready;
     assign skid_valid_next = ~main_free & (skid_valid | port_take);
 
@@ -59,11 +66,11 @@ module schedule_port #(
       if (!reset_n_q) begin
         main_valid <= 1'b0;
         skid_valid <= 1'b0;
-        port_ready <= 1'b0;
+        ready_q <= 1'b0;
       end else begin
         main_valid <= ~main_free | skid_valid | port_take;
         skid_valid <= skid_valid_next;
-        port_ready <= ~skid_valid_next & ~clearing;
+        ready_q <= ~skid_valid_next & ~clearing;
       end
     end
 

@@ -29,6 +29,8 @@ module window_predictor (
   output logic [2:0]      step_valid,
   output logic [2:0]      step_write,
   output logic [2:0][8:0] step_symbol,
+  output logic [2:0]      skip_all,
+  output logic [2:0][8:0] skip_end,
   input  logic [2:0]      writer_idle
 );
 
@@ -175,9 +177,28 @@ module window_predictor (
     end
   end
 
-  // symbol grids
+  // symbol grids, each with its own catch-up search
   logic [2:0]       in_symbol;
   logic [2:0][31:0] timer_read_data;
+  logic [2:0]       search_request;
+  logic [2:0]       search_cancel;
+  logic [2:0][15:0] search_length;
+  logic [2:0][6:0]  search_remainder;
+  logic [2:0][15:0] search_extra;
+  logic [2:0][8:0]  search_period;
+  logic [2:0][31:0] search_boundary;
+  logic [2:0][31:0] search_target;
+  logic [2:0][6:0]  search_fraction_start;
+  logic [2:0][8:0]  search_index_start;
+  logic [2:0][8:0]  search_symbol_start;
+  logic [2:0]       search_grant;
+  logic [2:0]       search_active;
+  logic [2:0]       search_finish;
+  logic [2:0][9:0]  search_advance;
+  logic [2:0][8:0]  found_symbol;
+  logic [2:0][31:0] found_boundary;
+  logic [2:0][6:0]  found_fraction;
+  logic [2:0][8:0]  found_index;
 
   for (genvar v = 0; v < 3; v++) begin : g_timer
     symbol_timer #(
@@ -197,7 +218,56 @@ module window_predictor (
       .in_symbol           (in_symbol[v]),
       .step_valid          (step_valid[v]),
       .step_write          (step_write[v]),
-      .step_symbol         (step_symbol[v])
+      .step_symbol         (step_symbol[v]),
+      .skip_all            (skip_all[v]),
+      .skip_end            (skip_end[v]),
+      .search_request        (search_request[v]),
+      .search_cancel         (search_cancel[v]),
+      .search_length         (search_length[v]),
+      .search_remainder      (search_remainder[v]),
+      .search_extra          (search_extra[v]),
+      .search_period         (search_period[v]),
+      .search_boundary       (search_boundary[v]),
+      .search_target         (search_target[v]),
+      .search_fraction_start (search_fraction_start[v]),
+      .search_index_start    (search_index_start[v]),
+      .search_symbol_start   (search_symbol_start[v]),
+      .search_grant          (search_grant[v]),
+      .search_active         (search_active[v]),
+      .search_finish         (search_finish[v]),
+      .search_advance        (search_advance[v]),
+      .found_symbol          (found_symbol[v]),
+      .found_boundary        (found_boundary[v]),
+      .found_fraction        (found_fraction[v]),
+      .found_index           (found_index[v])
+    );
+
+    // A search shared by the grids made a grid wait for the others' searches, and three grids that a sync moves
+    // at once then met the marks' finality late, so each grid has a search of its own.
+    grid_search #(
+      .GRIDS (1)
+    ) u_search (
+      .clock          (clock),
+      .reset_n        (reset_n),
+      .request        (search_request[v]),
+      .cancel         (search_cancel[v]),
+      .length         (search_length[v]),
+      .remainder      (search_remainder[v]),
+      .extra          (search_extra[v]),
+      .period         (search_period[v]),
+      .boundary       (search_boundary[v]),
+      .target         (search_target[v]),
+      .bound_fraction (search_fraction_start[v]),
+      .bound_index    (search_index_start[v]),
+      .symbol         (search_symbol_start[v]),
+      .grant          (search_grant[v]),
+      .active         (search_active[v]),
+      .done           (search_finish[v]),
+      .advance        (search_advance[v]),
+      .found_symbol   (found_symbol[v]),
+      .found_boundary (found_boundary[v]),
+      .found_fraction (found_fraction[v]),
+      .found_index    (found_index[v])
     );
   end
 

@@ -1,5 +1,5 @@
 include = "signoff/mudanjiang_idc.limits.toml"
-design = "design.json"
+design = "build/a0/design.json"
 
 [files]
 synth = "build/synth/mudanjiang_idc.v"
