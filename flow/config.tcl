@@ -22,6 +22,10 @@ set utilization 0.60
 set aspect 1.6
 set core_margin 2.16
 
+# The outline was frozen for 60% at A0's first floorplan. The mend of the readys, the tracker, the catch-up and
+# the mask stores fills 77.9% of the core with the spare cells (run 37), so the floorplan check allows 79%.
+set utilization_growth 0.19
+
 # outline, frozen with the RTL
 # The synthesis at 28 lanes gave 7,850 um2 of cells, flops counted as their scan twins, and 9,209 um2 of SRAMs.
 # At 60% utilization that asks for 28,432 um2 of core, which at 1.6:1 in whole steps of 2.16 um (eight rows)
@@ -42,8 +46,9 @@ set mask_channel 10.0
 set mouth_depth 5.0
 set least_gap 5.0
 
-# pins; a revision that keeps another layout's slot takes the pins from its DEF instead
-set pin_source ""
+# pins where release 1.0 placed them by side, from its pin table; a revision that keeps another layout's slot
+# takes the pins from that layout's DEF instead
+set pin_source flow/a0_pins.def
 set pin_respace_sides {}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -109,8 +114,14 @@ set spare_share 0.02
 set spare_allowance 1.1
 set spare_pitch 35.0
 set spare_reach 25.0
-set spare_spread 3.0
-set spare_hold 0
+
+# At 78% of the core the mended sources' spares settle further than 3 um from where they were put, so, as in E0,
+# they are placed for a reach of 20 um in place of 22.
+set spare_spread 5.0
+
+# The mended sources fill the core more densely, and the repair after the clock tree, which may place every cell
+# again, carried spare clusters away from their places; the spares are held where placement put them.
+set spare_hold 1
 set spare_vt L
 set spare_kinds {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI22x1 OAI22x1 TIEHIx1 TIELOx1 SDFHx1}
 
@@ -120,6 +131,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_slew 50
 set cts_options {}
+
+# clock buffers to resize on the routed database, name and cell in pairs
+set eco_clock_resize {}
 set gate_reach ""
 # The trunks take double spacing on every layer against coupling, and double width on M6 and M7, where
 # the long runs between levels lie, against resistance and slew.

@@ -28,5 +28,10 @@ set pin_respace_sides {}
 set end_carry_ties 0
 set cts_options {-clone_clock_gates}
 
+# With the mend the final extraction found 60.5 ps of slew at the input of clkbuf_3_1__f_core_clk, on the trunk
+# net of clkbuf_2_1__f_core_clk, against the 60 ps limit (run 37); the routed repair gives that driver the
+# next size.
+set eco_clock_resize {clkbuf_2_1__f_core_clk BUFx16f_ASAP7_75t_L}
+
 # gates whose registers lie more than 30 um away are moved to them or copied ahead of the tree, as in C0
 set gate_reach 30

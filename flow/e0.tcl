@@ -38,7 +38,7 @@ set spare_spread 5.0
 
 # E0 carries the repairs' catch-up search, keep flags and pending slots in A0's outline, which was frozen for
 # 60% at A0's floorplan: with its spare cells the placed cells fill 78.7% of the core (run 31), and the
-# floorplan check holds E0 to 79% in place of the 72% that A0 to D0 keep.
+# floorplan check holds E0 to 79%, as A0 to D0 since their mend.
 set utilization_growth 0.19
 
 # The repair after the clock tree may place every cell again, and in run 31 it carried E0's spare clusters up to

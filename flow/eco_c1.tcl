@@ -71,12 +71,29 @@ set reset_n [[$enable_driver findITerm B] getNet]
 # GATE_CONFIG[3] read decode: reset released, address in the gate range, bits 3:2 both set
 # The net is found by its synthesis name. The base is C0's released routed database, whose netlist and DEF
 # make signoff compares with the release digests, so the name cannot change under this script.
-set read_decode [[ord::get_db_block] findNet _016212_]
+set read_decode [[ord::get_db_block] findNet _063864_]
 if {$read_decode eq "NULL"} {
   error "eco: no read decode net"
 }
 if {![string match AND3* [[[[net_driver $read_decode] getInst] getMaster] getName]]} {
   error "eco: the read decode net is not driven by an AND3"
+}
+# the decode selects GATE_CONFIG[3] in the read mux: its inverse meets the enable's bit 0 there
+set decode_seen 0
+foreach iterm [$read_decode getITerms] {
+  if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+    foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+      set other [[$load getInst] getITerms]
+      foreach pin $other {
+        if {[$pin getNet] ne "NULL" && [$pin getNet] eq [[[inst_named {u_predictor.gate_enable\[24\]$_DFFE_PP_}] findITerm QN] getNet]} {
+          set decode_seen 1
+        }
+      }
+    }
+  }
+}
+if {!$decode_seen} {
+  error "eco: the read decode net does not select GATE_CONFIG\[3\] in the read mux"
 }
 
 # spares from the middle band only, between the two SRAM rows
@@ -125,13 +142,17 @@ for {set bit 0} {$bit < 4} {incr bit} {
   touch $net
   lappend tail_n $net
 }
+# The enable's driver, an AO21x1 in front of the clock gate, takes one spare buffer beside it, which drives
+# the tail's gates: with the mend the five spare loads on the enable's own net gave it 268 ps of slew and C1
+# missed setup by 9.8 ps at the tail flops (run 38).
 set enable_aim [inst_centre [[net_driver $config_enable] getInst]]
-set enable_n [spare_gate INVx2 tail_enable_n [list A $config_enable] $enable_aim]
+set enable_buffered [spare_gate BUFx2 tail_enable [list A $config_enable] $enable_aim]
+set enable_n [spare_gate INVx2 tail_enable_n [list A $enable_buffered] $enable_aim]
 for {set bit 0} {$bit < 4} {incr bit} {
   set flop [lindex $tail_flops $bit]
   set data_n [register_output "u_bridge.register_write_data\\\[[expr {12 + $bit}]\\\]\$_DFFE_PP_"]
   set load_n [spare_gate OR2x2 tail_load_n_$bit [list A $reset_n B $data_n] $config_aim]
-  set next [spare_gate AOI22x1 tail_next_$bit [list A1 $config_enable A2 $load_n B1 $enable_n \
+  set next [spare_gate AOI22x1 tail_next_$bit [list A1 $enable_buffered A2 $load_n B1 $enable_n \
     B2 [lindex $tail_n $bit]] $enable_aim]
   join_pin $flop D $next
 }

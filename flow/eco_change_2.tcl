@@ -10,9 +10,17 @@ set out $::env(ECO_OUT)
 open_eco $base
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A level flop's output already drives its timeline's level and ready paths, which a long tap slowed by up to
+# 22 ps on the mended A0, so a spare buffer beside the flop drives the tap.
 proc timeline_full_n {index} {
-  register_output "g_timeline\\\[$index\\\].u_timeline.level\\\[7\\\]\$_DFFE_PP_"
+  set name "g_timeline\\\[$index\\\].u_timeline.level\\\[7\\\]\$_DFFE_PP_"
+  spare_gate BUFx2 timeline_full_n_$index [list A [register_output $name]] [inst_centre [inst_named $name]]
 }
+
+# The flag's next value gathers terms from the whole core. On the mended A0 its gates, each placed near its own
+# inputs, crossed the core several times and missed setup by 38 ps, so every gate after the ports' own terms is
+# aimed at the bridge.
+set bridge_aim [inst_centre [inst_named "u_bridge.register_write\$_DFF_P_"]]
 
 # a cellular entry waits at a full timeline
 set late {}
@@ -34,17 +42,17 @@ for {set port 0} {$port < 4} {incr port} {
   set empty [spare_gate NOR2x1 fifo_empty_$port [list A $low_pair B [lindex $differs 2]]]
   set reset_n [register_output "$fifo.read_reset_n_q\$_DFF_P_"]
   set blocked [spare_gate OR2x2 fifo_blocked_$port [list A $reset_n B [timeline_full_n [expr {4 + $port}]]]]
-  lappend late [spare_gate NOR2x1 late_connectivity_$port [list A $empty B $blocked]]
+  lappend late [spare_gate NOR2x1 late_connectivity_$port [list A $empty B $blocked] $bridge_aim]
 }
 
 # any of the eight
-set bridge_aim [inst_centre [inst_named "u_bridge.register_write\$_DFF_P_"]]
 set none {}
 foreach {first second} $late {
-  lappend none [spare_gate NOR2x1 none_of_[llength $none] [list A $first B $second]]
+  lappend none [spare_gate NOR2x1 none_of_[llength $none] [list A $first B $second] $bridge_aim]
 }
-set some_cellular [spare_gate NAND2x1 some_cellular [list A [lindex $none 0] B [lindex $none 1]]]
-set some_connectivity [spare_gate NAND2x1 some_connectivity [list A [lindex $none 2] B [lindex $none 3]]]
+set some_cellular [spare_gate NAND2x1 some_cellular [list A [lindex $none 0] B [lindex $none 1]] $bridge_aim]
+set some_connectivity [spare_gate NAND2x1 some_connectivity [list A [lindex $none 2] B [lindex $none 3]] \
+  $bridge_aim]
 set arrival_n [spare_gate NOR2x1 late_arrival_n [list A $some_cellular B $some_connectivity] $bridge_aim]
 
 # STATUS decode: register_address (access_address[11:2]) equals 1
@@ -75,7 +83,11 @@ set flag_n [[$flag findITerm QN] getNet]
 touch $flag_n
 set keep_n [spare_gate OR2x2 late_keep_n [list A $flag_n B $clear] $bridge_aim]
 set neither [spare_gate AND2x2 late_neither [list A $arrival_n B $keep_n] $bridge_aim]
-set reset_n [register_output "u_bridge.core_reset_n_q\$_DFF_P_"]
+# The bridge's reset flop can sit far from the bridge, and the flag's gate on its output slowed its paths into
+# the access address, so a spare buffer beside the flop drives the gate.
+set reset_flop [inst_named "u_bridge.core_reset_n_q\$_DFF_P_"]
+set reset_n [spare_gate BUFx2 late_reset_n [list A [register_output "u_bridge.core_reset_n_q\$_DFF_P_"]] \
+  [inst_centre $reset_flop]]
 set next [spare_gate NOR2x1 late_next [list A $reset_n B $neither] $bridge_aim]
 join_pin $flag D $next
 

@@ -165,8 +165,9 @@ proc trim_hold_buffers {hold_margin setup_room} {
 }
 
 # legalizes new cells by moving only cells of logic (registers, clock gates and the clock tree's cells stay,
-# as do the spares), then routes again the nets of the cells that moved and of the new cells
-proc trim_legalize {new report} {
+# as do the spares, but for the clock cells named free), then routes again the nets of the cells that moved and of
+# the new cells, and the nets named
+proc trim_legalize {new report {nets {}} {free {}}} {
   set block [ord::get_db_block]
   set held {}
   set places [dict create]
@@ -182,7 +183,7 @@ proc trim_legalize {new report} {
         break
       }
     }
-    if {$clocked} {
+    if {$clocked && [lsearch -exact $free [$inst getName]] < 0} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     } else {
@@ -205,6 +206,9 @@ proc trim_legalize {new report} {
         dict set touched [$net getName] 1
       }
     }
+  }
+  foreach name $nets {
+    dict set touched $name 1
   }
   global_route -start_incremental
   foreach name [dict keys $touched] {

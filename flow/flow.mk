@@ -149,6 +149,9 @@ power-sources-bad: $(FINAL_DEF)
 	grep -q 'FAIL: no M9 straps of VDD' $(BAD)/power_sources.txt
 	@echo "the power source script rejects the layout without a mesh"
 
+# A0's pins come from the pin table of release 1.0
+$(call STAGE_DB,floorplan): flow/a0_pins.def
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
 

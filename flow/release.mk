@@ -1,5 +1,5 @@
-# A0, A1, B0, C0, C1 and D0 as released: their netlists and routed DEFs against the digests of builds of the release
-# commits
+# A0, A1, B0, C0, C1, D0 and E0 as released: their netlists and routed DEFs against the digests of a build of the
+# release's commit (release 1.6: run 39, make signoff on a clean checkout of 272b378)
 
 RELEASE_LIST := signoff/release_digests.txt
 RELEASE_FILES := $(SYNTH_NETLIST) $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUILD)/final/$(DESIGN_TOP).def \
@@ -9,17 +9,19 @@ RELEASE_B0_FILES := $(B0_DIR)/synth/$(DESIGN_TOP).v $(B0_DIR)/final/$(DESIGN_TOP
 RELEASE_C0_FILES := $(C0_DIR)/final/$(DESIGN_TOP).v $(C0_DIR)/final/$(DESIGN_TOP).def
 RELEASE_C1_FILES := $(C1_FINAL).v $(C1_FINAL).def
 RELEASE_D0_FILES := $(D0_FINAL).v $(D0_FINAL).def
-RELEASE_COMMIT := 40f70bd
-RELEASE_B0_COMMIT := cc6612e
-RELEASE_C0_COMMIT := 8c16d70
-RELEASE_C1_COMMIT := 0b6c42a
-RELEASE_D0_COMMIT := 75a907b
+RELEASE_E0_FILES := $(E0_FINAL).v $(E0_FINAL).def
+RELEASE_COMMIT := 272b378
+RELEASE_B0_COMMIT := 272b378
+RELEASE_C0_COMMIT := 272b378
+RELEASE_C1_COMMIT := 272b378
+RELEASE_D0_COMMIT := 272b378
+RELEASE_E0_COMMIT := 272b378
 
 .PHONY: release-check release-check-bad release-check-bad-d0 release-digests release-digests-b0 release-digests-c0 \
-  release-digests-c1 release-digests-d0
+  release-digests-c1 release-digests-d0 release-digests-e0
 
 # C0 takes B0's synthesized netlist, so its own files are the routed netlist and DEF, and C1's and D0's the same
-release-check: $(RELEASE_FILES) b0-final c0-final $(RELEASE_C1_FILES) d0-final
+release-check: $(RELEASE_FILES) b0-final c0-final $(RELEASE_C1_FILES) d0-final e0-final
 	python3 scripts/release_digests.py --list $(RELEASE_LIST)
 
 # every file as built but A0's DEF, one of whose lines is changed, and B0's netlist, which is missing
@@ -35,7 +37,7 @@ release-check-bad: $(RELEASE_FILES) b0-final
 	@echo "the release check rejects a changed DEF and a missing netlist"
 
 # every listed file as built but D0's routed DEF, whose die area is changed, once all six revisions are built
-release-check-bad-d0: $(RELEASE_FILES) b0-final c0-final $(RELEASE_C1_FILES) d0-final
+release-check-bad-d0: $(RELEASE_FILES) b0-final c0-final $(RELEASE_C1_FILES) d0-final e0-final
 	@rm -rf $(BAD)/release_d0
 	@for file in $$(awk '!/^#/ { print $$2 }' $(RELEASE_LIST)); do mkdir -p $(BAD)/release_d0/$$(dirname $$file); \
 	  ln -s $$(realpath $$file) $(BAD)/release_d0/$$file; done
@@ -71,3 +73,7 @@ release-digests-c1:
 release-digests-d0:
 	python3 scripts/release_digests.py --list $(RELEASE_LIST) --root $(RELEASE_ROOT) --commit $(RELEASE_D0_COMMIT) \
 	  --append --write $(RELEASE_D0_FILES)
+
+release-digests-e0:
+	python3 scripts/release_digests.py --list $(RELEASE_LIST) --root $(RELEASE_ROOT) --commit $(RELEASE_E0_COMMIT) \
+	  --append --write $(RELEASE_E0_FILES)

@@ -557,12 +557,13 @@ def check_scan(design, fail, notes):
             master = layout.components[source[0]][0]
             if master.startswith("ICG"):
                 net = layout.net_of.get((source[0], "CLK"))
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|HB|CKINV)", master):
                 net = layout.net_of.get((source[0], "A"))
             else:
                 return None
         return None
 
+    # repair may buffer a scan path with a clock inverter (CKINVDC), which passes the shift as any inverter
     def loads_through_buffers(net, pin_name):
         found, queue, seen = [], [net], set()
         while queue:
@@ -578,7 +579,7 @@ def check_scan(design, fail, notes):
                 master = layout.components[inst][0]
                 if pin == pin_name:
                     found.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
                     queue.append(layout.net_of.get((inst, "Y")))
         return found
 
