@@ -63,7 +63,7 @@ $(call STAGE_DB,route): $(call STAGE_DB,groute) flow/route.tcl $(FLOW_SCRIPTS) $
 	$(call run_stage,route)
 
 eco: $(call STAGE_DB,eco)
-$(call STAGE_DB,eco): $(call STAGE_DB,route) flow/eco.tcl flow/eco_trim.tcl flow/eco_lib.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
+$(call STAGE_DB,eco): $(call STAGE_DB,route) flow/eco.tcl flow/eco_trim.tcl flow/eco_lib.tcl flow/eco_test_slew.tcl flow/eco_skew.tcl $(FLOW_SCRIPTS) $(FLOW_SDC)
 	$(call run_stage,eco)
 
 # the final stage writes the database, DEF, netlist and SPEF
