@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` is written by the sign-off
-command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28, 31, 33 and 35 and holds the figures of A0, of both A1
+command with ``--record`` in runs 8, 9, 12, 16, 18, 19, 21, 24, 26, 28, 31, 33, 35, 39 and 40 and holds the figures of A0, of both A1
 steps, of B0, of C0, of C1, of D0 and of E0. Figures are at the slow corner in the functional mode unless the record says otherwise. Hold is the worst
 over both modes and every corner.
 
@@ -66,6 +66,16 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 37  037_mend_adoption.rst (A0)     sign-off      +12.7    0        +5.3     n/a      0     89,989 13,195
 37  037_mend_adoption.rst (C0)     routed        -9.2     -12.9    +2.1     n/a      n/a   n/a    n/a
 37  037_mend_adoption.rst (D0)     routed        -4.0     -6.4     +4.2     n/a      n/a   n/a    n/a
+38  038_mend_layouts.rst (C0)      routed        +0.3     0        +2.0     n/a      n/a   n/a    n/a
+38  038_mend_layouts.rst (D0)      routed        +0.8     0        +5.1     n/a      n/a   n/a    n/a
+39  039_release_run.rst (A0)       SIGNOFF PASS  +12.7    0        +5.3     n/a      0     89,989 13,195
+39  039_release_run.rst (B0)       SIGNOFF PASS  +11.0    0        +5.5     n/a      0     77,678 12,178
+40  040_release_1_6.rst (A1 s. 1)  SIGNOFF PASS  +12.7    0        +5.3     n/a      0     89,989 13,195
+40  040_release_1_6.rst (A1 s. 2)  SIGNOFF PASS  +12.7    0        +5.1     n/a      0     89,989 13,195
+40  040_release_1_6.rst (C0)       SIGNOFF PASS  +4.3     0        +0.09    n/a      0     76,530 12,042
+40  040_release_1_6.rst (C1)       SIGNOFF PASS  +4.4     0        +0.08    n/a      0     76,530 12,042
+40  040_release_1_6.rst (D0)       SIGNOFF PASS  +5.7     0        +2.2     n/a      0     77,823 12,140
+40  040_release_1_6.rst (E0)       SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -83,6 +93,6 @@ last, whose sign-off passed. Run 32's figures are the router's own on trial layo
 scratch clone, not signed off; the router found no DRC marker on either. Run 33 signs off run 31's layout
 again with a new bench. Run 34 is a power estimate on run 31's layout. Run 36's figures are the flow's own on a trial layout of the
 mended A0 in a scratch clone. Run 37's A0 sign-off passed 24 groups and
-ran out of time in its shift-mode audit on a loaded machine; its C0 and D0 figures are the flow's own. Overflow is that of the
+ran out of time in its shift-mode audit on a loaded machine; its C0 and D0 figures are the flow's own. Run 38's figures are the flow's own on the mended layouts that run 39 signs off; run 39 was stopped before it ended (its record), and run 40 signs off the rest of its layouts in the same checkout (release 1.6). Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
