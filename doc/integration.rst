@@ -7,6 +7,16 @@ on M1 to M7, carries its supply on M8 and M9, and has its pins on the die edge. 
 run 8 of the run records, the A0 base built from a clean checkout and signed off in that run, unless another
 run is named. Figures of the hand-off views come from ``make views`` on that layout.
 
+Release 1.6 lays A0 to D0 out anew with the mend of their sources (runs 38 to 40 of the run records), and keeps
+E0's layout. Pins, pin order, outlines, clocks, budgets and test ports stay as below (19 scan chains, of new
+lengths); the figures of A0 to D0 in the sections below (tracks, IR drop, power, scan lengths, hold buffers, view
+timing) are those of the runs they name, on the layouts of releases 1.0 to 1.5. The README's status and targets
+give release 1.6's sign-off figures (runs 39 and 40), and its power on the workload rises with the mend: A0 78.5
+mW, B0 to C1 60.1 to 60.2 mW against the goal of 64.0 mW (D0 in the README). The hand-off views of release 1.6
+come from ``make handoff`` on its layouts; their timing was not read again for this section. C0's and C1's hold
+at FF is +0.09 and +0.08 ps in the block's own sign-off, which leaves no margin for a top whose flat timing
+reads the block's hold paths worse.
+
 Clocks and resets
 -----------------
 
@@ -615,25 +625,27 @@ that change symbol on every beat would draw more.
 Scan is E0's own: 19 chains, shifted intact on E0's final netlist (``make e0-own-checks``); the test patterns
 are generated for E0's netlist.
 
-E0 carries three repairs that A0 to D0 do not have (interface specification, sections Valid and ready, Clocks
-and resets, Window tracker, Symbol grids and Marks):
+Every revision carries three repairs and an input hold, E0 from its own patches and A0 to D0 from their mend
+(interface specification, sections Valid and ready, Clocks and resets, Window tracker, Symbol grids and Marks).
+A top that took A0 to D0 as released sees these changes at their ports:
 
 - Each ready output falls at the assertion of the reset behind its port, so no beat or entry is taken after
-  the first edge that samples the reset low. The ready is its register gated by the reset: in E0
+  the first edge that samples the reset low. The ready is its register gated by the reset:
   ``core_reset_n`` reaches ``llr_in_tready`` and ``cellular_schedule_ready`` through one AND gate (a path from
   the pin to the outputs within one core period), and ``connectivity_reset_n`` reaches
   ``connectivity_schedule_ready`` through its synchronizer's asynchronous clear; the ready outputs keep their
   register's clock-to-output on the clock path.
 - A schedule source may place windows of duration 0 and let a sync end queued windows: the tracker drops such
-  entries at two core cycles each. The limits (two such windows for a window one tick after the end of the
-  window two places ahead, nine for two ticks; after a forward sync, three ended entries for a window at the
-  sync's value plus one, ten for plus two) are in the interface specification, section Window tracker.
-- After a forward sync or an enable with B\ :sub:`0` in the past, E0's grid finds the counter's symbol by a
+  entries at two core cycles each. The limits (in E0 two such windows for a window one tick after the end of
+  the window two places ahead, nine for two ticks, and after a forward sync three ended entries for a window at
+  the sync's value plus one, ten for plus two; in A0 to D0 one, seven, two and eight) are in the interface
+  specification, section Window tracker.
+- After a forward sync or an enable with B\ :sub:`0` in the past, the grid finds the counter's symbol by a
   search and flags the symbols that it steps over as keep. Every symbol whose end the counter shows is final 32
   cycles after its end, as without a catch-up, so the demapper needs no wait of its own; the symbols stepped
   over are final 48 cycles after the sync (interface specification, section Marks).
 - The demapper must honour ``llr_in_tready`` outside resets too. When syncs end symbols early, or catch-ups come
-  close, a mask store whose pending slots for one parity are full holds the input for up to three cycles to
+  close, a mask store whose pending slots are full holds the input for up to three cycles to
   write a word (interface specification, section Marks). Between syncs, with the LLR input's free cycle in every
   4,096, the input is never held.
 

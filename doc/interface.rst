@@ -73,11 +73,10 @@ Valid and ready
 ^^^^^^^^^^^^^^^
 
 An entry or beat is transferred at an edge that samples valid and ready both high. Valid must not depend on
-ready. Every ready output comes from a register, and is low while the logic behind the port is in reset. In A0
-to D0 it falls up to two cycles of the port's clock after the assertion of that reset (section Clocks and
-resets). In E0 the register is gated by the reset itself, ``core_reset_n`` for ``llr_in_tready`` and the
-cellular readys and the synchronized connectivity reset, which falls at the assertion, for the connectivity
-readys, so each ready falls with its reset.
+ready. Every ready output comes from a register, and is low while the logic behind the port is in reset. The
+register is gated by the reset itself, ``core_reset_n`` for ``llr_in_tready`` and the cellular readys and the
+synchronized connectivity reset, which falls at the assertion, for the connectivity readys, so each ready
+falls with its reset (section Clocks and resets).
 
 Clocks and resets
 -----------------
@@ -97,12 +96,11 @@ Reset                    Effect
 ``core_reset_n``         Every core-domain register returns to its reset value, the timelines are
                          emptied, the sample counter becomes invalid, the gates go low and beats in the
                          LLR pipeline are dropped (``llr_out_tvalid`` falls within two cycles of the
-                         assertion). ``llr_in_tready`` and ``cellular_schedule_ready`` fall within two
-                         cycles of the assertion in A0 to D0, and an entry or beat transferred in those
-                         cycles is lost with the reset. In E0 they fall at the assertion, so that none
-                         is transferred at an edge after the first that samples the reset low, and one
-                         transferred at that edge is lost with the reset. They stay low until the mask
-                         stores are cleared, at most 264 cycles after the release. The connectivity
+                         assertion). ``llr_in_tready`` and ``cellular_schedule_ready`` fall at the
+                         assertion, so that none is transferred at an edge after the first that samples
+                         the reset low, and one transferred at that edge is lost with the reset. They
+                         stay low until the mask stores are cleared, at most 264 cycles after the
+                         release. The connectivity
                          FIFOs keep their entries and their write sides stay ready until full (four
                          entries). The entries are written to their timelines in the first cycles after
                          the release, while the mask stores are cleared. The ring node passes requests
@@ -113,8 +111,7 @@ Reset                    Effect
                          request FIFO and is executed after the release. A read whose register access is
                          under way at the assertion is answered with an error response.
 ``connectivity_reset_n`` The four connectivity FIFOs are emptied on both sides, their entries are lost,
-                         and ``connectivity_schedule_ready`` falls within two connectivity cycles of the
-                         assertion in A0 to D0, and at the assertion in E0, so that no entry is then
+                         and ``connectivity_schedule_ready`` falls at the assertion, so that no entry is
                          transferred at a connectivity edge after the first that samples the reset low.
                          It stays low until the release and rises again four connectivity cycles after
                          it. An entry transferred at its port within four connectivity cycles and six
@@ -180,9 +177,9 @@ Bits     Field         Meaning
 
 Each timeline stores up to 128 entries in arrival order. Ready is low while it holds 128, so a port takes at
 most 132 entries ahead of the tracker's two windows (128 in the timeline, two in the tracker and two in the
-cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. In E0 the tracker may
-also hold two entries on their way to a slot once it has dropped an entry (section Window tracker), and a port
-then takes up to two more. The entries of one timeline must arrive in start order, must not overlap, and each
+cellular port's register slice), or 134 on a connectivity port, whose FIFO holds four. The tracker may also
+hold two entries on their way to a slot once it has dropped an entry (section Window tracker), and a port then
+takes up to two more. The entries of one timeline must arrive in start order, must not overlap, and each
 window must end less than 2\ :sup:`31` ticks after the sample counter's value at its arrival. A window that
 reaches its timeline while the counter is invalid must end less than 2\ :sup:`31` ticks after the value of the
 first sync.
@@ -225,29 +222,24 @@ in every cycle. While the sample counter is valid, each held window is dropped a
 dropped. A window that has already ended when it reaches the tracker is dropped without effect. A window whose
 start has passed when it reaches the tracker is active from then on.
 
-In A0 to D0 the tracker takes one entry at a time: it takes the following entry within 10 core cycles of a free
-slot, and every entry, kept or dropped, holds a slot for about six cycles. Gates and marks are exact for every
-window that starts at least one tick after the end of the window two places ahead of it in its timeline, as
-long as no window of duration 0 stands between them and no sync has ended a queued window ahead of it. Each
-such entry costs the windows behind it about six cycles, so they may reach the gates and marks late, or not at
-all. A window whose start has passed, transferred at a cellular port at edge m while its timeline is empty and
-its tracker has a free slot, raises its gate from cycle m+8.
-
-In E0 the tracker takes up to one entry in every two core cycles and passes each in order through two stages
-to a free slot. It takes while it holds fewer than two entries that it has taken and not dropped, those on
-their way to a slot included, or fewer than four once it has dropped an entry, until a window that has not
-ended reaches a slot or its timeline is empty. A window of duration 0 taken while the counter is valid is
-dropped before it reaches a slot, one held while the counter is invalid is dropped as soon as the counter is
-valid, and a window that has ended when it reaches its slot is dropped in its first cycle there. In a run of such entries each costs the windows behind it two core cycles. The exact rules, with
-T the tick length in core cycles and windows of duration 0 not counted as places:
+The tracker takes up to one entry in every two core cycles and passes each in order through two stages to a
+free slot. It takes while it holds fewer than two entries that it has taken and not dropped, those on their
+way to a slot included, or fewer than four once it has dropped an entry, until a window that has not ended
+reaches a slot or its timeline is empty. A window of duration 0 taken while the counter is valid is dropped
+before it reaches a slot, one held while the counter is invalid is dropped as soon as the counter is valid,
+and a window that has ended when it reaches its slot is dropped in its first cycle there. In a run of such
+entries each costs the windows behind it two core cycles. Here a window of duration 0 is one whose end tick
+equals its start, so an A0 connectivity window is never one. The exact rules, with T the tick length in core
+cycles and windows of duration 0 not counted as places:
 
 - Gates and marks are exact for every window that starts at least one tick after the end e of the window two
   places ahead of it in its timeline, provided that the k windows of duration 0 between it and the window
-  before it, if any, meet 2k + 9 <= T(start - e). At T = 14 that is two such windows for a start one tick
-  after e and nine for two ticks.
+  before it, if any, meet 2k + 9 <= T(start - e). That is one such window for a start one tick after e and
+  seven for two ticks at T = 12, and two and nine at T = 14.
 - After a sync that loads X at edge n and ends both held windows and the next j entries of the timeline, the
   window behind them is on the gates from cycle n+9+2j at the latest, and is exact when
-  2j + 7 <= T(start - X). At T = 14 that is three such entries for a start at X+1 and ten for X+2.
+  2j + 7 <= T(start - X). That is two such entries for a start at X+1 and eight for X+2 at T = 12, and three
+  and ten at T = 14.
 - A window whose start has passed when it reaches the tracker, transferred at a cellular port at edge m, is
   on its gate from cycle m+8 when its timeline and tracker hold no other entry. Behind j entries transferred
   at that port at edges m-j to m-1, it is on its gate by cycle m+8+j when all of them have duration 0, and by
@@ -352,12 +344,10 @@ Before B\ :sub:`0` (the same test against B\ :sub:`0` fails) no symbol is curren
 After a sync that moves the counter past the end of the current symbol, or when B\ :sub:`0` has passed at the
 enable, the grid catches up until the current symbol contains t. A symbol that it steps over, because the
 counter passed its end before the grid reached it, has no tick marked and reads as all keep with unity scales.
-In A0 to D0 the grid steps one symbol at a time, at one symbol per eight cycles at least while the mask store can
-take the keep words, and ticks that the counter shows while the grid steps may be left unmarked. In E0 the grid
-finds the symbol that contains t by a search, with strides of 2\ :sup:`m` symbols doubled while they fit and
-then halved down to one, a stride a cycle, and enters it; the mask store flags the addresses of the symbols
-stepped over at once (every address when they are 512 or more), and a flagged address reads keep with unity
-scales until a word is written to it. Section Marks gives when each symbol is final. The grid
+The grid finds the symbol that contains t by a search of its own, with strides of 2\ :sup:`m` symbols doubled
+while they fit and then halved down to one, a stride a cycle, and enters it. The mask store flags the addresses
+of the symbols stepped over at once (every address when they are 512 or more), and a flagged address reads
+keep with unity scales until a word is written to it. Section Marks gives when each symbol is final. The grid
 never steps back: after a sync that moves the counter back, ticks before B\ :sub:`k` are not marked. Clearing
 ``GRID_CONTROL.enable`` in mid-symbol drops that symbol, and no word is written for it.
 
@@ -377,32 +367,29 @@ A window whose end tick is B\ :sub:`k+1` marks symbol k and not symbol k+1. A co
 start + duration = B\ :sub:`k+1` therefore marks symbol k alone in A1, while in A0 it also covers tick
 B\ :sub:`k+1` and marks symbol k+1 as well.
 
-The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`; in A0 to
-D0 this can be later after a catch-up, and in E0 it also holds after a catch-up, as below. Each finished symbol is written to the victim's mask store at address k modulo 512. Until it is written, beats for
-that symbol read it from the pending word. The LLR input must leave at least one cycle in every 4,096 without a
-beat of a given victim and symbol parity, so that the pending word is written before the next symbol of the
-same parity is finished. In A0 to D0, when the rule is broken, words of that victim may be late or lost, ticks of the next symbol
-may be left unmarked, and beats read the codes that the store holds.
+The symbol's codes and scales are final 32 core cycles after the counter first shows B\ :sub:`k+1`, also after
+a catch-up, as below. Each finished symbol is written to the victim's mask store at address k modulo 512. Until
+it is written, beats for that symbol read it from the pending word. The store's two banks hold the even and the
+odd addresses, and a bank writes a pending word in a cycle without a look-up of that bank. The LLR input
+must leave at least one cycle in every 4,096 without a beat of a given victim and symbol parity, so that the
+pending words are written before the next symbols of the same parity are finished.
 
-In E0 each bank of a mask store holds three pending words. When syncs end symbols early, or catch-ups come
-close, more words of one parity can finish before a cycle without a beat of that bank, also when the input
-keeps the rule. When all three slots of a bank are full after edge e, the store holds the LLR input. The
-bank writes a word at edge w, the first edge from e+1 on that ends a cycle without a look-up of that bank,
-and w is e+3 at the latest. ``llr_in_tready`` is low in the cycles after edges e+1 to w, one to three cycles,
-and high in the cycle after edge w+1 at least. A hold follows only a word that fills a bank's third slot, so
-there is at most one hold per word finished. No word is lost or late, so the finality rules below hold for any
-beats. With syncs inside symbols in every other tick, the held victim's beats can lose about a tenth of the
-input's cycles to holds.
+When syncs end symbols early, or catch-ups come close, more words can finish before such a cycle, also when
+the input keeps that rule, so the store holds the LLR input while its pending slots are full. Each bank of an
+E0 store has three slots of its own; the four slots of an A0 to D0 store are shared by its banks, and a fifth
+word waits in the mask writer, where the look-up reads it too. When the slots are full after edge e (all
+three of a bank in E0, all four in A0 to D0), the store holds the input, and a bank that holds a full slot
+writes a word at edge w, the first edge from e+1 on that ends a cycle without a look-up of that bank, and w is
+e+3 at the latest. ``llr_in_tready`` is low in the cycles after edges e+1 to w, one to three cycles, and high
+in the cycle after edge w+1 at least. A hold follows only a word that fills the last free slot, so there is at
+most one hold per word finished. No word is lost or late, so the finality rules below hold for any beats. With
+syncs inside symbols in every other tick, the held victim's beats can lose about a tenth of the input's cycles
+to holds.
 
 Finality after a catch-up
 "
 
-In A0 to D0 a symbol whose end the counter shows while the grid catches up towards it, or that the grid steps
-over, is written as the grid steps past it and is final from then on, which can be long after B\ :sub:`k+1`.
-Until then its beats read the word that the store holds for its address, which can be that of symbol k-512 or
-an earlier one.
-
-In E0, let n be the edge that samples a sync that moves the counter past the end of the current symbol, or the
+Let n be the edge that samples a sync that moves the counter past the end of the current symbol, or the
 edge at which ``GRID_CONTROL.enable`` turns 1 (within 16 core cycles of the ring edge that takes the write) with
 B\ :sub:`0` in the past. Then:
 
@@ -452,18 +439,17 @@ Lane i carries the LLR on ``llr_in_tdata[8i+7:8i]``. A beat sampled at edge n ap
 sampled by the decoder at edge n+7: the latency is seven cycles, always. ``llr_out_tuser`` is the beat's
 ``llr_in_tuser``. While ``llr_out_tvalid`` is low, ``llr_out_tdata`` and ``llr_out_tuser`` hold the last beat's
 values. Before the first beat after a core reset they are undefined. ``llr_in_tready`` is low only in a core
-reset, while the mask stores are cleared after it and, in E0, for up to three cycles at a time while a mask store
+reset, while the mask stores are cleared after it, and for up to three cycles at a time while a mask store
 holds the input to write a pending word (section Marks). The decoder takes every beat.
 
 Each lane reads the code of its subband from the beat's victim and symbol, and the scale of the subband's
 quarter band. A victim whose grid is disabled when the beat is looked up, one cycle after it is sampled, reads keep for
-every subband. The
-look-up sees the last word written for the symbol's address, or the writer's pending word for that symbol, and
-in E0 keep with unity scales while the address is flagged after a catch-up (section Symbol grids). After a core
-reset every address reads keep with unity scale until it is written.
+every subband. The look-up sees the last word written for the symbol's address, or a pending word for that
+symbol, and keep with unity scales while the address is flagged after a catch-up (section Symbol grids). After a
+core reset every address reads keep with unity scale until it is written.
 
 A beat for symbol k of victim v must arrive once symbol k is final (section Marks: 32 or more cycles after the
-counter first shows B\ :sub:`k+1`; after a catch-up in A0 to D0 later, and in E0 as stated there), and before
+counter first shows B\ :sub:`k+1`, and after a catch-up as stated there), and before
 symbol k+512 is finished. A symbol
 that the grid steps over is finished when the counter passes its end. Earlier or later beats read the codes that
 the store holds.
@@ -622,8 +608,8 @@ Case                                       Outcome
 ========================================== ===================================================================
 Mask writer and LLR look-up on one bank    The look-up wins. The writer waits for a cycle in which the
                                            look-up does not read that victim's bank. Beats read the pending
-                                           word meanwhile. In E0 a bank whose three pending slots are full
-                                           holds the LLR input until it has written one (section Marks).
+                                           word meanwhile. A store whose pending slots are full holds the
+                                           LLR input until a word is written (section Marks).
 Schedule entry for a full timeline         Ready is low and the entry waits at the port. In A1 the waiting
                                            entry sets ``STATUS.late_schedule``.
 Schedule entry and a take on one timeline  In A0 to C1 the take wins and the entry waits one cycle. In D0
@@ -713,11 +699,10 @@ duration = B\ :sub:`k+1`                                   unmarked             
                                                                                   more ticks (GNSS tail)
 =================================== ====================== ====================== ======================
 
-D0 differs from C1 only at the timelines' write side, and E0 from D0 in the core clock, the tick length and its
-repairs: the readys at a reset's assertion, the tracker's take, the grid's catch-up and the mask store's hold
-of the LLR input, whose rules the sections above give per revision. Otherwise every behaviour of E0 counted in ticks, symbols, entries or beats
-is D0's, and every figure given in core cycles keeps its value, the LLR latency of seven cycles with a spread
-of 0 included; the figures that the sections above give in terms of T change with it.
+D0 differs from C1 only at the timelines' write side, and E0 from D0 in the core clock, the tick length and the
+mask store's pending slots (section Marks). Otherwise every behaviour of E0 counted in ticks, symbols, entries
+or beats is D0's, and every figure given in core cycles keeps its value, the LLR latency of seven cycles with a
+spread of 0 included; the figures that the sections above give in terms of T change with it.
 
 =================================== ======================= ======================= =======================
 Behaviour                           A0 to C1                D0                      E0
@@ -730,12 +715,6 @@ core clock                          1474.56 MHz             1474.56 MHz         
 core cycles a tick (T)              12                      12                      14
 tick S+k on the gates after a sync  cycles n+2+12k to       cycles n+2+12k to       cycles n+2+14k to
 of S at edge n                      n+13+12k                n+13+12k                n+15+14k
-grid catch-up after a forward sync  one symbol at a time,   one symbol at a time,   search, keep flags;
-                                    keep words; final when  keep words; final when  final 32 cycles after
-                                    written                 written                 the end, stepped over
-                                                                                    from n+48
-``llr_in_tready`` outside a reset   high                    high                    low for one to three
-and the clear                                                                       cycles when a bank's
-                                                                                    three pending slots
-                                                                                    are full
+mask store's pending slots          four, shared by the     four, shared by the     three in each bank
+                                    banks                   banks
 =================================== ======================= ======================= =======================

@@ -270,10 +270,10 @@ B0's sources are A0's RTL with A1's two patches and then B0's own (``b0/``), app
   only on the read strobe, where A0 cleared them on every edge without a read. The bridge takes them in the
   cycle after the strobe alone (state ``COLLECT``), so their value between reads is never used.
 
-A0 and A1 stay as released. ``signoff/release_digests.txt`` holds the digests of their synthesized and routed
-netlists and DEFs from a build of commit 40f70bd, and ``make signoff`` fails when a rebuilt file differs. If a
-later tool version does not repeat them byte for byte, the run record says so and the layout figures are
-compared instead.
+``signoff/release_digests.txt`` holds the digests of the released revisions' synthesized and routed netlists and
+DEFs from a build of the release commit, and ``make signoff`` fails when a rebuilt file differs. If a later tool
+version does not repeat them byte for byte, the run record says so and the layout figures are compared
+instead.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -471,7 +471,7 @@ ramps down, by a guard that depends on the board. ``GATE_CONFIG[3]`` gains the f
 and the gate stays high for ``tail`` more sample ticks (interface specification, section GNSS tail). The
 limits are C0's (die area 26,859 to 26,860 um2, at most 64.0 mW on the locked workload). C1's RTL is B0's with
 one more patch (``c1/rtl.patch``), its bench and model changes are patches of their own, and the change is one
-script on C0's routed database (``flow/eco_c1.tcl``). C0, like A0, A1 and B0, stays as released.
+script on C0's routed database (``flow/eco_c1.tcl``).
 
 Logic
 ~~~~~
@@ -534,7 +534,6 @@ edge). The mask and scale SRAMs keep their macros. D0 carries C1's function: its
 are patches of their own (``d0/``). The limits are C0's, with each register file at 1.2 mW for IR analysis. D0
 is built in ``build/d0`` with ``flow/d0.tcl``, ``flow/d0.mk`` and ``tools/d0.mk``, and signed off by
 ``signoff/mudanjiang_idc_d0.toml``, whose ``[frozen]`` table holds C0's ports, pins, pin order and outline.
-A0, A1, B0, C0 and C1 stay as released.
 
 Timeline
 ~~~~~~~~
@@ -606,8 +605,8 @@ replaces B0 in A0's slot. It keeps B0's abstract (A0's outline, ports, pins and 
 straps and bumps) and carries D0's function and memories. Its RTL is D0's with one more patch
 (``e0/rtl.patch``), which sets the tick length ``idc_pkg::TICK_CYCLES`` to 14 and re-times what the faster clock
 needs. At the ports the tick length changes, and with the repairs below the readys' timing at a reset and
-the mask stores' hold of the LLR input (interface specification, section Revisions). A0, A1, B0, C0, C1 and D0
-stay as released.
+the mask stores' hold of the LLR input (interface specification, section Revisions). A0 to D0 take the same
+repairs and hold by their mend (section Mend of A0 to D0).
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,8 +745,8 @@ Repairs in E0
 ~~~~~~~~~~~~~
 
 E0's sources end with three repair patches (``e0/repair.patch``, then ``e0/catchup.patch`` for the grid's search
-and the keep flags, then ``e0/store_hold.patch`` for the input hold) that A0 to D0 do not carry. The interface
-specification describes what they change per revision:
+and the keep flags, then ``e0/store_hold.patch`` for the input hold), applied to A0's sources as released. A0 to
+D0 carry the same repairs in their own form since their mend (below):
 
 - Readys. ``llr_in_tready``, ``cellular_schedule_ready`` and the connectivity write readys are their registers
   gated by the port's synchronized reset, one AND each. In E0 the core readys are gated by the reset pin
@@ -807,6 +806,45 @@ specification describes what they change per revision:
 The readys and the tracker add about 1,800 synthesized cells (47,692 against 45,883 by the sign-off's count).
 The search, the keep flags and the slots add some 27,000 more by synthesis' own count (74,895 against 47,712
 before them), most of it the 1,536 flags with their range decode and the 18 pending words of 96 bits.
+
+Mend of A0 to D0
+~~~~~~~~~~~~~~~~
+
+A0's sources carry the same three repairs and the input hold since their mend (``repairs/a0_mend.patch`` records
+it against A0's sources as released), so every revision meets the rules of the interface specification that
+E0 meets, at T = 12. E0 as carried over did not fit the older slots (C0's placement stopped at 103.3% in run
+31), so the mend saves area where the rules allow it:
+
+- Readys, tracker and held reads as in E0.
+- Search. The stride search is a module of its own (``grid_search.sv``), one per grid, with E0's stride
+  arithmetic; the search co-simulation (``make mend-cosim``) holds it equal to E0's timer, cycle for cycle, on
+  one grid. One search shared by the three grids would save two copies, but a grid then waited up to 160
+  cycles behind the others' searches, and a sync that moves the counter past the symbols of three enabled
+  grids must still leave every ended symbol final 32 cycles after its end.
+- Keep flags. The flagged range is decoded by groups of 16 addresses: each group lies wholly in the range,
+  holds its first address or holds its end, and only the first and the end group decode their low bits.
+- Pending words. A store's four slots are shared by its two banks, each bank writing its lowest full slot, and
+  the look-up also reads the word that waits in the mask writer, a fifth. The store holds the LLR input while
+  all four slots are full, with the same edges as E0's bank.
+
+A0's synthesized netlist grows from 49,384 to 78,669 cells (run 37), and its placed cells fill 77.9% of the
+core, so the floorplan check allows 79% for every revision, and the spares are held where placement put them.
+A0's pins stay where release 1.0 has them: ``flow/a0_pins.def``, written by ``scripts/pin_table.py`` from that
+release's routed DEF, places them, and B0 to E0 take theirs from A0's routed DEF as before.
+
+The routed repair gains three steps for the mended layouts (run 38 of the run records), each of which leaves a
+layout without its cause as it is:
+
+- Test controls. ``scan_mode`` and ``scan_enable`` are constants of the modes, so the repairs see no slew on the
+  nets behind them, while sign-off judges it. With the constants taken off, each driver of such a net over 80%
+  of the kit's 320 ps takes the next size (``flow/eco_test_slew.tcl``; one inverter in B0 and one in D0).
+- Late clocks. A register that still captures short of setup, whose launched paths keep 60 ps and whose hold
+  keeps 15 ps, takes a clock buffer of its own (``flow/eco_skew.tcl``): the tree gives no skew on purpose behind
+  clock gates. Two tracker registers in C0, whose compares of ten OA332 cells missed by 9.2 and 3.8 ps.
+- Clock resize first. D0's trunk buffer is resized before the repairs, which then see the clock it leaves.
+
+C1's change drives the tail's gates through a spare buffer beside the enable's driver, since five spare loads on
+that net missed setup by 9.8 ps.
 
 RTL freeze
 ----------
