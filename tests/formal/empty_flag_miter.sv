@@ -1,6 +1,7 @@
 module empty_flag_miter #(
   parameter bit CONNECTIVITY = 1'b1,
   parameter logic [1:0] LANDS = 2'b00,
+  parameter bit HOLD = 1'b1,
   parameter bit INVARIANT = 1'b1
 ) (
   input logic            clock,
@@ -54,10 +55,12 @@ module empty_flag_miter #(
     .window_group        (original_window_group)
   );
 
-  // LANDS is slot_land as the flag's load sees it, each bit stuck at 0 where it is 0
+  // LANDS is slot_land as the flag's load sees it, each bit stuck at 0 where it is 0, and without HOLD a
+  // landing writes 0 to the flag there
   window_tracker_mutant #(
     .CONNECTIVITY (CONNECTIVITY),
-    .LANDS        (LANDS)
+    .LANDS        (LANDS),
+    .HOLD         (HOLD)
   ) mutant (
     .clock               (clock),
     .reset_n             (reset_n),

@@ -44,12 +44,14 @@ FORMAL_JOB_window_pair_e0_bad := tests/formal/window_pair_e0.sby bad
 FORMAL_JOB_empty_flag_a0 := tests/formal/tracker_empty_flag.sby both
 FORMAL_JOB_empty_flag_a0_slot0 := tests/formal/tracker_empty_flag.sby slot0
 FORMAL_JOB_empty_flag_a0_slot1 := tests/formal/tracker_empty_flag.sby slot1
+FORMAL_JOB_empty_flag_a0_zero := tests/formal/tracker_empty_flag.sby zero
 FORMAL_JOB_empty_flag_bad := tests/formal/tracker_empty_flag.sby bad
 
 FORMAL_PROOFS := timeline tracker_cellular tracker_connectivity tracker_a1_connectivity reset_bypass late_schedule \
   late_schedule_b0 window_pair_cellular window_pair_connectivity window_pair_a0_connectivity window_pair_b0_cellular \
   window_pair_b0_connectivity tracker_b0_cellular tracker_b0_connectivity gnss_tail_held timeline_d0 timeline_d0_c1 \
-  window_pair_e0_cellular window_pair_e0_connectivity empty_flag_a0 empty_flag_a0_slot0 empty_flag_a0_slot1
+  window_pair_e0_cellular window_pair_e0_connectivity empty_flag_a0 empty_flag_a0_slot0 empty_flag_a0_slot1 \
+  empty_flag_a0_zero
 FORMAL_BAD := timeline_bad tracker_bad reset_bypass_bad late_schedule_bad window_pair_bad gnss_tail_held_bad timeline_d0_bad \
   window_pair_e0_bad empty_flag_bad
 
@@ -81,15 +83,15 @@ $(FORMAL_DIR)/reset_sync_bypass_stuck.sv: rtl/reset_sync.sv tests/formal/mutate.
 	@$(FORMAL_MUTATE) $< $@ 'module reset_sync (' 'module reset_sync_mutant (' \
 	  '.B1 (functional_mode),' ".B1 (1'b1),"
 
-# The empty flag that a landing never loads, on the slots that LANDS leaves at 0. The flag keeps its own value
-# there, so that it stays a register that holds its start value, as the sign-off's mutant does; a flag with no
-# assignment left would read as a free input in every cycle.
+# The empty flag that a landing does not load, on the slots that LANDS leaves at 0: the flag keeps its value
+# (HOLD) or takes 0. A kept flag stays a register that holds its start value, as the sign-off's mutant does; a
+# flag with no assignment left would read as a free input in every cycle.
 $(FORMAL_DIR)/window_tracker_empty_stuck.sv: rtl/window_tracker.sv tests/formal/mutate.py
 	@mkdir -p $(dir $@)
 	@$(FORMAL_MUTATE) $< $@ \
 	  $$'module window_tracker #(\n  parameter bit CONNECTIVITY = 1\'b0\n)' \
-	  $$'module window_tracker_mutant #(\n  parameter bit CONNECTIVITY = 1\'b0,\n  parameter logic [1:0] LANDS = 2\'b00\n)' \
-	  '        slot_empty[s] <= sum_empty;' '        slot_empty[s] <= LANDS[s] ? sum_empty : slot_empty[s];'
+	  $$'module window_tracker_mutant #(\n  parameter bit CONNECTIVITY = 1\'b0,\n  parameter logic [1:0] LANDS = 2\'b00,\n  parameter bit HOLD = 1\'b1\n)' \
+	  '        slot_empty[s] <= sum_empty;' "        slot_empty[s] <= LANDS[s] ? sum_empty : (HOLD ? slot_empty[s] : 1'b0);"
 
 # Bad inputs, each a change that the ports show: a memory that returns the word being written, a tracker
 # whose capture stage loads taken_data without taken_valid, and a bypass select held in functional mode.
