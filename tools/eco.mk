@@ -40,6 +40,10 @@ $(A1_DIR)/%/final/$(DESIGN_TOP).def $(A1_DIR)/%/final/$(DESIGN_TOP).v $(A1_DIR)/
   $(A1_DIR)/%/final/$(DESIGN_TOP).odb
 	@test -s $@
 
+# the change writes these beside its database; make must not delete them as intermediate files once a sub-make
+# ends (CI's A1 steps did so with step 1's SPEF, which A1's own checks then found missing)
+.PRECIOUS: $(A1_DIR)/%/final/$(DESIGN_TOP).def $(A1_DIR)/%/final/$(DESIGN_TOP).v $(A1_DIR)/%/final/$(DESIGN_TOP).spef
+
 # both modes at every corner, as for A0
 a1-timing-%: $(A1_DIR)/%/final/$(DESIGN_TOP).odb $(A1_DIR)/%/final/$(DESIGN_TOP).spef flow/timing.tcl $(FLOW_SDC)
 	@mkdir -p $(A1_DIR)/$*/final/timing
