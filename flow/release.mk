@@ -1,5 +1,5 @@
 # A0, A1, B0, C0, C1, D0 and E0 as released: their netlists and routed DEFs against the digests of a build of the
-# release's commit (release 1.6: run 39, make signoff on a clean checkout of 272b378)
+# release's commit (release 1.6: the build of commit 28fa6cb in run 41, equal to that of run 39)
 
 RELEASE_LIST := signoff/release_digests.txt
 RELEASE_FILES := $(SYNTH_NETLIST) $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUILD)/final/$(DESIGN_TOP).def \
@@ -10,12 +10,12 @@ RELEASE_C0_FILES := $(C0_DIR)/final/$(DESIGN_TOP).v $(C0_DIR)/final/$(DESIGN_TOP
 RELEASE_C1_FILES := $(C1_FINAL).v $(C1_FINAL).def
 RELEASE_D0_FILES := $(D0_FINAL).v $(D0_FINAL).def
 RELEASE_E0_FILES := $(E0_FINAL).v $(E0_FINAL).def
-RELEASE_COMMIT := 272b378
-RELEASE_B0_COMMIT := 272b378
-RELEASE_C0_COMMIT := 272b378
-RELEASE_C1_COMMIT := 272b378
-RELEASE_D0_COMMIT := 272b378
-RELEASE_E0_COMMIT := 272b378
+RELEASE_COMMIT := 28fa6cb
+RELEASE_B0_COMMIT := 28fa6cb
+RELEASE_C0_COMMIT := 28fa6cb
+RELEASE_C1_COMMIT := 28fa6cb
+RELEASE_D0_COMMIT := 28fa6cb
+RELEASE_E0_COMMIT := 28fa6cb
 
 .PHONY: release-check release-check-bad release-check-bad-d0 release-digests release-digests-b0 release-digests-c0 \
   release-digests-c1 release-digests-d0 release-digests-e0
