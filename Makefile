@@ -33,6 +33,7 @@ include flow/e0_bench.mk
 include flow/e0_checks.mk
 include flow/e0_repairs.mk
 include flow/mend.mk
+include flow/review.mk
 include tools/e0.mk
 include flow/release.mk
 include flow/power.mk

@@ -267,6 +267,14 @@ module repairs_tb #(
   } flight_t;
 
   flight_t flights[$];
+
+  // words read by recorded beats
+  localparam int WORD_KEEP = 0;
+  localparam int WORD_ERASE = 1;
+  localparam int WORD_OTHER = 2;
+
+  longint  read_edges[$];
+  int      read_words[$];
   bit      flood_llr;
   bit      source_on;
   int      source_victim;
@@ -274,11 +282,13 @@ module repairs_tb #(
   longint  source_from;
   longint  source_until;
   // 0 no check, 1 every lane keeps its llr, 2 every lane erased, 3 and 4 as 1 and 2 but only counted by victim,
-  // 5 every lane erased, counted by symbol
+  // 5 every lane erased, counted by symbol, 6 the word read recorded for each beat
   int      source_check;
   int      beat_count;
   // beats of victims 0 to 2 in turn, one in every cycle
   bit      source_all;
+  // beats of one victim and symbol in every cycle
+  bit      source_every;
   // beats of the hold runs, each held until it is taken
   bit      stream_on;
   bit      stream_waiting;
@@ -298,6 +308,7 @@ module repairs_tb #(
     source_check = 0;
     beat_count = 0;
     source_all = 1'b0;
+    source_every = 1'b0;
     stream_on = 1'b0;
     stream_waiting = 1'b0;
     stream_victim = 0;
@@ -473,7 +484,8 @@ module repairs_tb #(
     end else if (stream_on && name_from.size() > 0 && sampling >= name_from[0] && sampling <= stream_until
                  && sampling % 4000 != 0) begin
       stream_beat(sampling);
-    end else if (source_on && sampling >= source_from && sampling <= source_until && (noise[40] || source_all)) begin
+    end else if (source_on && sampling >= source_from && sampling <= source_until
+                 && (noise[40] || source_all || source_every)) begin
       llr_in_tvalid = 1'b1;
       make_beat(source_all ? beat_count % 3 : source_victim, source_symbol, 1'b1);
     end else begin
@@ -605,7 +617,11 @@ module repairs_tb #(
         flight = flights.pop_front();
         if (llr_out_tuser !== flight.user)
           fail(core_edge, $sformatf("llr_out_tuser %h, expected %h", llr_out_tuser, flight.user));
-        if (flight.check == 5) begin
+        if (flight.check == 6) begin
+          read_edges.push_back(flight.sampled);
+          read_words.push_back(llr_out_tdata === flight.expected ? WORD_KEEP : llr_out_tdata === '0 ? WORD_ERASE
+                               : WORD_OTHER);
+        end else if (flight.check == 5) begin
           hold_beat(flight, llr_out_tdata !== flight.expected);
         end else if (flight.check >= 3) begin
           victim_beats[flight.user[1:0]]++;
@@ -1607,6 +1623,416 @@ module repairs_tb #(
     end
   endtask
 
+  // recorded beats
+
+  function automatic string word_name(int word);
+    return word == WORD_KEEP ? "keep" : word == WORD_ERASE ? "erase" : "another word";
+  endfunction
+
+  function automatic string edge_from(longint edge_number, longint reference, string name);
+    return edge_number >= reference ? $sformatf("%s+%0d", name, edge_number - reference)
+                                    : $sformatf("%s-%0d", name, reference - edge_number);
+  endfunction
+
+  // the recorded beats as runs of one word
+  function automatic void read_runs(string label, longint reference, string name);
+    int run_start;
+    run_start = 0;
+    for (int index = 0; index < read_edges.size(); index++) begin
+      if (index == read_edges.size() - 1 || read_words[index + 1] != read_words[index]) begin
+        $display("%s:   %0d beats sampled at edges %s to %s read %s", label, index - run_start + 1,
+                 edge_from(read_edges[run_start], reference, name), edge_from(read_edges[index], reference, name),
+                 word_name(read_words[run_start]));
+        run_start = index + 1;
+      end
+    end
+  endfunction
+
+  // first recorded edge from which every beat reads the word, or -1 when the last one does not
+  function automatic longint read_right_from(int word);
+    longint right_from;
+    right_from = -1;
+    for (int index = read_edges.size() - 1; index >= 0 && read_words[index] == word; index--)
+      right_from = read_edges[index];
+    return right_from;
+  endfunction
+
+  // beats sampled from edge first to edge last that read another word, with the edges of the first and the last
+  function automatic int read_other(longint first, longint last, int word, output longint other_first,
+                                    output longint other_last);
+    int count;
+    count = 0;
+    other_first = -1;
+    other_last = -1;
+    foreach (read_edges[index]) begin
+      if (read_edges[index] < first || read_edges[index] > last || read_words[index] == word)
+        continue;
+      count++;
+      if (other_first < 0)
+        other_first = read_edges[index];
+      other_last = read_edges[index];
+    end
+    return count;
+  endfunction
+
+  // beats sampled from edge first to edge last, of one word unless word is -1
+  function automatic int beats_between(longint first, longint last, int word = -1);
+    int count;
+    count = 0;
+    foreach (read_edges[index])
+      count += read_edges[index] >= first && read_edges[index] <= last && (word < 0 || read_words[index] == word);
+    return count;
+  endfunction
+
+  // landing_group
+  //
+  // One grid at L = 256, B0 about 40 ticks ahead, and a window [B(11)-8, B(11)) of class 15 that erases every
+  // subband of symbol 10 alone. With the counter in symbol 2 a sync at edge n1 loads B(11)-land, so the grid
+  // steps over symbols 3 to 9 and lands in symbol 10, whose end the counter first shows in cycle
+  // c = n1+1+T*land. Its ticks are all shown before n1+80, so they may be left unmarked, and by the single
+  // catch-up's rule symbol 10 is final from edge c+32, as erase or keep. A second
+  // sync at edge n2 = n1+gap, after symbol 10 has ended, loads the counter's value plus 3L, past the end of
+  // symbol 11. Under 96 cycles apart the two syncs form a group: symbol 10, which the first catch-up entered, is
+  // stepped over as well, so it reads keep for beats sampled at edge n2+192 or later. A beat of symbol 10 is
+  // sent in every cycle from edge c+32 to n2+492, and the word that each reads is recorded. Every beat from
+  // n2+192 (+final_from) on must read keep. The run reports the first edge from which every beat reads keep and
+  // the beats between c+32 and n2+192 that read another word. With gap 0 the second sync is left out, and every
+  // beat from c+32 on must read the word that the last one reads. +end_due=N checks from c+N instead.
+
+  localparam int LANDING_SYMBOL = 10;
+
+  task automatic landing_case(int victim, int gap, int land);
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    logic [31:0] boundary;
+    longint      first_edge;
+    longint      second_edge;
+    longint      shown;
+    longint      check_from;
+    longint      beats_until;
+    longint      right_from;
+    longint      other_first;
+    longint      other_last;
+    int          final_from;
+    int          end_due;
+    int          expected;
+    int          others;
+    int          erased;
+    int          wrong;
+    string       label;
+    final_from = 192;
+    void'($value$plusargs("final_from=%d", final_from));
+    label = gap == 0 ? $sformatf("landing_group victim %0d, one sync", victim)
+                     : $sformatf("landing_group victim %0d, gap %0d", victim, gap);
+    start = case_base;
+    case_base += 32'h0010_0000;
+    sync_now(start);
+    core_wait(4);
+    grid_configure(victim);
+    grid_start = counter_in(core_edge) + 32'd40 + 32'(2 * write_ticks);
+    register_write(grid_register(victim, 12'h04), grid_start);
+    register_write(grid_register(victim, 12'h00), 32'h1);
+    if (core_edge + 5 * TICK > counter_cycle(grid_start))
+      abort($sformatf("%s: the grid was enabled less than 5 ticks before B0", label));
+    boundary = grid_start + 32'((LANDING_SYMBOL + 1) * SYMBOL_TICKS);
+    post_entry(0, entry(boundary - 32'd8, 8, 15, 0));
+
+    // first sync, with the counter in symbol 2
+    first_edge = counter_cycle(grid_start + 32'(2 * SYMBOL_TICKS + 3));
+    hold_sync(first_edge, boundary - 32'(land), label);
+    shown = counter_cycle(boundary);
+    second_edge = first_edge + gap;
+    if (gap > 0 && second_edge <= shown + 1)
+      abort($sformatf("%s: the second sync at edge %0d comes before symbol %0d has ended", label, second_edge,
+                      LANDING_SYMBOL));
+    beats_until = (gap > 0 ? second_edge : shown) + final_from + 300;
+    check_from = gap == 0 ? shown + 32 : second_edge + final_from;
+    if ($value$plusargs("end_due=%d", end_due))
+      check_from = shown + end_due;
+    $display("%s: sync of B(%0d)-%0d at edge n1 = %0d, B(%0d) first shown in cycle c = n1+%0d, beats of symbol %0d from edge c+32 = n1+%0d",
+             label, LANDING_SYMBOL + 1, land, first_edge, LANDING_SYMBOL + 1, shown - first_edge, LANDING_SYMBOL,
+             shown + 32 - first_edge);
+
+    // beats of the landing symbol in every cycle
+    read_edges.delete();
+    read_words.delete();
+    run_label = label;
+    source_victim = victim;
+    source_symbol = LANDING_SYMBOL;
+    source_from = check_from < shown + 32 ? check_from : shown + 32;
+    source_until = beats_until;
+    source_check = 6;
+    source_every = 1'b1;
+    source_on = 1'b1;
+    outputs_checked = 1'b1;
+
+    // second sync, past the end of symbol 11
+    if (gap > 0) begin
+      hold_sync(second_edge, counter_in(second_edge) + 32'(3 * SYMBOL_TICKS), label);
+      $display("%s: second sync at edge n2 = n1+%0d = c+%0d loads %0d ticks into symbol %0d", label, gap,
+               second_edge - shown, (sync_value - grid_start) % 32'(SYMBOL_TICKS),
+               (sync_value - grid_start) / 32'(SYMBOL_TICKS));
+    end
+    wait_cycle(beats_until + LATENCY + 2);
+    source_on = 1'b0;
+    source_every = 1'b0;
+    register_write(grid_register(victim, 12'h00), 32'h0);
+
+    read_runs(label, shown, "c");
+    if (beats_between(shown + 32, beats_until) < 2 * final_from)
+      fail(core_edge, $sformatf("%s: only %0d beats recorded", label, beats_between(shown + 32, beats_until)));
+    expected = gap > 0 ? WORD_KEEP : read_words.size() > 0 ? read_words[$] : WORD_OTHER;
+    right_from = read_right_from(expected);
+    wrong = read_other(check_from, beats_until, expected, other_first, other_last);
+    if (wrong > 0)
+      fail(core_edge, $sformatf("%s: %0d beats sampled from edge %s on read another word than %s, the first at %s, the last at %s",
+                                label, wrong, edge_from(check_from, shown, "c"), word_name(expected),
+                                edge_from(other_first, shown, "c"), edge_from(other_last, shown, "c")));
+    if (gap == 0) begin
+      $display("%s: every beat reads %s from edge %s; %0d beats from %s read another word", label,
+               word_name(expected), right_from < 0 ? "none" : edge_from(right_from, shown, "c"), wrong,
+               edge_from(check_from, shown, "c"));
+    end else begin
+      erased = beats_between(shown + 32, second_edge + 191, WORD_ERASE);
+      others = read_other(shown + 32, second_edge + 191, WORD_KEEP, other_first, other_last);
+      $display("%s: every beat reads keep from edge %s = %s; between c+32 and n2+191, %0d of %0d beats read another word (%0d erase)%s",
+               label, right_from < 0 ? "none" : edge_from(right_from, shown, "c"),
+               right_from < 0 ? "none" : edge_from(right_from, second_edge, "n2"), others,
+               beats_between(shown + 32, second_edge + 191), erased,
+               others == 0 ? "" : $sformatf(", sampled from %s to %s (%s)", edge_from(other_first, shown, "c"),
+                                            edge_from(other_last, shown, "c"), edge_from(other_last, second_edge, "n2")));
+    end
+  endtask
+
+  // lands from one tick before the end (or +land_from ticks) up to the last that leaves room for a second sync
+  // after the end and under 96 cycles after the first; gaps 0 (one sync), 3 cycles after the end, and 95
+  task automatic landing_group();
+    int victim;
+    int land;
+    int gap;
+    int lands[$];
+    int gaps[$];
+    if ($value$plusargs("land=%d", land)) begin
+      lands.push_back(land);
+    end else begin
+      land = 1;
+      void'($value$plusargs("land_from=%d", land));
+      for (; 1 + TICK * land + 3 < 95; land++)
+        lands.push_back(land);
+    end
+    power_on();
+    case_base = 32'h3000_0000;
+    foreach (lands[land_index]) begin
+      gaps.delete();
+      if ($value$plusargs("gap=%d", gap))
+        gaps.push_back(gap);
+      else
+        gaps = '{0, TICK * lands[land_index] + 4, 95};
+      for (int index = 0; index < 3; index++) begin
+        if ($value$plusargs("victim=%d", victim) && victim != index)
+          continue;
+        foreach (gaps[gap_index])
+          landing_case(index, gaps[gap_index], lands[land_index]);
+      end
+    end
+  endtask
+
+  // clear_enable
+  //
+  // A core reset, released at edge r, with the grid's length (L = 256), MARK_CONFIG and B0 written to the ring during
+  // the reset, a window [B0-4, B0+(symbols+2)L) of class 15 on connectivity timeline 4, taken by its port during the
+  // reset, and a sync at edge r+8. The enable is written once those three writes are taken, and a sync at edge
+  // r+start_at (10T+10 unless set) loads B0-1; the enable must be in effect two cycles before the counter shows B0.
+  // In each symbol k, when the counter first shows B(k)+1, a sync loads B(k+1)-left (left 2 unless set), so symbol k
+  // ends T*(left+1)+2 cycles after it starts, and the first symbols end while the mask stores are cleared (up to edge
+  // r+256). Every tick of symbols 0 to symbols-1 lies in the window, so each is erased on every subband and must read
+  // erase for beats sampled 32 cycles after the counter first shows B(k+1) or later (+due). Each case watches one
+  // symbol: a core reset, the steps above, and a beat of that symbol in every cycle from its end to 400 cycles after
+  // it is due. +sweep_last moves the start in steps of 6 cycles up to that figure. With +after_clear the enable is
+  // written once the stores are cleared, and the start follows it.
+
+  longint clear_ready_edge;
+  bit     clear_watch;
+  longint symbol_shown[64];
+  bit     symbol_known[64];
+
+  initial begin
+    clear_ready_edge = -1;
+    clear_watch = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (clear_watch && clear_ready_edge < 0 && core_reset_n && llr_in_tready === 1'b1)
+      clear_ready_edge = core_edge;
+  end
+
+  task automatic inner_syncs_from(logic [31:0] grid_start, int symbols, int left);
+    for (int symbol = 0; symbol < symbols; symbol++) begin
+      wait_cycle(counter_cycle(grid_start + 32'(symbol * SYMBOL_TICKS + 1)));
+      sync_now(grid_start + 32'((symbol + 1) * SYMBOL_TICKS - left));
+      symbol_shown[symbol] = counter_cycle(grid_start + 32'((symbol + 1) * SYMBOL_TICKS));
+      symbol_known[symbol] = 1'b1;
+    end
+  endtask
+
+  task automatic clear_case(int victim, int watched, int symbols, bit after_clear, int due, int start_at, int left,
+                            output longint late);
+    logic [31:0] start;
+    logic [31:0] grid_start;
+    longint      release_edge;
+    longint      enable_take;
+    longint      start_edge;
+    longint      due_edge;
+    longint      right_from;
+    longint      other_first;
+    longint      other_last;
+    longint      first_beat;
+    int          ids[3];
+    int          enable_id;
+    int          wrong;
+    string       label;
+    label = after_clear ? $sformatf("clear_enable victim %0d after the clear, symbol %0d", victim, watched)
+                        : $sformatf("clear_enable victim %0d, symbol %0d", victim, watched);
+    start = case_base;
+    case_base += 32'h0010_0000;
+    grid_start = start + 32'd2000;
+    for (int symbol = 0; symbol < symbols; symbol++)
+      symbol_known[symbol] = 1'b0;
+
+    // reset, with the window and the grid's settings sent meanwhile
+    @(negedge core_clk);
+    core_reset_n = 1'b0;
+    post_entry(4, entry(grid_start - 32'd4, (symbols + 2) * SYMBOL_TICKS, 15, 0));
+    ids[0] = u_ring.post(2'd1, {4'h3, grid_register(victim, 12'h08)}, 32'(SYMBOL_TICKS));
+    ids[1] = u_ring.post(2'd1, {4'h3, grid_register(victim, 12'h10)}, 32'h0000_00FF);
+    ids[2] = u_ring.post(2'd1, {4'h3, grid_register(victim, 12'h04)}, grid_start);
+    core_wait(10);
+    @(negedge core_clk);
+    core_reset_n = 1'b1;
+    release_edge = core_edge + 1;
+    clear_ready_edge = -1;
+    clear_watch = 1'b1;
+    hold_sync(release_edge + 8, start, label);
+    if (after_clear)
+      wait_llr_ready(label);
+    foreach (ids[index])
+      while (u_ring.taken_edge[ids[index]] < 0)
+        @(negedge core_clk);
+    enable_id = u_ring.post(2'd1, {4'h3, grid_register(victim, 12'h00)}, 32'h1);
+    while (u_ring.taken_edge[enable_id] < 0)
+      @(negedge core_clk);
+    enable_take = core_edge;
+    // the enable in effect at least two cycles before the counter shows B0
+    start_edge = after_clear ? enable_take + 17 : release_edge + start_at;
+    if (enable_take + 18 > start_edge + TICK)
+      abort($sformatf("%s: the enable was taken at edge r+%0d, later than r+%0d", label, enable_take - release_edge,
+                      start_at + TICK - 18));
+    hold_sync(start_edge, grid_start - 32'd1, label);
+
+    fork
+      inner_syncs_from(grid_start, symbols, left);
+    join_none
+    while (!symbol_known[watched])
+      @(negedge core_clk);
+    due_edge = symbol_shown[watched] + due;
+
+    read_edges.delete();
+    read_words.delete();
+    run_label = label;
+    source_victim = victim;
+    source_symbol = watched;
+    source_from = symbol_shown[watched] + 2;
+    source_until = due_edge + 400;
+    source_check = 6;
+    source_every = 1'b1;
+    source_on = 1'b1;
+    outputs_checked = 1'b1;
+    wait_cycle(source_until + LATENCY + 2);
+    source_on = 1'b0;
+    source_every = 1'b0;
+    while (!symbol_known[symbols - 1])
+      @(negedge core_clk);
+    wait_cycle(symbol_shown[symbols - 1] + 4);
+    clear_watch = 1'b0;
+
+    $display("%s: release at edge r = %0d, enable taken by the ring at r+%0d, sync of B0-1 at r+%0d, stores cleared (ready) at r+%0d, B(%0d) first shown at r+%0d, due at r+%0d",
+             label, release_edge, enable_take - release_edge, start_edge - release_edge,
+             clear_ready_edge - release_edge, watched + 1, symbol_shown[watched] - release_edge,
+             due_edge - release_edge);
+    if (watched == 0) begin
+      string ends;
+      ends = "";
+      for (int symbol = 0; symbol < symbols; symbol++)
+        ends = {ends, $sformatf(" %0d", symbol_shown[symbol] - release_edge)};
+      $display("%s: B(k+1) first shown at r plus:%s", label, ends);
+    end
+    read_runs(label, due_edge, "due");
+    first_beat = read_edges.size() > 0 ? read_edges[0] : -1;
+    right_from = read_right_from(WORD_ERASE);
+    wrong = read_other(due_edge, source_until, WORD_ERASE, other_first, other_last);
+    if (beats_between(due_edge, source_until) < 200)
+      fail(core_edge, $sformatf("%s: only %0d beats recorded from its finality", label,
+                                beats_between(due_edge, source_until)));
+    if (wrong > 0) begin
+      late = right_from < 0 ? -1 : right_from - due_edge;
+      fail(core_edge, $sformatf("%s: %0d beats sampled from its finality on read another word than erase, from %s to %s; %s",
+                                label, wrong, edge_from(other_first, due_edge, "due"),
+                                edge_from(other_last, due_edge, "due"),
+                                right_from < 0 ? "not final by due+400"
+                                               : $sformatf("final %0d cycles late", right_from - due_edge)));
+    end else begin
+      late = 0;
+      $display("%s: every beat from its finality reads erase (first beat at %s, erase from %s)", label,
+               edge_from(first_beat, due_edge, "due"),
+               right_from < 0 ? "none" : edge_from(right_from, due_edge, "due"));
+    end
+  endtask
+
+  task automatic clear_enable();
+    int     victim;
+    int     symbols;
+    int     watched;
+    int     due;
+    int     start_at;
+    int     sweep_last;
+    int     sweep_step;
+    int     left;
+    bit     after_clear;
+    longint late;
+    string  summary;
+    symbols = 8;
+    void'($value$plusargs("symbols=%d", symbols));
+    due = 32;
+    void'($value$plusargs("due=%d", due));
+    victim = 0;
+    void'($value$plusargs("victim=%d", victim));
+    after_clear = $test$plusargs("after_clear");
+    start_at = 10 * TICK + 10;
+    void'($value$plusargs("start_at=%d", start_at));
+    left = 2;
+    void'($value$plusargs("left=%d", left));
+    sweep_last = start_at;
+    sweep_step = 6;
+    void'($value$plusargs("sweep_last=%d", sweep_last));
+    power_on();
+    case_base = 32'h3000_0000;
+    for (; start_at <= sweep_last; start_at += sweep_step) begin
+      summary = "";
+      for (int symbol = 0; symbol < symbols; symbol++) begin
+        if ($value$plusargs("watch=%d", watched) && watched != symbol)
+          continue;
+        clear_case(victim, symbol, symbols, after_clear, due, start_at, left, late);
+        summary = {summary, late == 0 ? $sformatf(" %0d on time,", symbol)
+                                      : late < 0 ? $sformatf(" %0d not final by due+400,", symbol)
+                                                 : $sformatf(" %0d %0d cycles late,", symbol, late)};
+      end
+      $display("clear_enable victim %0d, symbols ending %0d %s after the sync inside them, %s: symbols by finality:%s",
+               victim, left, left == 1 ? string'("tick") : string'("ticks"),
+               after_clear ? string'("grid started after the clear") : $sformatf("grid started at r+%0d", start_at),
+               summary);
+    end
+  endtask
+
   task automatic grids(bit again);
     int victim;
     grid_due = 32;
@@ -1650,6 +2076,8 @@ module repairs_tb #(
       end
       "close_catchups": holds(1'b0);
       "inner_syncs": holds(1'b1);
+      "landing_group": landing_group();
+      "clear_enable": clear_enable();
       "grid_reenable_past": begin
         reenable_past = 1'b1;
         grids(1'b1);
