@@ -43,3 +43,28 @@ regfile-sim-bad: d0-sources
 	  && grep -q '^BENCH FAIL: the simulator reported' $(REGFILE_SIM_BAD)/read/bench/sim-late_schedule.log \
 	  || { echo "regfile-sim-bad: the changed copy failed for another reason, see $(REGFILE_SIM_BAD)/read.log"; exit 1; }
 	@echo "regfile-sim-bad: the four-state run fails on the model's error"
+
+# The review runs of flow/review.mk in four states, on A0's mended sources and on E0's
+REVIEW_SIM_A0 = $(POPPY) sim --top repairs_tb --timescale 1ns/1ps --seed $(POPPY_SEED) -DFUNCTIONAL -DUNIT_DELAY= \
+  -GLANES=28 -GTICK=12 $(addprefix -v ,$(BENCH_CELLS)) $(MEND_A0_MACROS) $$(sed -e 's/\#.*//' rtl/files.f) \
+  tb/ring_master.sv $(REPAIRS_BENCH)
+REVIEW_SIM_E0 = $(POPPY) sim --top repairs_tb --timescale 1ns/1ps --seed $(POPPY_SEED) -DFUNCTIONAL -DUNIT_DELAY= \
+  -GLANES=28 $(addprefix -v ,$(BENCH_CELLS)) $(addprefix $(E0_DIR)/,$(MEND_D0_MACROS)) \
+  $$(sed -e 's/\#.*//' -e '/^ *$$/d' -e 's|^|$(E0_DIR)/|' $(E0_DIR)/rtl/files.f) $(E0_DIR)/tb/ring_master.sv \
+  $(REPAIRS_BENCH)
+
+.PHONY: review-sim review-sim-a0 review-sim-e0 review-sim-checks
+
+review-sim: review-sim-a0 review-sim-e0
+
+review-sim-a0:
+	$(call review_pass,$(REVIEW_DIR)/sim_a0,$(REVIEW_RUNS),$(MEND_PERIOD),$(REVIEW_SIM_A0))
+
+review-sim-e0: e0-sources
+	$(call review_pass,$(REVIEW_DIR)/sim_e0,$(REVIEW_RUNS),$(REPAIRS_PERIOD),$(REVIEW_SIM_E0))
+
+review-sim-checks: e0-sources
+	$(call review_pass,$(REVIEW_DIR)/sim_a0,$(REVIEW_CONTROL_RUNS),$(MEND_PERIOD),$(REVIEW_SIM_A0))
+	$(call review_fail,$(REVIEW_DIR)/sim_a0,$(REVIEW_BAD_RUNS),$(MEND_PERIOD),$(REVIEW_SIM_A0))
+	$(call review_pass,$(REVIEW_DIR)/sim_e0,$(REVIEW_CONTROL_RUNS),$(REPAIRS_PERIOD),$(REVIEW_SIM_E0))
+	$(call review_fail,$(REVIEW_DIR)/sim_e0,$(REVIEW_BAD_RUNS),$(REPAIRS_PERIOD),$(REVIEW_SIM_E0))
