@@ -635,7 +635,16 @@ and the last column gives what covers each, or that it is still open.
      - serious
      - None yet. The specification states the group's rule, and a demapper that must not see a symbol's codes
        change after a sync has to wait n+192 after any sync that moves the counter forward.
-     - Open, listed in the README. No directed run places a second sync after a landing symbol has ended.
+     - Listed miss, outside CI: the repair bench's run ``landing_group`` (``make review-runs``, and ``make
+       review-sim`` in the four-state simulator with the same figures) on A0's sources at T = 12 and E0's at T =
+       14. The first sync at edge n1 loads B(11)-land, land ticks before the end of symbol 10, the counter first
+       shows B(11) in cycle c = n1+1+T*land, and a second sync at n2 = c+3 or n1+95 moves the counter past the end
+       of symbol 11; a beat of symbol 10 is sent in every cycle from c+32 to n2+492. With land 1
+       (``landing_one_tick``) the landing tick is left unmarked, and every beat reads keep from c+32 on: it passes
+       on A0 and E0. With land 2 to 7 (E0 2 to 6, ``landing_marked``) the symbol's marked word (erase) is read by
+       every beat from c+32 to n2+492, so no beat changes codes after c+32, but the group's rule steps the symbol
+       over and asks for keep from n2+192: it fails on A0 (36 cases) and E0 (30). The grid steps a landing symbol
+       over only when the next search leaves it, so after its end the single catch-up's rule holds.
    * - DR-H2
      - Syncs inside symbols on every other tick end a word of one parity every two ticks, so the held victim's
        beats can lose about a tenth of the input cycles to holds, and ``llr_in_tready``, which B0 holds high
@@ -665,5 +674,16 @@ and the last column gives what covers each, or that it is still open.
        words while the mask stores are still cleared. The stores take no word until the clear ends, so the
        first waits in the writer, the grid's next step waits for it, and later symbols can be final late.
      - lesser
-     - None yet. Found by reading the rules and the RTL, not simulated. The same holds in every revision.
-     - Open, listed in the README.
+     - None yet. The same holds in every revision.
+     - Listed miss, outside CI: the repair bench's run ``clear_enable`` (``make review-runs``, and ``make
+       review-sim`` in the four-state simulator with the same figures). After a core reset released at edge r the
+       grid is enabled and started (a sync to B\ :sub:`0`-1) at every sixth cycle from r+130 (E0 r+150, the
+       earliest that the ring allows) to r+258, with a sync inside each symbol that ends it 3T+2 cycles
+       (``clear_enable``) or 2T+2 cycles (``clear_enable_short``) after it starts, and a window that erases every
+       tick. The stores are cleared at r+259. On A0, with the longer symbols started at r+130 to r+142, symbol 1 is
+       final up to 12 cycles late and symbol 2 reads keep for good; with the shorter ones started at r+130 to
+       r+178, symbol 1 is up to 36 cycles late and symbols 2 to 4 read keep for good. On E0 the longer symbols are
+       on time, and with the shorter ones started at r+150 to r+162 symbol 1 is up to 7 cycles late and symbol 2
+       reads keep for good. The grid waits in symbol 1 while the writer holds symbol 0's word, and then finds the
+       next symbols ended and steps over them by searches of its own. Started later, and with the grid enabled
+       after the clear (``make review-checks``), every symbol is on time.
