@@ -114,3 +114,12 @@ simulator gives the same figures (``make review-sim``, ``review-sim-checks``). `
 116 s, of which about 100 s are two Verilator builds; it fails (listed misses) and CI does not run it. The
 repair bench's other runs are unchanged: ``make mend-test`` (337 s) and ``make e0-repairs-test`` (95 s) pass.
 A1 to D0 share A0's grid and stores and were not run.
+
+Window-pair proof of A1's connectivity tracker
+----------------------------------------------
+
+The proof ends by k-induction with yices, and z3 had been undecided after 40 minutes. ``tests/formal/
+window_pair.sby`` run by hand in a scratch folder with the engine ``abc pdr`` in place of ``smtbmc yices``, on
+the connectivity task (A1's tracker from the CI clone of 993d913) and on the bad input in prove mode, each with
+a time-out of 60 minutes beside CI: both were undecided when the time-out ended them (pdr at frame 7 and 8). The
+proof still rests on yices alone.
