@@ -121,5 +121,5 @@ Window-pair proof of A1's connectivity tracker
 The proof ends by k-induction with yices, and z3 had been undecided after 40 minutes. ``tests/formal/
 window_pair.sby`` run by hand in a scratch folder with the engine ``abc pdr`` in place of ``smtbmc yices``, on
 the connectivity task (A1's tracker from the CI clone of 993d913) and on the bad input in prove mode, each with
-a time-out of 60 minutes beside CI: both were undecided when the time-out ended them (pdr at frame 7 and 8). The
+a time-out of 60 minutes beside CI: both were undecided when the time-out ended them. The
 proof still rests on yices alone.
