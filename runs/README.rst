@@ -78,6 +78,8 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 40  040_release_1_6.rst (E0)       SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
 41  041_release_1_6_rebuilt.rst    rebuilt       n/a      n/a      n/a      n/a      n/a   n/a    n/a
 42  042_survivors_review.rst       function      n/a      n/a      n/a      n/a      n/a   n/a    n/a
+43  043_signoff_c0_e0.rst (C0)    SIGNOFF PASS  +4.3     0        +0.09    n/a      0     76,530 12,042
+43  043_signoff_c0_e0.rst (E0)    SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
@@ -97,6 +99,6 @@ again with a new bench. Run 34 is a power estimate on run 31's layout. Run 36's 
 mended A0 in a scratch clone. Run 37's A0 sign-off passed 24 groups and
 ran out of time in its shift-mode audit on a loaded machine; its C0 and D0 figures are the flow's own. Run 38's figures are the flow's own on the mended layouts that run 39 signs off; run 39 was stopped before it ended (its record), and run 40 signs off the rest of its layouts in the same checkout (release 1.6). Run 41 rebuilt release 1.6's layouts from
 28fa6cb equal to run 39's and signed nothing off; run 42 ran the sign-offs' function groups alone on a new
-bench, and the design review's runs. Overflow is that of the
+bench, and the design review's runs; run 43 signs off C0 and E0 again on that bench. Overflow is that of the
 last global route. The DRC column counts the sign-off deck's markers outside the rules that stock blocks
 break too.
