@@ -78,8 +78,8 @@ Run Record                         Stage reached WNS (ps) TNS (ps) Hold(ps) Over
 40  040_release_1_6.rst (E0)       SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
 41  041_release_1_6_rebuilt.rst    rebuilt       n/a      n/a      n/a      n/a      n/a   n/a    n/a
 42  042_survivors_review.rst       function      n/a      n/a      n/a      n/a      n/a   n/a    n/a
-43  043_signoff_c0_e0.rst (C0)    SIGNOFF PASS  +4.3     0        +0.09    n/a      0     76,530 12,042
-43  043_signoff_c0_e0.rst (E0)    SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
+43  043_signoff_c0_e0.rst (C0)     SIGNOFF PASS  +4.3     0        +0.09    n/a      0     76,530 12,042
+43  043_signoff_c0_e0.rst (E0)     SIGNOFF PASS  +0.3     0        +5.7     n/a      0     89,544 13,681
 === ============================== ============= ======== ======== ======== ======== ===== ====== ========
 
 Run 2's WNS before the clock tree was -85.0 ps (TNS -2,274.6 ps). Cells are synthesized cells for run 1 and
